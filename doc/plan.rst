@@ -1,0 +1,577 @@
+.. ======================================================================
+.. plan.rst
+.. Specification of the aquamarine-dptx transmitter
+.. ======================================================================
+
+==========================================
+aquamarine-dptx main-link transmitter
+==========================================
+
+1 Design
+========
+
+aquamarine-dptx is the DisplayPort 2.1 128b/132b main-link transmitter of a
+GPU display engine. The display engine top places four copies of it as a flat
+hard block, one for each output connector. Four display streams and one
+secondary packet stream enter on the west edge on disp_clk. Each lands in a
+two-clock SRAM FIFO. A slot allocator and a byte crossbar place the streams
+into a 64-slot multi-stream transport frame, two interleaved RS(254,250)
+encoders insert parity, and each lane scrambles, frames and gears its bytes
+down to one 20-bit PHY word in every ls_clk cycle on the east edge. A
+request and acknowledge register port on reg_clk loads the slot table, the
+stream rates and the lane count.
+
+The block is one level. Its top module and its sign-off name are both
+``dptx``. It is built in ASAP7 and closed at an ls_clk of 1.0 GHz, the
+UHBR20 lane rate divided by 20.
+
+The sizing parameter is ``SLOTS_PER_ADVANCE`` (S). One advance of the front
+data path carries S slots of 4 bytes at four lanes. S = 4 is the only value
+from 3 to 6 at which one, two and four lanes all carry whole slots, so the
+RTL accepts only S = 4 and stops at elaboration otherwise.
+
+1.1 Terms
+---------
+
+The following terms are used throughout.
+
+=====================  =========================================================
+Term                   Meaning
+=====================  =========================================================
+advance                an ls_clk cycle in which the front data path moves
+advance edge           the ls_clk rising edge that ends an advance
+L                      the active lane count, 1, 2 or 4
+slot                   4 consecutive bytes of the link byte stream
+slot position          the place of a slot in the link byte stream
+frame slot             a slot position that is not a parity position
+source                 stream 0 to 3 or the packet channel
+data slot              a frame slot that carries 4 bytes of a source
+data flag              1 for a data slot, 0 for every other slot position
+=====================  =========================================================
+
+2 Link format
+=============
+
+2.1 Advances and lanes
+----------------------
+
+Every advance carries L consecutive slot positions, that is 4L link bytes.
+Link byte k of an advance (k = 0 to 4L-1) is byte k mod 4 of slot position
+k div 4 of the advance. It goes to lane k mod L as lane byte k div L. Every
+active lane therefore receives exactly 4 lane bytes (32 bits) in each
+advance, whatever L is, and lanes L to 3 are stopped.
+
+The table below shows where the bytes of slot position j (byte b) go.
+
+=====  =====================  ==========================
+L      Lane of slot byte b    Lane byte of slot byte b
+=====  =====================  ==========================
+1      0                      b
+2      b mod 2                2j + b div 2
+4      b                      j
+=====  =====================  ==========================
+
+2.2 FEC blocks and parity
+-------------------------
+
+Slot positions are grouped into FEC blocks of 127. Positions 0 to 124 of a
+block are frame slots and positions 125 and 126 carry parity. A block holds
+508 link bytes, numbered 0 to 507 in link order. Encoder A takes the even
+bytes and encoder B the odd bytes, so each codeword has 250 data bytes and 4
+parity bytes. Since a slot holds 4 bytes, encoder A takes slot bytes 0 and 2
+and encoder B slot bytes 1 and 3 of every slot.
+
+The code is RS(254,250) over GF(2^8) with the field polynomial
+x^8 + x^4 + x^3 + x^2 + 1 (0x11D) and generator
+
+    g(x) = (x + a^0)(x + a^1)(x + a^2)(x + a^3)
+         = x^4 + 0x0F x^3 + 0x36 x^2 + 0x78 x + 0x40
+
+where a = 0x02. The encoder is systematic. Data bytes enter in link order
+into a four-byte register r3 r2 r1 r0, cleared at the start of the block.
+For each data byte d, with f = d XOR r3:
+
+    r3 = r2 XOR 0x0F*f,  r2 = r1 XOR 0x36*f,  r1 = r0 XOR 0x78*f,  r0 = 0x40*f
+
+After the 250th data byte the parity bytes are sent in the order r3, r2, r1,
+r0. Parity position 125 holds A.r3, B.r3, A.r2, B.r2 and position 126 holds
+A.r1, B.r1, A.r0, B.r0, in slot byte order. The register is cleared before
+the next block. The check value for a codeword whose data bytes are 0, 1, 2,
+..., 249 is r3 r2 r1 r0 = 0x70 0xEE 0x33 0xAC, and for 250 bytes of 0xA5 it
+is 0x8A 0x40 0xE5 0x2F.
+
+2.3 Transport frame
+-------------------
+
+Frame slots are grouped into transport frames of 64. Frame slot 0 is the
+frame header, and frame slots 1 to 63 follow the slot table. Frames and FEC
+blocks are independent: frame slot counting skips the two parity positions
+of each block.
+
+The frame header carries these four bytes.
+
+==========  =============================================================
+Slot byte   Content
+==========  =============================================================
+0           frame sequence number, 0 for the first frame after a restart
+1           timestamp bits 7:0
+2           timestamp bits 15:8
+3           timestamp bits 23:16
+==========  =============================================================
+
+The timestamp is the value of the free-running ls_clk cycle counter in the
+advance in which the allocator grants the header slot (stage G in section
+4). The counter holds n - 1 in the cycle that follows the n-th ls_clk rising
+edge after ls_rst_n was first sampled high (n >= 1), modulo 2^24. It is
+cleared by ls_rst_n alone, so a link restart does not disturb it.
+
+2.4 Slot table and grants
+-------------------------
+
+Each slot table entry is 3 bits. Entries 0 to 3 name streams 0 to 3, entry 4
+names the packet channel, and entries 5 to 7 leave the slot unallocated.
+Entry 0 of the table belongs to the header and is not stored. The reset
+value of every entry is 7.
+
+Every stream has a rate made of a whole part W (0 to 63) and a 16-bit
+fraction F, and a 16-bit rate accumulator. At the header of every frame the
+accumulator adds F, and the stream is granted G = W + c slots for the frame,
+where c is the carry out of that addition. The accumulators are cleared when
+the data path restarts and are not changed by a commit.
+
+Each frame slot s from 1 to 63 is then filled in order, as follows, where e
+is table entry s.
+
+* e names stream i and fewer than G(i) slots of stream i have been granted
+  in this frame. The slot is granted. If stream i holds at least 4 bytes, it
+  is a data slot with the next 4 bytes of the stream. Otherwise it carries
+  stuffing and counts one underrun of stream i.
+* e names stream i and G(i) slots have been granted. The slot carries
+  stuffing and is not counted.
+* e names the packet channel. If the packet channel holds at least 4 bytes,
+  it is a data slot with the next 4 packet bytes. Otherwise it carries
+  stuffing and is not counted.
+* e is 5, 6 or 7. The slot carries stuffing.
+
+Stuffing is 4 bytes of 0x00. A source "holds" the bytes written into its
+FIFO before the slot's grant that have not yet been sent, counted exactly:
+bytes landed in its reader or in flight from the macros, less the bytes of
+grants not yet taken from the reader. A source whose FIFO is full is
+therefore never short of bytes. A stream's bytes are sent in the order
+written: byte k of a 16-byte stream word is ``streamN_data[8k+7:8k]``, and
+byte k of an 8-byte packet word is ``packet_data[8k+7:8k]``.
+
+The packet reader delivers at most 8 bytes for each advance. The slot table
+may therefore give the packet channel at most 2 of any 4 consecutive frame
+slots, counted cyclically across the frame end with frame slot 0 counted as
+a non-packet slot. A commit whose table breaks this rule is refused.
+
+2.5 Lane blocks and sync headers
+--------------------------------
+
+Each active lane groups its lane bytes into lane blocks of 16 bytes, that is
+4 advances, and sends a 4-bit sync header ahead of every block. Block
+boundaries are independent of frames and FEC blocks. Bit a of the header of
+lane l (a = 0 to 3) is the data flag of slot position l of advance a of the
+block. The receiver thereby tells data from stuffing, since pixels and
+packets may use every byte value.
+
+The sync header is not scrambled. The 32 data bits of each advance are
+scrambled by an additive scrambler with the polynomial
+x^23 + x^21 + x^16 + x^8 + x^5 + x^2 + 1. Its state s[22:0] is loaded with the
+lane's seed when the data path restarts and steps once for each data bit.
+For each data bit d, in sending order:
+
+    out = d XOR s[22]
+    s   = {s[21:0], s[22] XOR s[20] XOR s[15] XOR s[7] XOR s[4] XOR s[1]}
+
+The seeds are listed below with the first 32 scrambler bits (s[22] of each
+step, first step in bit 0) as a check value.
+
+======  ==========  =================
+Lane    Seed        First 32 bits
+======  ==========  =================
+0       0x1DBFBC    0x2E1EFEDC
+1       0x0607BB    0xC6EEF030
+2       0x1EC760    0xE70371BC
+3       0x18C0DB    0x21ED818C
+======  ==========  =================
+
+2.6 PHY words
+-------------
+
+Each lane sends a bit stream. A lane block is sent as header bits 0 to 3,
+then lane bytes 0 to 15, each byte from bit 0 to bit 7. ``phyN_word[i]`` in
+cycle t is bit 20t + i of lane N's stream, so bit 0 is sent first. A lane
+that is stopped sends zeros.
+
+The front data path advances on exactly 20 of every 33 cycles in steady
+state, with gaps of one or two cycles. Each lane then receives 660 bits in 33
+cycles, five blocks of 132 bits, and sends 660. The coded rate of the link,
+RS parity included, is 16 bytes x 20/33 x 8 bits x 1 GHz = 77.58 Gb/s at four
+lanes, which is the UHBR20 rate of 80 Gb/s x 128/132.
+
+2.7 Start of the link
+---------------------
+
+The data path restarts after an ls_clk reset and after a commit that changes
+the lane count. Every lane then starts at the same bit with a new lane block
+and a fresh scrambler seed, the allocator starts a new FEC block and a new
+frame with sequence number 0, and the first lane block carries the first
+advance of the allocator. Before that block every lane sends zeros. The first
+block starts at most 32 cycles after ls_rst_n is first sampled high, or after
+the advance edge that applies a lane-count change.
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+The SDC names the clocks as in the table below. The first three are also the
+names of their ports.
+
+==========  ==========  ============================  ===================  =======
+Clock       Period      Source                        Uncertainty h / s    Mode
+==========  ==========  ============================  ===================  =======
+ls_clk      1.000 ns    PHY transmit PLL, east edge   10 ps / 30 ps        func
+disp_clk    1.250 ns    display engine, west edge     25 ps / 25 ps        func
+reg_clk     4.000 ns    register clock, west edge     100 ps / 100 ps      func
+scan_clk    10.00 ns    tester, on all three ports    set by the project   shift
+==========  ==========  ============================  ===================  =======
+
+The three functional clocks are asynchronous to each other. ls_clk is
+assumed to run whenever reg_clk does.
+
+3.2 Modes
+---------
+
+In ``func`` scan_en is 0. In ``shift`` the chip's clock controller drives the
+scan clock into ls_clk, disp_clk and reg_clk, and scan_en is 1, which holds
+every clock gate open through its test-enable pin. The block has no internal
+clock multiplexer. Timing is signed off at SS (0.63 V, 100 C) for setup and
+at SS and FF for hold, with 5% OCV on cells and nets. The SRAM views are
+typical only, so they carry a 10% derate, and every figure that rests on
+them is an estimate.
+
+3.3 Resets
+----------
+
+Each clock has its own asynchronous, active-low reset input, which is
+synchronized into its domain. At power-up all three resets are asserted
+together for at least three reg_clk cycles while every clock runs. Every
+later reset pulse is also at least three reg_clk cycles (12 ns) wide.
+Registers reset synchronously, since ASAP7's scan flip-flops have no
+asynchronous reset, and every clock gate is open while its registers are in
+reset. No port accepts a transfer while the logic behind it is in reset.
+
+The table below gives the effect of each reset asserted alone.
+
+===========  ==================================================================
+Reset        Effect
+===========  ==================================================================
+ls_rst_n     Restarts the data path (section 2.7), clears the active
+             configuration, the cycle counter and the status counters, and
+             flushes all five FIFOs. The stream and packet ports show
+             not-ready until both sides of their FIFO are out of reset. The
+             lanes then send header frames filled with stuffing, at four
+             lanes, until a commit loads a configuration. A register access
+             that was waiting for the ls_clk side is issued again after the
+             reset and completes normally.
+disp_rst_n   Resets all five FIFOs, their readers and the allocator's byte
+             counts of all five sources. The ports show not-ready until both
+             sides of the FIFO are out of reset. The link keeps running.
+             Slots of a source whose FIFO is in reset carry stuffing, and
+             granted ones count as underruns. Bytes held in the FIFOs are
+             lost, and each stream resumes with the first word written after
+             the reset.
+reg_rst_n    Clears the pending configuration and COMMIT_STATUS. The active
+             configuration is kept. A register access that was waiting for
+             the ls_clk side completes first without being acknowledged, a
+             commit among them taking full effect, and the pending copy is
+             cleared after it. The port acknowledges nothing until then.
+===========  ==================================================================
+
+Inside the ls_clk domain the free-running reset (two-flop synchronizer of
+ls_rst_n) resets advance control, the cycle counter, the register port's
+ls_clk side and the active lane count. The data-path reset is asserted with
+it and during a lane-count restart, and is held for at least 3 cycles after
+the free-running reset ends, so that the registers behind every regional
+gate see their reset edge while the gate is forced open.
+
+A FIFO is reset as a whole when either of its sides is in reset, reader and
+prefetch included. The ls_clk side of each FIFO, the reader and the
+allocator's byte count of that source take the reset on the same advance
+edge. The stream word in flight through crossbar stage 1 at that edge is
+still sent, and the source has no bytes from the next grant on.
+
+4 Data path
+===========
+
+4.1 Pipeline
+------------
+
+The front data path (FIFO readers, allocator, crossbar, RS encoders,
+scramblers and framers) moves only on advance edges. Its registers are
+listed below. Each stage is clocked by the regional gate named for it.
+
+=====  =======================================  ==========================  ======
+Stage  Register                                 Regional gate               Cycles
+=====  =======================================  ==========================  ======
+G      allocator grant, crossbar selects, tags  u_gate_alloc                0
+X1     crossbar stage 1, by source group        u_gate_xbar_north, _south   2
+X2     crossbar merge, 4L link bytes            u_gate_xbar_merge           2
+R      link bytes with parity inserted          u_gate_rs                   2
+C      scrambled lane bytes                     u_gate_laneN_front          2
+F      framed lane word                         u_gate_laneN_front          2
+       gearbox and PHY output register          u_gate_laneN_gear           4
+=====  =======================================  ==========================  ======
+
+Advance gaps are one or two cycles, so each front stage costs at most 2
+cycles and the grant-to-PHY latency is at most 14 cycles, against the 24
+that the timestamps allow. The latency is measured from the timestamp of a
+frame header to the cycle in which the first bit of header byte 0 appears
+on ``phy0_word``, both in cycles of the counter in section 2.3.
+
+The stage registers carry, for each slot position, a tag with its kind
+(frame slot, first parity position, second parity position) and its data
+flag, and one valid bit for the advance. After a restart every stage
+register is cleared to invalid. The allocator's first advance is valid, so
+the first valid word reaches stage F on the sixth advance edge after the
+data path leaves reset (``FRONT_STAGES`` = 6 in the package ``dptx_pkg``). The
+RS encoders, scramblers and framers act only on valid advances. An invalid
+word at stage F is 32 zero bits without a header.
+
+The framer of lane l builds the sync header when it frames advance a = 0 of
+a block, which stage C holds at that edge. The flags of advances 1 to 3 of
+the block are then in the tags of stages R, X2 and X1, so the header costs
+no extra latency.
+
+4.2 Advance control
+-------------------
+
+``advance_control`` decides the advances. It models the fill of the lane
+gearboxes, which all hold the same fill, and registers the advance two
+cycles ahead: once in ``advance_control`` and once in one replica for each
+regional gate, placed next to that gate. The long wire from
+``advance_control`` to the replicas therefore has a whole cycle, and so has
+each replica's short path to its gate.
+
+A gearbox absorbs the word that stage F loaded at the previous edge and
+sends 20 bits at every edge. The word has 36 bits at the first advance of a
+lane block and 32 otherwise. The model advances whenever the gearbox would
+otherwise hold fewer than 20 bits at the edge after the word arrives, so the
+gearbox never runs short after the first word and holds at most 35 bits
+after an edge. In steady state this gives exactly 20 advances in every 33
+cycles.
+
+Every replica's enable is forced on while the data path is in reset. The
+lane gates take the advance only while their lane is active, and the gear
+gates run on every cycle while their lane is active. ``advance_control``
+also holds the free-running 24-bit cycle counter for the timestamps.
+
+4.3 Units
+---------
+
+Each unit is one module in one file.
+
+=================  =====  ===========================================================
+Unit               Count  Function
+=================  =====  ===========================================================
+stream_fifo        4      128-bit write port, two fifo_ram_128x64, Gray pointers
+stream_reader      4      three-word prefetch, 16-byte window at the stream's pointer
+packet_fifo        1      64-bit write port, one fifo_ram_64x64, Gray pointers
+packet_reader      1      prefetch and an 8-byte window at the packet pointer
+slot_allocator     1      slot table, accumulators, frame and FEC position, selects
+byte_crossbar      1      stage 1 in two source groups, then the merge (X1, X2)
+rs_encoder         2      encoder A on even link bytes, B on odd ones
+lane_scrambler     4      scrambler with the lane's seed (stage C)
+lane_framer        4      sync header ahead of each 16-byte block (stage F)
+lane_gearbox       4      framed words to one 20-bit word in every cycle
+advance_control    1      gearbox fill model, advance replicas, cycle counter
+csr_port           1      register port, pending configuration, reg_clk side
+csr_regs           1      status registers and the ls_clk side of the handshake
+=================  =====  ===========================================================
+
+Wrappers hold every cell that is not plain logic: ``fifo_ram_128x64`` and
+``fifo_ram_64x64`` (the kit's fakeregfile macros, with the project's own
+simulation models in models/), ``clock_gate`` (an ICG cell), ``sync_cell``
+(two-flop synchronizer) and ``reset_sync``.
+
+4.4 Crossbar
+------------
+
+Output link byte k = 4j + b of an advance is byte b of slot position j. A
+data slot that is the m-th slot of source i in this advance takes bytes
+4m + b of that source's window, with m at most j. Each output byte
+therefore selects among bytes b, 4 + b, ..., 4j + b of each 16-byte stream
+window, bytes b and 4 + b of the 8-byte packet window, and its own control
+byte (header or stuffing), that is at most 19 candidates. The byte order is
+the link order, and the lane mapping of section 2.1 is applied after the RS
+encoders, so the crossbar does not depend on L.
+
+Stage X1 is split into a north group (streams 0 and 1) and a south group
+(streams 2 and 3 and the packet channel), each placed beside its macros.
+Only the two partial 16-byte words with their select masks cross the die to
+the merge, and 128 bits cross from the merge to the lanes.
+
+4.5 Sources
+-----------
+
+Each stream FIFO holds 128 words of 16 bytes (2 KB) in two 128x64 macros:
+bytes 0 to 7 in ``u_ram_low`` and bytes 8 to 15 in ``u_ram_high``. The
+packet FIFO holds 64 words of 8 bytes in one 64x64 macro. The write side
+registers each accepted word and writes it to the macro on the next
+disp_clk edge. The pointers cross in Gray code through two-flop
+synchronizers. The read side is clocked by the source's regional gate, so it
+reads the macro only on advance edges.
+
+Each reader keeps three words ahead of its pointer, so a stream that owns
+every slot of an advance (16 bytes) is never short while its FIFO holds
+data, and reports to the allocator the words it fetches. The allocator keeps
+the exact byte count of each source and applies it to the grants of the
+same advance. This is a one-cycle loop inside the allocator.
+
+4.6 Configuration
+-----------------
+
+Writes to the slot table, the rates and the lane count land in a pending
+copy in the reg_clk domain. A write to COMMIT first checks the pending copy.
+A lane count other than 1, 2 or 4, or a table that breaks the packet rule,
+refuses the commit at once with COMMIT_STATUS set. Otherwise the pending
+copy is held stable and the ls_clk side is asked to apply it. The allocator
+loads it into its active copy on the first advance edge whose first slot
+position is frame slot 0, which at four lanes can take up to three frames,
+about 81 ns, and at one lane about 110 ns. Only then is the commit
+acknowledged, so a later write can never join it.
+
+A commit that changes the lane count restarts the link, as link training
+does. The data path then restarts as after an ls_clk reset with the new
+configuration kept, the five FIFOs are flushed and their ports not ready,
+and every lane starts at a lane-block and FEC-block boundary with fresh
+scrambler seeds. No stream data is sent during link training, so nothing of
+value is lost.
+
+4.7 Register handshake
+----------------------
+
+Accesses to status registers and to COMMIT cross to ls_clk through a
+four-phase handshake. The reg_clk side raises a request and holds the
+address, the data and the pending copy. The ls_clk side performs the access,
+raises its acknowledge and holds the read data. The reg_clk side takes the
+read data, drops its request and, once the acknowledge has fallen,
+acknowledges the port.
+
+A reset of either side must neither hang the port nor acknowledge an access
+with stale data. The handshake therefore behaves as follows.
+
+* The reg_clk side sees the ls_clk side's reset through a synchronizer. If
+  the ls_clk side is reset while a request is waiting, the reg_clk side drops
+  the request and issues it again once the ls_clk side has been out of reset
+  and its acknowledge low for 2 reg_clk cycles. A commit is then applied to
+  the cleared active configuration and a status read returns a fresh value.
+* After its own reset the ls_clk side keeps its acknowledge low and waits for
+  the request to be low before it takes a new one. The reg_clk side never
+  raises a request until the ls_clk side has been out of reset and its
+  acknowledge low for 2 reg_clk cycles, which is longer than the ls_clk side
+  needs to see the request low.
+* A reg_clk reset does not abandon an access that has reached the ls_clk
+  side. The reg_clk side keeps its request and the pending copy until the
+  acknowledge arrives, then drops the request, waits for the acknowledge to
+  fall, clears the pending copy if its reset was seen, and only then accepts
+  port accesses again. If the ls_clk side is also reset meanwhile, the access
+  is dropped.
+* An access that was acknowledged before a reset keeps its outcome.
+
+5 Floorplan and clocking
+========================
+
+5.1 Outline
+-----------
+
+The outline is 1.5 times taller than wide and sized for 48% starting
+utilization (standard cells, taps and macros over the core). The macros
+occupy 2,481 um2: eight 8.36 x 33.6 um and one 8.36 x 28.0 um. The flow sizes
+the core from the synthesized cell area, and the outline is frozen with the
+RTL.
+
+5.2 Bands
+---------
+
+The plan follows the data flow from west to east, as the table below shows.
+
+==========================  ========================================================
+Band from west              Contents
+==========================  ========================================================
+west edge strip, >= 16 um   port registers of streams, packets and register port,
+                            reset synchronizers; short rows at the macro column ends
+                            blocked so that every row has taps
+macro columns, about 35 um  two columns of SRAMs facing their pins into a shared
+                            channel, which holds the FIFO logic and the macros' hold
+                            buffers; each stream's two macros level with its pins,
+                            the packet macro at the south end
+crossbar stage 1            north group (streams 0, 1), south group (2, 3, packets)
+centre                      allocator, advance control, merge, register ls_clk side
+centre east                 RS encoders
+east                        four lane bands, lane 0 in the north, each with its
+                            scrambler, framer and gearbox beside its PHY pins
+==========================  ========================================================
+
+A third of the M7 tracks are reserved for the top's display buses as
+full-height vertical bands whose widths add up to a third of the core width.
+No signal, clock or power shape of the block enters them.
+
+5.3 Clock trunk and regional gates
+----------------------------------
+
+ls_clk is distributed by a planned trunk from the ls_clk pin on the east edge
+to the block centre and then in an H to tap points in the four quadrants,
+routed on M5 and M6 with double width and spacing. Every regional gate sits
+at a tap, beside its region, so that every gate sees the clock with the same
+trunk delay. The tree builder makes a local tree below each gate.
+
+The regional gates are listed below with their enables.
+
+=================================  ==========================  ================================
+Gate                               Enable                      Contents
+=================================  ==========================  ================================
+u_gate_stream0 to 3                advance                     stream reader, read clock of
+                                                               its two macros
+u_gate_packet                      advance                     packet reader, packet macro read
+u_gate_alloc                       advance                     allocator, active configuration
+u_gate_xbar_north, _south, _merge  advance                     crossbar stages
+u_gate_rs                          advance                     both RS encoders
+u_gate_lane0_front to 3            advance and lane active     scrambler, framer
+u_gate_lane0_gear to 3             lane active                 gearbox, PHY output register
+=================================  ==========================  ================================
+
+Every enable is also forced on while the data path is in reset. Only advance
+control with its replicas, the ls_clk side of the register port, the active
+lane count, ``phy_lane_active`` and the synchronizers are free-running. They
+must stay under 15% of the ls_clk flip-flops, and hang on branches whose
+delay matches a gate and its local tree.
+
+The ls_clk budget at SS is 170 ps for the trunk, 35 ps for the gate and 105
+ps for the local tree, 310 ps in all against the limit of 350 ps. Skew is
+budgeted as 15 ps between taps, 35 ps inside a region and a 30 ps lead for
+the SRAM clock pins, 80 ps in all. Synthesis may add fine-grained gates below
+the regional ones. Each then replaces the last buffer level, is a strong
+cell driving at most about 32 flip-flops, and its output net is listed for
+the tree builder.
+
+5.4 Power
+---------
+
+Signals route on M2 to M7. The grid has followpin rails on M1 and M2, narrow
+straps on M5 and M6 and wide straps on M8 (horizontal) and M9 (vertical).
+The block's supply pins are its M9 straps. The SRAMs' M4 rails join the M5
+straps over them. The static drop must stay within 3% on each rail, with 5
+mW for each macro added to the workload's power.
+
+6 Scan
+======
+
+Every flip-flop is a scan flip-flop. There are 16 chains, none of which mixes
+clock domains or ends on a synchronizer's first stage, stitched by location
+after global placement. ASAP7's scan flip-flop has only an inverted output,
+so the chains invert, and the scan-shift simulation accounts for it.
