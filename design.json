@@ -24,28 +24,83 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "ls_clk",   "period_ns": 1.0,  "target_ns": 1.0},
-    {"port": "disp_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "reg_clk",  "period_ns": 4.0,  "target_ns": 4.0}
+    {
+      "port": "ls_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "disp_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "ls_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "ls_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "disp_rst_n", "active": "low", "sync": false},
-    {"port": "reg_rst_n",  "active": "low", "sync": false}
+    {
+      "port": "disp_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "dptx_tb",
-    "files": ["tb/dptx_model.sv", "tb/dptx_tb.sv"],
+    "files": [
+      "tb/dptx_model.sv",
+      "tb/dptx_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=lanes",
+      "+test=ls_reset",
+      "+test=disp_reset",
+      "+test=reg_reset",
+      "+test=commits",
+      "+test=fifo",
+      "+test=packets",
+      "+test=registers",
+      "+test=mixed +seed=1",
+      "+test=mixed +seed=2",
+      "+test=mixed +seed=3"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/dptx_model.sv",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/dptx_func.sdc", "constraints/dptx_shift.sdc"]},
-  "goal": {"figure": "bench_coded_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/dptx_func.sdc",
+      "constraints/dptx_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_coded_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -74,7 +74,8 @@ module lane_gearbox (
   // Fill model check
   // ======================================================================
 
-  assert property (@(posedge clk) disable iff (datapath_reset) absorb |-> fill < 4'(PHY_NIBBLES))
+  // Held off until the reset has given the fill a known value
+  assert property (@(posedge clk) disable iff (datapath_reset !== 1'b0) absorb |-> fill < 4'(PHY_NIBBLES))
     else $error("lane_gearbox: word absorbed at a fill of %0d bits", 4 * fill);
 
 endmodule
