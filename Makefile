@@ -1,0 +1,162 @@
+# ======================================================================
+# Makefile
+# Synthesis, placement and flow checks of dptx
+# ======================================================================
+
+PROJECT_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_DIR     := $(PROJECT_DIR)/build/flow
+DESIGN_NAME  := dptx
+FLOW_VARIANT ?= base
+NUM_CORES    ?= 8
+FLOW_HOME    ?= /opt/orfs/flow
+
+# Sources in the order of the design description
+RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))')
+SDC_FUNC     := $(PROJECT_DIR)/constraints/dptx_func.sdc
+
+.DEFAULT_GOAL := ci-flow
+
+include $(PROJECT_DIR)/tools/tools.mk
+
+# ----------------------------------------------------------------------
+# Flow
+# ----------------------------------------------------------------------
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on the command
+# line. Scan flops stay usable for sizing after the swap, and ICGx1 is
+# barred because it adds up to 150 ps of clock insertion.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICGx1_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+         PROJECT_DIR=$(PROJECT_DIR) \
+         WORK_HOME=$(FLOW_DIR) \
+         FLOW_VARIANT=$(FLOW_VARIANT) \
+         NUM_CORES=$(NUM_CORES) \
+         OPENROAD_EXE=$(OPENROAD_EXE) \
+         SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
+         DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+RESULTS_DIR := $(FLOW_DIR)/results/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT)
+LOG_DIR     := $(FLOW_DIR)/logs/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT)
+REPORTS_DIR := $(FLOW_DIR)/reports/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT)
+PLACED_DEF  := $(RESULTS_DIR)/3_3_place_gp.def
+CHECK_DIR   := $(FLOW_DIR)/checks/$(FLOW_VARIANT)
+
+flow_setting = $(shell $(ORFS) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
+
+# Each setting is asked for once, when first used
+cached_setting = $(eval $(1) := $(2))$($(1))
+SLOW_LIB_FILES = $(call cached_setting,SLOW_LIB_FILES,$(call flow_setting,SLOW_LIB_FILES))
+FLOW_LEFS      = $(call cached_setting,FLOW_LEFS,$(foreach name,TECH_LEF SC_LEF ADDITIONAL_LEFS,$(call flow_setting,$(name))))
+
+# ----------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------
+
+.PHONY: synth place check-constraints check-constraints-func check-constraints-shift check-floorplan check-floorplan-faults check-constraints-faults check-place-faults early equiv ci-flow clean-flow
+
+synth: $(SYNTH_NETLIST)
+	@grep " cells$$" $(SYNTH_DIR)/cell_usage.rpt
+
+# Each run starts again from the netlist. The -o options stop the
+# platform flow from synthesizing again.
+place: $(SYNTH_NETLIST)
+	rm -rf $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR) $(FLOW_DIR)/objects/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT)
+	mkdir -p $(RESULTS_DIR)
+	cp $(SYNTH_NETLIST) $(RESULTS_DIR)/1_2_yosys.v
+	cp $(SDC_FUNC) $(RESULTS_DIR)/1_2_yosys.sdc
+	$(ORFS) -o $(RESULTS_DIR)/1_2_yosys.v -o $(RESULTS_DIR)/1_2_yosys.sdc \
+	  $(RESULTS_DIR)/3_3_place_gp.odb > $(FLOW_DIR)/place_$(FLOW_VARIANT).log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/place_$(FLOW_VARIANT).log; exit 1; }
+	grep -h "^CHECK" $(LOG_DIR)/3_3_place_gp.log
+	$(MAKE) --no-print-directory -j2 check-constraints
+
+# Both modes' constraints on the placed design, in fresh sessions
+check-constraints: check-constraints-func check-constraints-shift
+
+define check_mode
+check-constraints-$(1):
+	mkdir -p $$(CHECK_DIR)
+	env DESIGN_NAME=$$(DESIGN_NAME) LEF_FILES="$$(FLOW_LEFS)" LIB_FILES="$$(SLOW_LIB_FILES)" \
+	    REPORT_FILE=$$(CHECK_DIR)/check_setup_$(1).rpt DEF_FILE=$$(PLACED_DEF) \
+	    SDC_FILE=$$(PROJECT_DIR)/constraints/dptx_$(1).sdc MODE=$(1) \
+	  openroad -exit -no_splash $$(PROJECT_DIR)/scripts/check_constraints.tcl \
+	  > $$(CHECK_DIR)/constraints_$(1).log 2>&1; \
+	  status=$$$$?; grep -h "^CHECK" $$(CHECK_DIR)/constraints_$(1).log; exit $$$$status
+endef
+$(foreach mode,func shift,$(eval $(call check_mode,$(mode))))
+
+FLOORPLAN_CHECK = env DESIGN_NAME=$(DESIGN_NAME) LEF_FILES="$(FLOW_LEFS)" \
+	    MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) \
+	    MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
+	    TARGET_UTILIZATION=$(call flow_setting,TARGET_UTILIZATION) \
+	    TARGET_ASPECT_RATIO=$(call flow_setting,TARGET_ASPECT_RATIO) \
+	    WEST_STRIP_WIDTH=$(call flow_setting,WEST_STRIP_WIDTH) \
+	    MACRO_ROWS_HALO_X=$(call flow_setting,MACRO_ROWS_HALO_X) \
+	    STARTING_DEF=$(RESULTS_DIR)/2_4_floorplan_pdn.def
+FLOORPLAN_SCRIPT = openroad -exit -no_splash $(PROJECT_DIR)/scripts/check_floorplan.tcl
+
+check-floorplan:
+	mkdir -p $(CHECK_DIR)
+	$(FLOORPLAN_CHECK) DEF_FILE=$(PLACED_DEF) $(FLOORPLAN_SCRIPT) > $(CHECK_DIR)/floorplan.log 2>&1; \
+	  status=$$?; grep -h -E "^(PASS|FAIL|NOTE)" $(CHECK_DIR)/floorplan.log; exit $$status
+
+# The check must fail on a placed design with known faults: it passes
+# only if every fault in the case is reported.
+FAULT_CASE := $(PROJECT_DIR)/tests/cases/floorplan_faults
+check-floorplan-faults:
+	mkdir -p $(CHECK_DIR)
+	env LEF_FILES="$(FLOW_LEFS)" DEF_FILE=$(PLACED_DEF) FAULTY_DEF=$(CHECK_DIR)/faulty.def \
+	  openroad -exit -no_splash $(FAULT_CASE).tcl > $(CHECK_DIR)/faulty_write.log 2>&1
+	if $(FLOORPLAN_CHECK) DEF_FILE=$(CHECK_DIR)/faulty.def $(FLOORPLAN_SCRIPT) > $(CHECK_DIR)/faulty.log 2>&1; then \
+	  echo "check_floorplan passed a faulty floorplan"; exit 1; fi
+	grep -h "^FAIL" $(CHECK_DIR)/faulty.log
+	for item in $$(grep -v "^#" $(FAULT_CASE).expected); do \
+	  grep -q "^FAIL $$item" $(CHECK_DIR)/faulty.log \
+	    || { echo "fault not reported: $$item"; exit 1; }; \
+	done
+	@echo "check_floorplan reported every fault of the case"
+
+# The constraint check must fail on constraints with known gaps
+CONSTRAINT_CASE := $(PROJECT_DIR)/tests/cases/constraints_faults
+check-constraints-faults:
+	mkdir -p $(CHECK_DIR)
+	if env LEF_FILES="$(FLOW_LEFS)" LIB_FILES="$(SLOW_LIB_FILES)" MODE=faults \
+	     REPORT_FILE=$(CHECK_DIR)/check_setup_faults.rpt DEF_FILE=$(PLACED_DEF) SDC_FILE=$(CONSTRAINT_CASE).sdc \
+	     openroad -exit -no_splash $(PROJECT_DIR)/scripts/check_constraints.tcl > $(CHECK_DIR)/constraints_faults.log 2>&1; then \
+	  echo "check_constraints passed faulty constraints"; exit 1; fi
+	grep -h "^CHECK FAIL" $(CHECK_DIR)/constraints_faults.log
+	for item in $$(grep -v "^#" $(CONSTRAINT_CASE).expected); do \
+	  grep -q "^CHECK FAIL faults $$item" $(CHECK_DIR)/constraints_faults.log \
+	    || { echo "fault not reported: $$item"; exit 1; }; \
+	done
+	@echo "check_constraints reported every fault of the case"
+
+# The stage checks after global placement must stop the flow on an
+# illegal macro and an open supply pin
+PLACE_CASE := $(PROJECT_DIR)/tests/cases/place_faults
+check-place-faults:
+	rm -rf $(CHECK_DIR)/place_faults
+	mkdir -p $(CHECK_DIR)/place_faults
+	if env LIB_FILES="$(SLOW_LIB_FILES)" PLACED_DB=$(RESULTS_DIR)/3_3_place_gp.odb \
+	     PLACED_SDC=$(RESULTS_DIR)/2_floorplan.sdc FAULT_DIR=$(CHECK_DIR)/place_faults \
+	     PROJECT_DIR=$(PROJECT_DIR) PLAN_TCL=$(PROJECT_DIR)/flow/plan.tcl \
+	     $(OPENROAD_EXE) -exit $(PLACE_CASE).tcl > $(CHECK_DIR)/place_faults.log 2>&1; then \
+	  echo "the stage checks passed a faulty placement"; exit 1; fi
+	grep -h "^CHECK FAIL" $(CHECK_DIR)/place_faults.log
+	for item in $$(grep -v "^#" $(PLACE_CASE).expected); do \
+	  grep -q "^CHECK FAIL $$item" $(CHECK_DIR)/place_faults.log \
+	    || { echo "fault not reported: $$item"; exit 1; }; \
+	done
+	@echo "the stage checks reported every fault of the case"
+
+early:
+	cd $(PROJECT_DIR) && signoff run signoff/dptx.toml --early $(PLACED_DEF)
+
+equiv: equiv-run
+
+ci-flow: synth place check-constraints-faults check-place-faults check-floorplan check-floorplan-faults early equiv
+
+clean-flow:
+	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects $(FLOW_DIR)/checks

@@ -1,0 +1,86 @@
+# ======================================================================
+# config.mk
+# Flow settings for dptx on asap7
+# ======================================================================
+
+PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# ----------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = dptx
+export DESIGN_NICKNAME  = dptx
+export VERILOG_FILES    = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE         = $(PROJECT_DIR)/constraints/dptx_func.sdc
+
+# The shift paths join repair once the chains are stitched
+export SCAN_EN_FREE    ?= 0
+
+# ----------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------
+
+# Synthesis and repair mix LVT and RVT; the first gives the taps, ties and
+# clock buffers. SLVT is left out, which keeps its share under the
+# specification's 25% until repair needs it.
+export ASAP7_USE_VT     = LVT RVT
+export CORNER           = WC
+export CORNERS          = slow fast
+
+MACRO_NAMES             = fakeregfile_128x64 fakeregfile_64x64
+export ADDITIONAL_LEFS  = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS  = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY  = fake.*
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# The floorplan step sizes the core from the synthesized netlist
+export TARGET_UTILIZATION  = 48
+export TARGET_ASPECT_RATIO = 1.5
+export CORE_MARGIN         = 2.16
+export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/core_size.tcl
+export FOOTPRINT_TCL       = $(PROJECT_DIR)/flow/pin_placement.tcl
+export PIN_LAYER_H         = M4
+export PIN_LAYER_V         = M5
+export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scan_swap.tcl
+
+# Plan geometry shared by the pin, macro, band and tap scripts
+export PLAN_TCL            = $(PROJECT_DIR)/flow/plan.tcl
+export WEST_STRIP_WIDTH    = 18
+export MACRO_CHANNEL_WIDTH = 18.36
+
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_placement.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export TAPCELL_TCL         = $(PROJECT_DIR)/flow/tapcell.tcl
+export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
+export PRE_PDN_TCL         = $(PROJECT_DIR)/flow/m7_bands.tcl
+export POST_PDN_TCL        = $(PROJECT_DIR)/flow/floorplan_def.tcl
+
+# Buffers from synthesis go before the core is sized, as the placer
+# would take them out anyway.
+export REMOVE_ABC_BUFFERS  = 1
+
+# ----------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/place_checks.tcl

@@ -1,0 +1,690 @@
+# ======================================================================
+# check_floorplan.tcl
+# Placed design against the floorplan and scan targets
+# ======================================================================
+
+# The placed DEF (DEF_FILE), the floorplan DEF (STARTING_DEF), LEF_FILES
+# and the flow settings come from the environment. Each target prints
+# PASS, FAIL or NOTE, and any FAIL makes the exit status 1.
+
+set failures 0
+
+# The specification's targets
+set target_utilization 48.0
+set target_aspect      1.5
+set least_west_strip   16.0
+set tap_reach          30.0
+set least_row          14.0
+set most_slvt          25.0
+
+proc verdict {name ok detail} {
+  global failures
+  if {$ok} {
+    puts "PASS $name: $detail"
+  } else {
+    puts "FAIL $name: $detail"
+    incr failures
+  }
+}
+
+proc note {name detail} {
+  puts "NOTE $name: $detail"
+}
+
+set placed_def $::env(DEF_FILE)
+if {$placed_def eq "" || ![file exists $placed_def]} {
+  puts "FAIL input: no placed DEF given or found ($placed_def)"
+  exit 1
+}
+
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+
+# ----------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------
+
+proc um {value} {
+  return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+proc is_tap {master} {
+  return [expr {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}
+                || [string match TAPCELL* [$master getName]]}]
+}
+
+# Cells, taps and macros over the core, in percent
+proc utilization {block} {
+  set core [$block getCoreArea]
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER}} {
+      continue
+    }
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  }
+  return [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
+}
+
+# The register file macros by stream: {instance stream half}
+proc register_files {block} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    if {[regexp {u_stream_fifo([0-3])\W.*u_ram_(low|high)\W} $name -> stream half]} {
+      lappend found [list $inst $stream $half]
+    } elseif {[regexp {u_packet_fifo\W.*u_ram\W} $name]} {
+      lappend found [list $inst packet single]
+    } else {
+      lappend found [list $inst unknown unknown]
+    }
+  }
+  return $found
+}
+
+# ----------------------------------------------------------------------
+# Starting utilization
+# ----------------------------------------------------------------------
+
+# Taken from the floorplan after taps, grid and scan swap, before the
+# placer adds port buffers and repairs; the placed figure is noted.
+set target $target_utilization
+if {[info exists ::env(STARTING_DEF)] && [file exists $::env(STARTING_DEF)]} {
+  read_def $::env(STARTING_DEF)
+  set starting [utilization [ord::get_db_block]]
+  verdict utilization [expr {abs($starting - $target) <= 1.0}] \
+    [format "%.2f%% at the start of placement (target %.0f%% +-1)" $starting $target]
+  odb::dbChip_destroy [[ord::get_db] getChip]
+} else {
+  verdict utilization 0 "no floorplan DEF to measure the starting utilization"
+}
+
+read_def $placed_def
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+note utilization_placed [format "%.2f%% after global placement" [utilization $block]]
+
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+set core_w  [expr {$core_x1 - $core_x0}]
+set core_h  [expr {$core_y1 - $core_y0}]
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+set aspect [expr {$core_h / $core_w}]
+verdict aspect [expr {abs($aspect - $target_aspect) <= 0.01}] \
+  [format "core %.3f x %.3f um, height over width %.3f (target %.2f)" $core_w $core_h $aspect $target_aspect]
+
+# The flow's own settings aim at the same targets
+set faults {}
+foreach {name value} [list TARGET_UTILIZATION $target_utilization TARGET_ASPECT_RATIO $target_aspect] {
+  if {abs($::env($name) - $value) > 1e-6} {
+    lappend faults "$name is $::env($name), not $value"
+  }
+}
+if {$::env(WEST_STRIP_WIDTH) < $least_west_strip} {
+  lappend faults "WEST_STRIP_WIDTH is $::env(WEST_STRIP_WIDTH), under $least_west_strip"
+}
+verdict flow_settings [expr {[llength $faults] == 0}] \
+  [expr {[llength $faults] ? [join $faults "; "] : "utilization, aspect ratio and west strip as specified"}]
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+set macros [register_files $block]
+set faults {}
+set column {}
+foreach entry $macros {
+  lassign $entry inst stream half
+  if {$stream eq "unknown"} {
+    lappend faults "[$inst getName] belongs to no FIFO"
+  }
+  set box [$inst getBBox]
+  dict set column [$inst getName] [expr {($stream eq "packet" || $half eq "low") ? "west" : "east"}]
+}
+verdict macro_count [expr {[llength $macros] == 9 && [llength $faults] == 0}] \
+  "[llength $macros] register file macros (9 planned) [join $faults {; }]"
+
+# Columns: the low halves and the packet macro west, the high halves
+# east, one shared channel between them
+set west_x1 -1e9
+set east_x0 1e9
+set west_x0 1e9
+foreach entry $macros {
+  lassign $entry inst stream half
+  set box [$inst getBBox]
+  if {[dict get $column [$inst getName]] eq "west"} {
+    set west_x0 [expr {min($west_x0, [um [$box xMin]])}]
+    set west_x1 [expr {max($west_x1, [um [$box xMax]])}]
+  } else {
+    set east_x0 [expr {min($east_x0, [um [$box xMin]])}]
+  }
+}
+set strip [expr {$west_x0 - $core_x0}]
+verdict west_strip [expr {$strip >= $least_west_strip}] \
+  [format "%.2f um from the west core edge to the macros (at least %.0f)" $strip $least_west_strip]
+set channel [expr {$east_x0 - $west_x1}]
+verdict channel [expr {$channel > 0}] [format "%.2f um between the macro columns" $channel]
+
+# Each macro faces its pins into the channel: the centre of its signal
+# pins lies on the channel side of its own centre.
+set faults {}
+foreach entry $macros {
+  lassign $entry inst stream half
+  set box [$inst getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set sum 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set sum [expr {$sum + ([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+    incr count
+  }
+  set pins [expr {$count ? $sum / $count : $centre}]
+  set side [dict get $column [$inst getName]]
+  if {($side eq "west" && $pins <= $centre) || ($side eq "east" && $pins >= $centre)} {
+    lappend faults "[$inst getName] ([$inst getOrient]) faces its pins away from the channel"
+  }
+}
+verdict macro_orientation [expr {[llength $faults] == 0}] \
+  [expr {[llength $faults] ? [join $faults "; "] : "every macro faces its pins into the channel"}]
+
+# Each stream's two macros level across the channel, streams 0 to 3
+# from north to south, the packet macro at the south end of its column
+set faults {}
+set levels {}
+foreach entry $macros {
+  lassign $entry inst stream half
+  dict lappend levels $stream [um [[$inst getBBox] yMin]]
+}
+for {set stream 0} {$stream < 4} {incr stream} {
+  if {![dict exists $levels $stream] || [llength [dict get $levels $stream]] != 2} {
+    lappend faults "stream $stream lacks a macro"
+    continue
+  }
+  lassign [dict get $levels $stream] first second
+  if {abs($first - $second) > 0.01} {
+    lappend faults [format "stream %d macros at %.2f and %.2f um" $stream $first $second]
+  }
+  if {$stream > 0 && [dict exists $levels [expr {$stream - 1}]]
+      && [lindex [dict get $levels [expr {$stream - 1}]] 0] <= $first} {
+    lappend faults "stream $stream is not south of stream [expr {$stream - 1}]"
+  }
+}
+if {[dict exists $levels packet] && [dict exists $levels 3]} {
+  if {[lindex [dict get $levels packet] 0] >= [lindex [dict get $levels 3] 0]} {
+    lappend faults "the packet macro is not at the south end"
+  }
+} else {
+  lappend faults "no packet macro"
+}
+verdict macro_plan [expr {[llength $faults] == 0}] \
+  [expr {[llength $faults] ? [join $faults "; "] : "streams 0 to 3 from north, pairs level, packet macro south"}]
+
+# ----------------------------------------------------------------------
+# Keep-outs and rows
+# ----------------------------------------------------------------------
+
+# The halo around each macro holds no row and is covered by a placement
+# blockage. Cells are held to it once they are legal; before that the
+# placer's overlap is only noted.
+set halo [expr {double($::env(MACRO_ROWS_HALO_X))}]
+set keepouts {}
+foreach entry $macros {
+  set box [[lindex $entry 0] getBBox]
+  lappend keepouts [list [expr {max($core_x0, [um [$box xMin]] - $halo)}] [expr {max($core_y0, [um [$box yMin]] - $halo)}] \
+                         [expr {min($core_x1, [um [$box xMax]] + $halo)}] [expr {min($core_y1, [um [$box yMax]] + $halo)}]]
+}
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 - 1e-3 && $bx0 + 1e-3 < $ax1 && $ay0 < $by1 - 1e-3 && $by0 + 1e-3 < $ay1}]
+}
+proc covers {outer inner} {
+  lassign $outer ox0 oy0 ox1 oy1
+  lassign $inner ix0 iy0 ix1 iy1
+  return [expr {$ox0 <= $ix0 + 1e-3 && $oy0 <= $iy0 + 1e-3 && $ox1 >= $ix1 - 1e-3 && $oy1 >= $iy1 - 1e-3}]
+}
+set faults {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set rect [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  foreach keepout $keepouts {
+    if {[overlaps $rect $keepout]} {
+      lappend faults "row [$row getName] enters a macro halo"
+      break
+    }
+  }
+}
+set blockages {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend blockages [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+foreach keepout $keepouts {
+  set covered 0
+  foreach blockage $blockages {
+    if {[covers $blockage $keepout]} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    lappend faults [format "no placement blockage over the halo at %.1f %.1f" {*}[lrange $keepout 0 1]]
+  }
+}
+
+set row_step  [[[lindex [$block getRows] 0] getSite] getHeight]
+set legal     1
+set intruders {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {([$box yMin] - [$core yMin]) % $row_step} {
+    set legal 0
+  }
+  set rect [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  foreach keepout $keepouts {
+    if {[overlaps $rect $keepout]} {
+      lappend intruders [$inst getName]
+      break
+    }
+  }
+}
+if {$legal} {
+  lappend faults {*}[lmap name [lrange $intruders 0 4] {format "cell %s in a macro halo" $name}]
+} else {
+  note keepout_cells [format "%d cells overlap a macro halo before legalization" [llength $intruders]]
+}
+verdict keepout [expr {[llength $faults] == 0}] \
+  [expr {[llength $faults] ? [join [lrange $faults 0 5] "; "] : [format "%.1f um halos free of rows and blocked for placement" $halo]}]
+
+set short {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[um [$box dx]] < $least_row} {
+    lappend short [format "%s (%.2f um)" [$row getName] [um [$box dx]]]
+  }
+}
+verdict short_rows [expr {[llength $short] == 0}] \
+  "[llength [$block getRows]] rows, [llength $short] under $least_row um [lrange $short 0 4]"
+
+# ----------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------
+
+# Every cell's centre within 30 um of a tap in the row under it, and
+# every row with a tap. Before legalization a cell counts in the row
+# that holds its centre.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set taps {}
+foreach inst [$block getInsts] {
+  if {[is_tap [$inst getMaster]]} {
+    set box [$inst getBBox]
+    dict lappend taps [$box yMin] [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  }
+}
+set limit [expr {$tap_reach * [$tech getDbUnitsPerMicron]}]
+set far {}
+set worst 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [is_tap $master] || ![$inst isPlaced]} {
+    continue
+  }
+  incr cells
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {[$core yMin] + $row_height * int((([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $row_height)}]
+  set nearest 1e12
+  if {[dict exists $taps $y]} {
+    foreach tap [dict get $taps $y] {
+      set nearest [expr {min($nearest, abs($tap - $x))}]
+    }
+  }
+  if {$nearest < 1e12} {
+    set worst [expr {max($worst, $nearest)}]
+  }
+  if {$nearest > $limit} {
+    lappend far [$inst getName]
+  }
+}
+set bare 0
+foreach row [$block getRows] {
+  if {![dict exists $taps [[$row getBBox] yMin]]} {
+    incr bare
+  }
+}
+verdict taps [expr {[llength $far] == 0 && $bare == 0}] \
+  [format "%d of %d cells beyond 30 um of a tap in their row (worst %.1f um), %d rows without a tap %s" \
+    [llength $far] $cells [um $worst] $bare [lrange $far 0 4]]
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+
+# PHY lane N in the N-th quarter of the east edge from the north, ls_clk
+# east, every other port west; each stream level with its macros
+set die_x0 [um [$die xMin]]
+set die_x1 [um [$die xMax]]
+set die_y0 [um [$die yMin]]
+set die_y1 [um [$die yMax]]
+set quarter [expr {($die_y1 - $die_y0) / 4.0}]
+set faults {}
+set counted 0
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr counted
+  set name [$bterm getName]
+  set box  [$bterm getBBox]
+  set x    [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+  set y    [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+  set side [expr {abs($x - $die_x0) < 1.0 ? "west" : (abs($x - $die_x1) < 1.0 ? "east" : "other")}]
+  set lane ""
+  if {[regexp {^phy([0-3])_word} $name -> lane] || [regexp {^phy_lane_active\[([0-3])\]} $name -> lane]} {
+    set top [expr {$die_y1 - $lane * $quarter}]
+    if {$side ne "east" || $y > $top || $y < $top - $quarter} {
+      lappend faults [format "%s at %.1f %.1f is not in quarter %d of the east edge" $name $x $y $lane]
+    }
+  } elseif {$name eq "ls_clk"} {
+    if {$side ne "east"} {
+      lappend faults "ls_clk is on the $side edge"
+    }
+  } elseif {$side ne "west"} {
+    lappend faults [format "%s at %.1f %.1f is not on the west edge" $name $x $y]
+  } elseif {[regexp {^stream([0-3])_} $name -> stream] || [regexp {^(packet)_} $name -> stream]} {
+    set inside 0
+    foreach entry $macros {
+      lassign $entry inst macro_stream half
+      set mbox [$inst getBBox]
+      if {$macro_stream eq $stream && $y >= [um [$mbox yMin]] && $y <= [um [$mbox yMax]]} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      lappend faults [format "%s at y %.1f is not level with its macros" $name $y]
+    }
+  }
+}
+verdict pins [expr {[llength $faults] == 0}] \
+  [expr {[llength $faults] ? "[llength $faults] misplaced: [join [lrange $faults 0 5] {; }]" : "$counted pins on their sides"}]
+
+# ----------------------------------------------------------------------
+# M7 bands
+# ----------------------------------------------------------------------
+
+# Full-height M7 blockages whose widths add up to a third of the core
+# width, with no shape of the block on M7, V6 or V7 inside them
+set m7 [$tech findLayer M7]
+set bands {}
+set total 0.0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] ne $m7} {
+    continue
+  }
+  lappend bands [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set total [expr {$total + [um [expr {[$box xMax] - [$box xMin]}]]}]
+}
+set pitch [um [$m7 getPitch]]
+set faults {}
+foreach band $bands {
+  lassign $band x0 y0 x1 y1
+  if {$y0 > [$die yMin] || $y1 < [$die yMax]} {
+    lappend faults [format "band at %.2f um does not span the die" [um $x0]]
+  }
+}
+set wanted [expr {$core_w / 3.0}]
+if {abs($total - $wanted) > $pitch * max(1, [llength $bands])} {
+  lappend faults [format "bands add up to %.3f um, a third of the core is %.3f um" $total $wanted]
+}
+if {[llength $bands] == 0} {
+  lappend faults "no M7 band"
+}
+verdict m7_bands [expr {[llength $faults] == 0}] \
+  [expr {[llength $faults] ? [join $faults "; "] : [format "%d band(s), %.3f um of %.3f um core width" [llength $bands] $total $core_w]}]
+
+proc in_band {bands x0 y0 x1 y1} {
+  foreach band $bands {
+    lassign $band bx0 by0 bx1 by1
+    if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+set intruders {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$box getTechLayer] getName]]
+      }
+      if {"M7" ni $layers} {
+        continue
+      }
+      if {[in_band $bands [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        lappend intruders [format "%s %s at %.2f %.2f" [$net getName] [join $layers -] [um [$box xMin]] [um [$box yMin]]]
+      }
+    }
+  }
+}
+
+# Signal routing, where there is any, is read from the DEF's NETS
+# section: each segment's layer and points
+proc signal_segments {def_file} {
+  set segments {}
+  set stream [open $def_file]
+  set inside 0
+  while {[gets $stream line] >= 0} {
+    if {!$inside} {
+      set inside [regexp {^NETS } $line]
+      continue
+    }
+    if {[regexp {^END NETS} $line]} {
+      break
+    }
+    if {![regexp {(?:ROUTED|NEW) (\S+) (.*)$} $line -> layer rest]} {
+      continue
+    }
+    set points {}
+    set last {0 0}
+    foreach {-> x y} [regexp -all -inline {\( (\S+) (\S+)(?: \S+)? \)} $rest] {
+      set x [expr {$x eq "*" ? [lindex $last 0] : $x}]
+      set y [expr {$y eq "*" ? [lindex $last 1] : $y}]
+      set last [list $x $y]
+      lappend points $x $y
+    }
+    lappend segments [list $layer $points]
+  }
+  close $stream
+  return $segments
+}
+set segments [signal_segments $placed_def]
+foreach segment $segments {
+  lassign $segment layer points
+  if {$layer ne "M7" || [llength $points] < 2} {
+    continue
+  }
+  set xs [lmap {x y} $points {set x}]
+  set ys [lmap {x y} $points {set y}]
+  if {[in_band $bands [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+                      [expr {[tcl::mathfunc::max {*}$xs] + 1}] [expr {[tcl::mathfunc::max {*}$ys] + 1}]]} {
+    lappend intruders "signal wire on M7 at [lrange $points 0 1]"
+  }
+}
+verdict m7_band_shapes [expr {[llength $intruders] == 0}] \
+  "[llength $intruders] block shapes on M7, V6 or V7 inside the bands [lrange $intruders 0 4]"
+
+# ----------------------------------------------------------------------
+# Routing layers and supply
+# ----------------------------------------------------------------------
+
+set faults {}
+if {$::env(MIN_ROUTING_LAYER) ne "M2" || $::env(MAX_ROUTING_LAYER) ne "M7"} {
+  lappend faults "flow routes signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), not M2 to M7"
+}
+set top_level [[$tech findLayer M7] getRoutingLevel]
+foreach bterm [$block getBTerms] {
+  set power [expr {[[$bterm getNet] getSigType] in {POWER GROUND}}]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      if {$power && [$layer getName] ne "M9"} {
+        lappend faults "supply pin [$bterm getName] on [$layer getName]"
+      } elseif {!$power && [$layer getRoutingLevel] > $top_level} {
+        lappend faults "signal pin [$bterm getName] on [$layer getName]"
+      }
+    }
+  }
+}
+set grid_layers {}
+foreach net [$block getNets] {
+  set power [expr {[$net getSigType] in {POWER GROUND}}]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set name [[$box getTechLayer] getName]
+      if {$name in {M8 M9}} {
+        if {!$power} {
+          lappend faults "signal net [$net getName] has a special wire on $name"
+        } else {
+          dict set grid_layers $name 1
+        }
+      }
+    }
+  }
+}
+foreach segment $segments {
+  lassign $segment layer points
+  set tech_layer [$tech findLayer $layer]
+  if {$tech_layer ne "NULL" && [$tech_layer getType] eq "ROUTING" && [$tech_layer getRoutingLevel] > $top_level} {
+    lappend faults "signal wire on $layer"
+  }
+}
+foreach name {M8 M9} {
+  if {![dict exists $grid_layers $name]} {
+    lappend faults "no supply strap on $name"
+  }
+}
+verdict routing_layers [expr {[llength $faults] == 0}] \
+  [expr {[llength $faults] ? [join [lrange $faults 0 5] "; "] : "signals M2 to M7, supply straps on M8 and M9, supply pins on M9"}]
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+# Every flop is a scan flop after the swap. Chains are stitched after
+# global placement: with no scan input connected the design is not yet
+# stitched, which is noted; partly stitched fails; stitched is traced.
+set plain {}
+set scan_flops {}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^DFF} $name]} {
+    lappend plain [$inst getName]
+  } elseif {[regexp {^SDF} $name]} {
+    lappend scan_flops $inst
+  }
+}
+verdict scan_flops [expr {[llength $plain] == 0 && [llength $scan_flops] > 0}] \
+  "[llength $scan_flops] scan flops, [llength $plain] plain flops [lrange $plain 0 4]"
+
+set stitched 0
+foreach inst $scan_flops {
+  if {[[$inst findITerm SI] getNet] ne "NULL"} {
+    incr stitched
+  }
+}
+if {$stitched == 0} {
+  note chains "not yet stitched: no scan input of [llength $scan_flops] is connected; chains are checked once stitched"
+} elseif {$stitched < [llength $scan_flops]} {
+  verdict chains 0 "partly stitched: $stitched of [llength $scan_flops] scan inputs connected"
+} else {
+  # Follow each chain from scan_in[i] through SI and QN to scan_out[i]
+  set faults {}
+  set visited 0
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set clocks {}
+    set length 0
+    while {1} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          set next [$iterm getInst]
+          break
+        }
+      }
+      if {$next eq ""} {
+        break
+      }
+      incr length
+      dict set clocks [[[$next findITerm CLK] getNet] getName] 1
+      set net [[$next findITerm QN] getNet]
+    }
+    incr visited $length
+    set ends [lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_out\[$chain\]"]
+    if {$ends < 0} {
+      lappend faults "chain $chain does not end on scan_out\[$chain\]"
+    }
+    if {$length == 0} {
+      lappend faults "chain $chain is empty"
+    }
+  }
+  if {$visited != [llength $scan_flops]} {
+    lappend faults "chains hold $visited of [llength $scan_flops] scan flops"
+  }
+  verdict chains [expr {[llength $faults] == 0}] \
+    [expr {[llength $faults] ? [join [lrange $faults 0 5] "; "] : "16 chains through all [llength $scan_flops] scan flops"}]
+}
+
+# ----------------------------------------------------------------------
+# Threshold voltage mix
+# ----------------------------------------------------------------------
+
+set counts {}
+set total 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [is_tap $master]} {
+    continue
+  }
+  if {[regexp {_ASAP7_75t_(SL|L|R|SRAM)$} [$master getName] -> flavour]} {
+    dict incr counts $flavour
+    incr total
+  }
+}
+set slvt [expr {[dict exists $counts SL] ? [dict get $counts SL] : 0}]
+verdict slvt [expr {$total > 0 && 100.0 * $slvt / $total <= $most_slvt}] \
+  [format "%d of %d cells SLVT (%.1f%%, at most 25%%); %s" $slvt $total [expr {$total ? 100.0 * $slvt / $total : 0}] $counts]
+
+exit [expr {$failures ? 1 : 0}]

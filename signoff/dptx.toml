@@ -1,0 +1,114 @@
+# ======================================================================
+# dptx.toml
+# Sign-off configuration of the dptx block
+# ======================================================================
+
+include = "signoff/dptx.limits.toml"
+design  = "design.json"
+
+# The final stage by default; -D stage=3_3_place_gp reads the placed
+# design while the later stages are built.
+[vars]
+stage = "6_final"
+
+[files]
+synth = "build/flow/synth/dptx.v"
+def   = "build/flow/results/asap7/dptx/base/$stage.def"
+gds   = "build/flow/results/asap7/dptx/base/6_final.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dptx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dptx_shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after placement; scan_out is tied low in the RTL"
+
+# ----------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------
+
+# Sources by the RTL's register names; the trailing * takes in the bit
+# and cell suffixes that synthesis adds to each register instance.
+
+[[crossing]]
+scheme = "reset"
+from   = ["ls_rst_n", "disp_rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset inputs, each taken through its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_stream_fifo*.write_gray*", "u_stream_fifo*.read_gray*", "u_packet_fifo.write_gray*", "u_packet_fifo.read_gray*"]
+reason = "FIFO pointers in Gray code, one bit changing at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_stream_fifo*.source_reset*", "u_stream_fifo*.write_request*", "u_stream_fifo*.write_flushed*",
+          "u_packet_fifo.source_reset*", "u_packet_fifo.write_request*", "u_packet_fifo.write_flushed*"]
+reason = "FIFO reset handshake between the write and read sides, held until seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_csr_port.cross_request*", "u_csr_regs.cross_acknowledge*", "u_csr_regs.ls_in_reset*"]
+reason = "four-phase register handshake and the ls_clk side's reset state"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr_port.cross_write*", "u_csr_port.cross_address*", "u_csr_port.pending*", "u_csr_regs.cross_read_data*"]
+reason = "held access and pending configuration, stable while the synchronized request or acknowledge is up"
+
+# ----------------------------------------------------------------------
+# Ports and clocks set by the project
+# ----------------------------------------------------------------------
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# The chains' ends at the ports, timed against ls_clk in functional mode
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# The tester's window in shift mode, for the scan ports and the held
+# functional ports alike
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.clock]]
+name           = "scan_clk"
+modes          = ["shift"]
+uncertainty_ns = [0.025, 0.1]
