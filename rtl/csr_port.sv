@@ -109,18 +109,20 @@ module csr_port (
   // Local read data
   // ======================================================================
 
+  logic [STREAMS-1:0][RATE_BITS-1:0] rate_words;
   logic [2:0]                  commit_status;
   logic [ENTRY_BITS*64-1:0]    table_with_header;
   logic [31:0]                 local_read_data;
 
   assign table_with_header = {pending_table, 3'b000};
+  assign pending_rates     = rate_words;
 
   always_comb begin
     local_read_data = '0;
     if (is_table) begin
       local_read_data[23:0] = table_with_header[24*csr_addr[2:0] +: 24];
     end else if (is_rate) begin
-      local_read_data[RATE_BITS-1:0] = pending_rates[RATE_BITS*csr_addr[1:0] +: RATE_BITS];
+      local_read_data[RATE_BITS-1:0] = rate_words[csr_addr[1:0]];
     end else if (is_lanes) begin
       local_read_data[2:0] = pending_lanes;
     end else if (is_status) begin
@@ -144,7 +146,7 @@ module csr_port (
   always_ff @(posedge clk) begin
     if (clear_pending) begin
       pending_table <= TABLE_RESET;
-      pending_rates <= '0;
+      rate_words    <= '0;
       pending_lanes <= LANES_RESET;
     end else if (local_write) begin
       if (is_table) begin
@@ -155,7 +157,7 @@ module csr_port (
         end
       end
       if (is_rate) begin
-        pending_rates[RATE_BITS*csr_addr[1:0] +: RATE_BITS] <= csr_wdata[RATE_BITS-1:0];
+        rate_words[csr_addr[1:0]] <= csr_wdata[RATE_BITS-1:0];
       end
       if (is_lanes) begin
         pending_lanes <= csr_wdata[2:0];
