@@ -508,8 +508,10 @@ west edge strip, >= 16 um   port registers of streams, packets and register port
                             blocked so that every row has taps
 macro columns, about 35 um  two columns of SRAMs facing their pins into a shared
                             channel, which holds the FIFO logic and the macros' hold
-                            buffers; each stream's two macros level with its pins,
-                            the packet macro at the south end
+                            buffers; each stream's two macros side by side across
+                            the channel, level with its pins, streams 0 to 3 from
+                            the north; the packet macro at the south end just east
+                            of the columns, facing crossbar stage 1
 crossbar stage 1            north group (streams 0, 1), south group (2, 3, packets)
 centre                      allocator, advance control, merge, register ls_clk side
 centre east                 RS encoders

@@ -1,0 +1,44 @@
+.. ======================================================================
+.. README.rst
+.. Table of the runs of dptx
+.. ======================================================================
+
+====
+Runs
+====
+
+Every run that decided something is listed below, failed ones too, with a
+record of its own. Slack is setup at SS in ns (ideal clocks before the
+tree), hold is the worst hold slack at FF, overflow is the global-route
+overflow and area is the standard-cell area in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - ci-flow-base
+     - global placement
+     - +0.070
+     - 0
+     - not run
+     - not run
+     - not run
+     - 3,852
+     - `ci-flow-base <ci-flow-base.rst>`_
+   * - mutants-first
+     - RTL, mutant check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `mutants-first <mutants-first.rst>`_
