@@ -140,8 +140,9 @@ module csr_port (
   assign local_write = start & csr_write & ~crossing;
 
   // A reset that meets an access on the ls_clk side clears the copy only
-  // once that access has drained, since a commit in flight still reads it.
-  assign clear_pending = (reset & ~in_flight) | (drained & dropping);
+  // once that access has drained or the ls_clk side is seen in reset,
+  // since a commit in flight still reads it.
+  assign clear_pending = (reset & (~in_flight | ls_reset_seen)) | (drained & dropping);
 
   always_ff @(posedge clk) begin
     if (clear_pending) begin
@@ -226,10 +227,15 @@ module csr_port (
 
   // Handshake
   // A request that has reached the ls_clk side is carried through a
-  // reg_clk reset. The test is written so that an unknown state at
-  // power-up falls to idle.
+  // reg_clk reset, unless the ls_clk side is in reset too. That side then
+  // waits for the request to fall, so the access is dropped at once. At
+  // power-up both resets are up, which clears an unknown state in gates.
   always_ff @(posedge clk) begin
-    if (!reset || in_flight) begin
+    if (reset && (ls_reset_seen || !in_flight)) begin
+      cross_request <= 1'b0;
+      reset_seen    <= 1'b0;
+      state         <= PORT_IDLE;
+    end else begin
       if (reset) begin
         reset_seen <= 1'b1;
       end
@@ -271,10 +277,6 @@ module csr_port (
           end
         end
       endcase
-    end else begin
-      cross_request <= 1'b0;
-      reset_seen    <= 1'b0;
-      state         <= PORT_IDLE;
     end
   end
 
