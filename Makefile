@@ -9,6 +9,7 @@ DESIGN_NAME  := dptx
 FLOW_VARIANT ?= base
 NUM_CORES    ?= 8
 FLOW_HOME    ?= /opt/orfs/flow
+PYTHON_EXE   ?= python3
 
 # Sources in the order of the design description
 RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))')
@@ -54,7 +55,7 @@ FLOW_LEFS      = $(call cached_setting,FLOW_LEFS,$(foreach name,TECH_LEF SC_LEF 
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: synth place check-constraints check-constraints-func check-constraints-shift check-floorplan check-floorplan-faults check-constraints-faults check-place-faults early equiv ci-flow clean-flow
+.PHONY: synth place cts grt route final layout-image clock-report check-layout signoff flow-all check-constraints check-constraints-func check-constraints-shift check-floorplan check-floorplan-faults check-constraints-faults check-place-faults early equiv ci-flow clean-flow
 
 synth: $(SYNTH_NETLIST)
 	@grep " cells$$" $(SYNTH_DIR)/cell_usage.rpt
@@ -71,6 +72,88 @@ place: $(SYNTH_NETLIST)
 	  || { tail -30 $(FLOW_DIR)/place_$(FLOW_VARIANT).log; exit 1; }
 	grep -h "^CHECK" $(LOG_DIR)/3_3_place_gp.log
 	$(MAKE) --no-print-directory -j2 check-constraints
+
+# Later stages start again from the database of the stage before, which
+# each ORFS stage writes; a stage's own outputs and all that follow are
+# removed first.
+ORFS_TARGET = $(ORFS) -o $(RESULTS_DIR)/1_2_yosys.v -o $(RESULTS_DIR)/1_2_yosys.sdc
+restart = cd $(RESULTS_DIR) && rm -f $(foreach stage,$(1),$(stage)*)
+stage_def = env STAGE_DB=$(RESULTS_DIR)/$(1).odb STAGE_DEF=$(RESULTS_DIR)/$(1).def \
+	      $(OPENROAD_EXE) -exit $(PROJECT_DIR)/scripts/write_stage_def.tcl > $(FLOW_DIR)/def_$(1).log 2>&1
+
+cts:
+	$(call restart,3_4 3_5 3_6 3_place 4_ 5_ 6_)
+	$(ORFS_TARGET) $(RESULTS_DIR)/4_cts.odb > $(FLOW_DIR)/cts_$(FLOW_VARIANT).log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/cts_$(FLOW_VARIANT).log; exit 1; }
+	$(call stage_def,4_cts)
+	grep -h -E "^Clock (trunk|balance):" $(LOG_DIR)/4_1_cts.log
+
+grt:
+	$(call restart,5_ 6_)
+	$(ORFS_TARGET) $(RESULTS_DIR)/5_1_grt.odb > $(FLOW_DIR)/grt_$(FLOW_VARIANT).log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/grt_$(FLOW_VARIANT).log; exit 1; }
+	$(call stage_def,5_1_grt)
+	grep -h -E "overflow|GRT-0096|worst slack|tns" $(LOG_DIR)/5_1_grt.log | tail -12
+
+route:
+	$(call restart,5_2 5_3 5_route 6_)
+	$(ORFS_TARGET) $(RESULTS_DIR)/5_route.odb > $(FLOW_DIR)/route_$(FLOW_VARIANT).log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/route_$(FLOW_VARIANT).log; exit 1; }
+	grep -h -E "violations|DRT-0199" $(LOG_DIR)/5_2_route.log | tail -5
+
+final:
+	$(call restart,6_)
+	$(ORFS_TARGET) $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.def > $(FLOW_DIR)/final_$(FLOW_VARIANT).log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/final_$(FLOW_VARIANT).log; exit 1; }
+	$(MAKE) --no-print-directory layout-image
+
+flow-all: synth place cts grt route final
+
+# Picture of the final layout, for the design description
+LAYOUT_IMAGE := $(FLOW_DIR)/layout.png
+layout-image:
+	env LEF_FILES="$(FLOW_LEFS)" DEF_FILE=$(RESULTS_DIR)/6_final.def IMAGE_FILE=$(LAYOUT_IMAGE) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash $(PROJECT_DIR)/scripts/layout_image.tcl > $(FLOW_DIR)/layout_image.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/layout_image.log; exit 1; }
+	@echo "layout picture: $(LAYOUT_IMAGE)"
+
+# The project's own clock report at both corners, on the final layout
+# unless STAGE_DEF names another
+STAGE_DEF ?= $(RESULTS_DIR)/6_final.def
+FAST_LIB_FILES = $(call cached_setting,FAST_LIB_FILES,$(call flow_setting,FAST_LIB_FILES))
+clock-report:
+	mkdir -p $(CHECK_DIR)
+	status=0; \
+	for corner in slow fast; do \
+	  libs="$(SLOW_LIB_FILES)"; [ $$corner = fast ] && libs="$(FAST_LIB_FILES)"; \
+	  env LEF_FILES="$(FLOW_LEFS)" LIB_FILES="$$libs" CORNER=$$corner DEF_FILE=$(STAGE_DEF) \
+	      SDC_FILE=$(SDC_FUNC) RCX_RULES=$(call flow_setting,RCX_RULES) \
+	      REPORT_FILE=$(CHECK_DIR)/clock_report_$$corner.rpt \
+	    openroad -exit -no_splash $(PROJECT_DIR)/scripts/clock_report.tcl > $(CHECK_DIR)/clock_report_$$corner.log 2>&1 \
+	    || status=1; \
+	  cat $(CHECK_DIR)/clock_report_$$corner.rpt 2>/dev/null || tail -5 $(CHECK_DIR)/clock_report_$$corner.log; \
+	done; exit $$status
+
+# Utilization, SLVT share, taps and scan chains on the final layout
+check-layout:
+	mkdir -p $(CHECK_DIR)
+	$(FLOORPLAN_CHECK) DEF_FILE=$(RESULTS_DIR)/6_final.def $(FLOORPLAN_SCRIPT) > $(CHECK_DIR)/layout.log 2>&1; \
+	  status=$$?; grep -h -E "^(PASS|FAIL|NOTE)" $(CHECK_DIR)/layout.log; exit $$status
+
+# From a clean checkout to GDS, then sign-off and the project's checks.
+# Every step runs, and any failure fails the target.
+signoff:
+	$(MAKE) --no-print-directory clean-flow
+	$(MAKE) --no-print-directory flow-all
+	status=0; \
+	cd $(PROJECT_DIR) && signoff run signoff/dptx.toml || status=1; \
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) clock-report || status=1; \
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) check-floorplan || status=1; \
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) check-layout || status=1; \
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) four-state || status=1; \
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) scan-shift || status=1; \
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) views || status=1; \
+	exit $$status
 
 # Both modes' constraints on the placed design, in fresh sessions
 check-constraints: check-constraints-func check-constraints-shift
@@ -158,5 +241,31 @@ equiv: equiv-run
 
 ci-flow: synth place check-constraints-faults check-place-faults check-floorplan check-floorplan-faults early equiv
 
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+# The function checks and the flow share no files, so they run side by
+# side. The flow's steps depend on each other and run one at a time.
+CI_FUNCTION_DIR := build/signoff/ci-function
+
+.PHONY: ci ci-function ci-layout
+ci:
+	$(MAKE) --no-print-directory -j2 ci-function ci-layout
+
+ci-function:
+	cd $(PROJECT_DIR) && signoff run signoff/dptx.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_FUNCTION_DIR)
+
+ci-layout:
+	$(MAKE) --no-print-directory -j1 ci-flow
+	$(MAKE) --no-print-directory -j1 four-state four-state-faults
+
 clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects $(FLOW_DIR)/checks
+
+# ----------------------------------------------------------------------
+# Simulation and hand-off views
+# ----------------------------------------------------------------------
+
+include $(PROJECT_DIR)/tools/sim.mk
+include $(PROJECT_DIR)/flow/views.mk

@@ -93,12 +93,24 @@ set_output_delay {*}$ls_outside -min 0   $phy_outputs
 # Scan ports
 # ----------------------------------------------------------------------
 
-# The chains start and end on ls_clk registers as far as the ports are
-# concerned, with the same window as in shift mode.
-set_input_delay  {*}$ls_outside -max 500 [get_ports {scan_in[*]}]
-set_input_delay  {*}$ls_outside -min 0   [get_ports {scan_in[*]}]
-set_output_delay {*}$ls_outside -max 500 [get_ports {scan_out[*]}]
-set_output_delay {*}$ls_outside -min 0   [get_ports {scan_out[*]}]
+# Each chain's ends are timed against the clock of its registers, with
+# the same window as in shift mode. The stitching gives the chains to the
+# domains by flop count in the order ls_clk, disp_clk, reg_clk: chains 0
+# to 12 hold ls_clk registers, 13 and 14 disp_clk and 15 reg_clk, which
+# the floorplan check confirms.
+set scan_domains [dict create \
+  ls_clk   {0 1 2 3 4 5 6 7 8 9 10 11 12} \
+  disp_clk {13 14} \
+  reg_clk  {15}]
+dict for {clock chains} $scan_domains {
+  set outside   [at_mean_arrival $clock]
+  set scan_ins  [get_ports [lmap chain $chains {format "scan_in\[%d\]" $chain}]]
+  set scan_outs [get_ports [lmap chain $chains {format "scan_out\[%d\]" $chain}]]
+  set_input_delay  {*}$outside -max 500 $scan_ins
+  set_input_delay  {*}$outside -min 0   $scan_ins
+  set_output_delay {*}$outside -max 500 $scan_outs
+  set_output_delay {*}$outside -min 0   $scan_outs
+}
 
 # ----------------------------------------------------------------------
 # Resets

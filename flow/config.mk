@@ -15,7 +15,8 @@ export DESIGN_NICKNAME  = dptx
 export VERILOG_FILES    = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SDC_FILE         = $(PROJECT_DIR)/constraints/dptx_func.sdc
 
-# The shift paths join repair once the chains are stitched
+# scan_en is held at 0 through placement; the stage after the clock tree
+# sets it free, so that the stitched shift paths join hold repair.
 export SCAN_EN_FREE    ?= 0
 
 # ----------------------------------------------------------------------
@@ -55,6 +56,10 @@ export PLAN_TCL            = $(PROJECT_DIR)/flow/plan.tcl
 export WEST_STRIP_WIDTH    = 18
 export MACRO_CHANNEL_WIDTH = 18.36
 
+# Two row halos between the east column and the packet macro, with no
+# row between them
+export PACKET_MACRO_GAP    = 4
+
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_placement.tcl
 export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 2
@@ -83,4 +88,43 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/place_checks.tcl
+export SCAN_STITCH_TCL        = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PLACE_CHECKS_TCL       = $(PROJECT_DIR)/flow/place_checks.tcl
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/post_global_place.tcl
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# The trunk script builds the ls_clk trunk, places the regional gates and
+# names the nets that the tree builder takes; the builder's own options
+# follow. Clusters of up to 30 sinks let an inferred gate drive its
+# registers through a single buffer. The stock step does not repair the
+# tree: the hook after it matches the disp_clk and reg_clk trees to
+# ls_clk, reads the constraints again on the built tree and repairs both
+# corners. The ls_clk branches are balanced after global routing.
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/clock_trunk.tcl
+export CLOCK_TREE_ARGS        = -apply_ndr none -max_skew 30 -sink_clustering_size 30 -sink_clustering_max_diameter 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
+export CLOCK_BALANCE_TCL      = $(PROJECT_DIR)/flow/clock_balance.tcl
+export FLOW_SDC_FILE          = $(PROJECT_DIR)/constraints/dptx_func.sdc
+export SHIFT_SDC_FILE         = $(PROJECT_DIR)/constraints/dptx_shift.sdc
+
+# Every ls_clk sink is brought within this window (ps at the slow corner,
+# on global routes) below the latest. Extraction spreads the sinks wider
+# than the global routes do, and the 80 ps limit must hold that too.
+export CLOCK_BALANCE_WINDOW   = 35
+
+# Hold margin covers shift mode's 25 ps hold uncertainty against the
+# 10 ps of ls_clk that repair sees
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/post_global_route.tcl
+export PRE_FINAL_REPORT_TCL   = $(PROJECT_DIR)/flow/final_report_pre.tcl

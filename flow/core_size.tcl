@@ -61,7 +61,7 @@ proc core_size::netlist_area {} {
 
 # Taps and end caps: one at each end of every row piece, and one every
 # two tap distances along each row, staggered between rows. Rows beside
-# the macro columns have three pieces.
+# the macro columns and the packet macro have three pieces.
 proc core_size::tap_area {width height column_height} {
   lassign [plan::master_size $::env(TAP_CELL_NAME)] tap_w tap_h
   set rows        [expr {floor($height / $tap_h)}]
@@ -78,7 +78,7 @@ proc core_size::tap_area {width height column_height} {
 lassign [core_size::netlist_area] cell_area macro_area
 lassign [plan::master_size fakeregfile_128x64] stream_w stream_h
 lassign [plan::master_size fakeregfile_64x64] packet_w packet_h
-set column_height [expr {4 * $stream_h + $packet_h}]
+set column_height [expr {4 * $stream_h}]
 
 set utilization [expr {$::env(TARGET_UTILIZATION) / 100.0}]
 set aspect      $::env(TARGET_ASPECT_RATIO)
@@ -101,17 +101,12 @@ for {set round 0} {$round < 2} {incr round} {
   set tap_area  [core_size::tap_area $width $height $column_height]
 }
 
-# The two macro columns need their full height. Where the target
-# utilization gives a shorter core, the core is sized to the columns
-# instead and the utilization falls below the target, which the
-# floorplan check then reports.
+# The macro columns must fit the core that the target gives; the target
+# is never traded for them.
 set column_core [expr {ceil(($column_height + 0.048) / $row_h) * $row_h}]
 if {$height < $column_core} {
-  utl::warn FLW 905 [format "At %s%% the core is %.2f um tall, the macro columns need %.2f um; the core follows the columns." \
+  utl::error FLW 905 [format "At %s%% the core is %.2f um tall, the macro columns need %.2f um." \
     $::env(TARGET_UTILIZATION) $height $column_core]
-  set height $column_core
-  set width  [expr {$height / $aspect}]
-  set tap_area [core_size::tap_area $width $height $column_height]
 }
 
 # The outline keeps the aspect ratio on the site and row grids

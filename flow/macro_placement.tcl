@@ -11,11 +11,12 @@ lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 
 # The macros' pins lie on their west edge, so the west column is
 # mirrored (MY) to face its pins east into the channel, and the east
-# column stays R0 with its pins facing west into it.
+# column stays R0 with its pins facing west into it. The packet macro
+# is mirrored too, facing east toward crossbar stage 1 south.
 foreach entry [plan::macros] {
   lassign $entry inst stream half
   if {$stream eq "packet"} {
-    set x           [dict get $plan west_x]
+    set x           [dict get $plan packet_x]
     set y           [dict get $plan rows packet]
     set orientation MY
   } elseif {$half eq "low"} {

@@ -20,16 +20,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------
 
+# Each register file draws 5 mW through its M4 rails, which only the M5
+# straps over it reach. Straps of 0.12 um every 5.4 um left the drop at
+# the north macros over the specification's 3%; 0.216 um every 2.16 um
+# give each macro three straps of each net at almost twice the width.
+# The M8 and M9 straps every 10.8 um halve the M5 run to the nearest
+# stack.
+
 # The block's supply pins are its M9 straps, through which the top feeds
 # it; M8 and M9 carry nothing else.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.864 -pitch 2.16 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 21.6 -offset 2.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 21.6 -offset 2.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 10.8 -offset 2.000
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 10.8 -offset 2.000
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -40,8 +47,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 # pairs, where a stack's M6 landing meets no strap of the other net. The
 # stacks stay out of the M7 bands, whose blockages are laid before the
 # grid. A cut pitch of 78 nm keeps the V6 cuts apart as the rule deck
-# asks, and 114 nm the V8 cuts.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# asks, and 114 nm the V8 cuts. Four rows of cuts keep each stack's M6
+# landing under the 640 nm that M6 allows across its direction; the full
+# width of an M8 strap made landings of 1.5 um.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------

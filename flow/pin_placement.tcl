@@ -53,14 +53,16 @@ for {set stream 0} {$stream < 4} {incr stream} {
     -region [format "left:%.3f-%.3f" $bottom [expr {$bottom + $stream_h}]]
 }
 
+# The packet pins share the packet macro's latitude below the columns
 set bottom [dict get $plan rows packet]
+set top    [expr {min([dict get $plan rows 3], $bottom + $packet_h)}]
 set names  [concat packet_valid packet_ready [port_names "packet_data\[*\]"]]
 set_io_pin_constraint -pin_names $names -group -order \
-  -region [format "left:%.3f-%.3f" $bottom [expr {$bottom + $packet_h}]]
+  -region [format "left:%.3f-%.3f" $bottom $top]
 
 # disp_clk feeds the write side of every macro, so it enters at the
 # middle of the macro column.
-set column_middle [expr {([dict get $plan rows packet] + [dict get $plan rows 0] + $stream_h) / 2.0}]
+set column_middle [expr {([dict get $plan rows 3] + [dict get $plan rows 0] + $stream_h) / 2.0}]
 place_pin -pin_name disp_clk -layer $::env(PIN_LAYER_H) \
   -location [list 0 $column_middle] -force_to_die_boundary
 

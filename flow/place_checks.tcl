@@ -100,8 +100,8 @@ foreach net {VDD VSS} {
 # Constraints
 # ----------------------------------------------------------------------
 
-# Scan inputs stay open until the chains are stitched after placement;
-# those alone are let through, and counted.
+# Scan inputs that a design not yet stitched leaves open are let
+# through, and counted.
 set setup_report $::env(REPORTS_DIR)/3_3_check_setup.rpt
 check_setup -verbose > $setup_report
 set stream [open $setup_report]
@@ -132,7 +132,7 @@ foreach line $lines {
   }
   dict lappend gaps $kind $pin
 }
-set detail "$unstitched open scan inputs (not yet stitched)"
+set detail "$unstitched scan inputs open"
 dict for {kind pins} $gaps {
   append detail "; $kind: [lrange $pins 0 4]"
 }

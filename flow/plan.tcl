@@ -87,11 +87,12 @@ proc plan::macros {} {
 # ----------------------------------------------------------------------
 
 # The macro columns stand WEST_STRIP_WIDTH from the west core edge, with
-# MACRO_CHANNEL_WIDTH between them. Streams 0 to 3 go from north to south,
-# each with its low half in the west column and its high half level with
-# it in the east column; the packet macro closes the west column at the
-# south core edge. Macro corners sit on the M4 track grid, so that the
-# mirrored column's pins stay on track.
+# MACRO_CHANNEL_WIDTH between them, and hang from the north core edge.
+# Streams 0 to 3 go from north to south, each with its low half in the
+# west column and its high half level with it in the east column. The
+# packet macro stands at the south core edge just east of the columns,
+# PACKET_MACRO_GAP clear of the east column. Macro corners sit on the M4
+# track grid, so that the mirrored macros' pins stay on track.
 proc plan::geometry {} {
   lassign [plan::core] core_x0 core_y0 core_x1 core_y1
   lassign [plan::master_size fakeregfile_128x64] stream_w stream_h
@@ -99,25 +100,31 @@ proc plan::geometry {} {
   set site_w  [plan::to_um [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]]
   set m4      [plan::layer_pitch M4]
 
-  set west_x  [plan::snap_up [expr {$core_x0 + $::env(WEST_STRIP_WIDTH)}] $site_w]
-  set east_x  [plan::snap_up [expr {$west_x + $stream_w + $::env(MACRO_CHANNEL_WIDTH)}] $site_w]
+  set west_x   [plan::snap_up [expr {$core_x0 + $::env(WEST_STRIP_WIDTH)}] $site_w]
+  set east_x   [plan::snap_up [expr {$west_x + $stream_w + $::env(MACRO_CHANNEL_WIDTH)}] $site_w]
+  set packet_x [plan::snap_up [expr {$east_x + $stream_w + $::env(PACKET_MACRO_GAP)}] $site_w]
 
-  dict set rows packet [plan::snap_up $core_y0 $m4]
-  set y [plan::snap_up [expr {[dict get $rows packet] + $packet_h}] $m4]
-  foreach stream {3 2 1 0} {
+  set y [plan::snap_down [expr {$core_y1 - $stream_h}] $m4]
+  foreach stream {0 1 2 3} {
     dict set rows $stream $y
-    set y [plan::snap_up [expr {$y + $stream_h}] $m4]
+    set y [plan::snap_down [expr {$y - $stream_h}] $m4]
   }
-  set column_top [expr {[dict get $rows 0] + $stream_h}]
-  if {$column_top > $core_y1 + 1e-6} {
-    utl::error FLW 904 [format "The macro column needs %.2f um of core height, the core has %.2f um." \
-      [expr {$column_top - $core_y0}] [expr {$core_y1 - $core_y0}]]
+  dict set rows packet [plan::snap_up $core_y0 $m4]
+  if {[dict get $rows 3] < $core_y0 - 1e-6} {
+    utl::error FLW 904 [format "The macro columns need %.2f um of core height, the core has %.2f um." \
+      [expr {$core_y1 - [dict get $rows 3]}] [expr {$core_y1 - $core_y0}]]
+  }
+  if {$packet_x + $packet_w > $core_x1 + 1e-6} {
+    utl::error FLW 906 [format "The packet macro ends at %.2f um, east of the core edge at %.2f um." \
+      [expr {$packet_x + $packet_w}] $core_x1]
   }
 
   # The M7 bands for the top's display buses cover a third of the core
-  # width over the macro columns and the east part of the west strip,
-  # where the data flows east along M4 and M6 and vertical demand is
-  # least. Their edges sit on M7 tracks.
+  # width as one band over the two macro columns and the channel. The
+  # macros block M1 to M4 there and the stream data runs east along M4
+  # and M6, so the least vertical demand of the block lies over them;
+  # the lanes, crossbar and centre logic east of the columns keep all
+  # of M7. The band's edges sit on M7 tracks.
   set m7          [plan::layer_pitch M7]
   set band_width  [plan::snap_down [expr {($core_x1 - $core_x0) / 3.0}] $m7]
   set band_x1     [plan::snap_up [expr {$east_x + $stream_w}] $m7]
@@ -131,6 +138,7 @@ proc plan::geometry {} {
     core          [list $core_x0 $core_y0 $core_x1 $core_y1] \
     west_x        $west_x \
     east_x        $east_x \
+    packet_x      $packet_x \
     stream_size   [list $stream_w $stream_h] \
     packet_size   [list $packet_w $packet_h] \
     rows          $rows \

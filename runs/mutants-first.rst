@@ -15,7 +15,7 @@ run on the RTL as Yosys reads it, and the workload run failed there::
     ERROR at 246.573 ns: read of 0a returned 00000000, expected 000bc000
     ERROR at 254.573 ns: read of 0b returned 003dfbae, expected 00072000
 
-The same bench passed all twelve runs in Verilator and Poppy on the RTL
+The same bench passed all twelve runs in Verilator and in the four-state simulator on the RTL
 as written. The register port read and wrote its rate registers through
 a part-select whose base was a package constant times two address bits,
 which Yosys read differently. The rates are now a packed array of four

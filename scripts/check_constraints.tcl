@@ -102,7 +102,7 @@ foreach line $lines {
   }
   dict lappend gaps $kind $pin
 }
-set detail "$unstitched open scan inputs (not yet stitched)"
+set detail "$unstitched scan inputs open"
 dict for {kind pins} $gaps {
   append detail "; $kind: [llength $pins] such as [lrange $pins 0 3]"
 }

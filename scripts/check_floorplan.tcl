@@ -94,9 +94,17 @@ proc register_files {block} {
 # Taken from the floorplan after taps, grid and scan swap, before the
 # placer adds port buffers and repairs; the placed figure is noted.
 set target $target_utilization
+set floorplan_bands {}
 if {[info exists ::env(STARTING_DEF)] && [file exists $::env(STARTING_DEF)]} {
   read_def $::env(STARTING_DEF)
   set starting [utilization [ord::get_db_block]]
+  set m7_layer [[ord::get_db_tech] findLayer M7]
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $m7_layer} {
+      lappend floorplan_bands [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
   verdict utilization [expr {abs($starting - $target) <= 1.0}] \
     [format "%.2f%% at the start of placement (target %.0f%% +-1)" $starting $target]
   odb::dbChip_destroy [[ord::get_db] getChip]
@@ -151,25 +159,29 @@ foreach entry $macros {
   if {$stream eq "unknown"} {
     lappend faults "[$inst getName] belongs to no FIFO"
   }
-  set box [$inst getBBox]
-  dict set column [$inst getName] [expr {($stream eq "packet" || $half eq "low") ? "west" : "east"}]
+  dict set column [$inst getName] [expr {$stream eq "packet" ? "packet" : ($half eq "low" ? "west" : "east")}]
 }
 verdict macro_count [expr {[llength $macros] == 9 && [llength $faults] == 0}] \
   "[llength $macros] register file macros (9 planned) [join $faults {; }]"
 
-# Columns: the low halves and the packet macro west, the high halves
-# east, one shared channel between them
+# Columns: the low halves west, the high halves east, one shared channel
+# between them, and the packet macro east of both
+set west_x0 1e9
 set west_x1 -1e9
 set east_x0 1e9
-set west_x0 1e9
+set east_x1 -1e9
 foreach entry $macros {
   lassign $entry inst stream half
   set box [$inst getBBox]
-  if {[dict get $column [$inst getName]] eq "west"} {
-    set west_x0 [expr {min($west_x0, [um [$box xMin]])}]
-    set west_x1 [expr {max($west_x1, [um [$box xMax]])}]
-  } else {
-    set east_x0 [expr {min($east_x0, [um [$box xMin]])}]
+  switch [dict get $column [$inst getName]] {
+    west {
+      set west_x0 [expr {min($west_x0, [um [$box xMin]])}]
+      set west_x1 [expr {max($west_x1, [um [$box xMax]])}]
+    }
+    east {
+      set east_x0 [expr {min($east_x0, [um [$box xMin]])}]
+      set east_x1 [expr {max($east_x1, [um [$box xMax]])}]
+    }
   }
 }
 set strip [expr {$west_x0 - $core_x0}]
@@ -178,8 +190,8 @@ verdict west_strip [expr {$strip >= $least_west_strip}] \
 set channel [expr {$east_x0 - $west_x1}]
 verdict channel [expr {$channel > 0}] [format "%.2f um between the macro columns" $channel]
 
-# Each macro faces its pins into the channel: the centre of its signal
-# pins lies on the channel side of its own centre.
+# Each macro faces its pins into the channel, and the packet macro east:
+# the centre of its signal pins lies on that side of its own centre.
 set faults {}
 foreach entry $macros {
   lassign $entry inst stream half
@@ -197,15 +209,16 @@ foreach entry $macros {
   }
   set pins [expr {$count ? $sum / $count : $centre}]
   set side [dict get $column [$inst getName]]
-  if {($side eq "west" && $pins <= $centre) || ($side eq "east" && $pins >= $centre)} {
-    lappend faults "[$inst getName] ([$inst getOrient]) faces its pins away from the channel"
+  if {($side in {west packet} && $pins <= $centre) || ($side eq "east" && $pins >= $centre)} {
+    lappend faults "[$inst getName] ([$inst getOrient]) faces its pins away from [expr {$side eq {packet} ? {the east} : {the channel}}]"
   }
 }
 verdict macro_orientation [expr {[llength $faults] == 0}] \
-  [expr {[llength $faults] ? [join $faults "; "] : "every macro faces its pins into the channel"}]
+  [expr {[llength $faults] ? [join $faults "; "] : "every stream macro faces the channel, the packet macro faces east"}]
 
 # Each stream's two macros level across the channel, streams 0 to 3
-# from north to south, the packet macro at the south end of its column
+# from north to south; the packet macro at the south end, east of the
+# columns
 set faults {}
 set levels {}
 foreach entry $macros {
@@ -226,15 +239,29 @@ for {set stream 0} {$stream < 4} {incr stream} {
     lappend faults "stream $stream is not south of stream [expr {$stream - 1}]"
   }
 }
-if {[dict exists $levels packet] && [dict exists $levels 3]} {
-  if {[lindex [dict get $levels packet] 0] >= [lindex [dict get $levels 3] 0]} {
-    lappend faults "the packet macro is not at the south end"
+set packet ""
+foreach entry $macros {
+  if {[lindex $entry 1] eq "packet"} {
+    set packet [lindex $entry 0]
   }
-} else {
+}
+if {$packet eq ""} {
   lappend faults "no packet macro"
+} else {
+  set box [$packet getBBox]
+  foreach entry $macros {
+    lassign $entry inst stream half
+    if {$inst ne $packet && [[$inst getBBox] yMin] < [$box yMin]} {
+      lappend faults "the packet macro is not at the south end"
+      break
+    }
+  }
+  if {[um [$box xMin]] < $east_x1} {
+    lappend faults [format "the packet macro at %.2f um is not east of the columns (%.2f um)" [um [$box xMin]] $east_x1]
+  }
 }
 verdict macro_plan [expr {[llength $faults] == 0}] \
-  [expr {[llength $faults] ? [join $faults "; "] : "streams 0 to 3 from north, pairs level, packet macro south"}]
+  [expr {[llength $faults] ? [join $faults "; "] : "streams 0 to 3 from north, pairs level, packet macro south and east of the columns"}]
 
 # ----------------------------------------------------------------------
 # Keep-outs and rows
@@ -435,6 +462,8 @@ verdict pins [expr {[llength $faults] == 0}] \
 
 # Full-height M7 blockages whose widths add up to a third of the core
 # width, with no shape of the block on M7, V6 or V7 inside them
+# The final stage of the flow takes the routing blockages off, so a
+# routed layout is held to the bands of its floorplan
 set m7 [$tech findLayer M7]
 set bands {}
 set total 0.0
@@ -445,6 +474,14 @@ foreach obstruction [$block getObstructions] {
   }
   lappend bands [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   set total [expr {$total + [um [expr {[$box xMax] - [$box xMin]}]]}]
+}
+if {[llength $bands] == 0 && [llength $floorplan_bands]} {
+  set bands $floorplan_bands
+  set total 0.0
+  foreach band $bands {
+    set total [expr {$total + [um [expr {[lindex $band 2] - [lindex $band 0]}]]}]
+  }
+  note m7_bands_source "the layout has no M7 blockage; the bands are those of the floorplan"
 }
 set pitch [um [$m7 getPitch]]
 set faults {}
@@ -602,6 +639,72 @@ verdict routing_layers [expr {[llength $faults] == 0}] \
 # Scan
 # ----------------------------------------------------------------------
 
+# Clock port behind a clock pin, through the tree and the clock gates
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return none
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return none
+    }
+  }
+  return none
+}
+
+# The next scan flop from a net: its SI, directly or behind buffers and
+# inverters. A flop that drives a reset or enable tree may reach the next
+# SI only through that whole tree. Returns {flop port_reached sinks_found}.
+proc scan_hop {net port} {
+  set found {}
+  set reached 0
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending] && [dict size $seen] < 5000} {
+    set net     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        set reached 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        set out [$inst findITerm Y]
+        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+          lappend pending [$out getNet]
+        }
+      }
+    }
+  }
+  return [list [lindex $found 0] $reached [llength $found]]
+}
+
+
 # Every flop is a scan flop after the swap. Chains are stitched after
 # global placement: with no scan input connected the design is not yet
 # stitched, which is noted; partly stitched fails; stitched is traced.
@@ -618,6 +721,24 @@ foreach inst [$block getInsts] {
 verdict scan_flops [expr {[llength $plain] == 0 && [llength $scan_flops] > 0}] \
   "[llength $scan_flops] scan flops, [llength $plain] plain flops [lrange $plain 0 4]"
 
+# Synchronizer stages by instance path: X.first[k] and X.second[k]
+set stage_of {}
+set partner  {}
+set stages   {}
+foreach inst $scan_flops {
+  if {[regexp {^(.*)\.(first|second)((?:\\\[[0-9]+\\\])?)\$} [$inst getName] -> path stage bit]} {
+    dict set stage_of $inst $stage
+    dict set stages "$path$bit" $stage $inst
+  }
+}
+dict for {key found} $stages {
+  if {[dict exists $found first] && [dict exists $found second]} {
+    dict set partner [dict get $found second] [dict get $found first]
+  } elseif {[dict exists $found second]} {
+    dict unset stage_of [dict get $found second]
+  }
+}
+
 set stitched 0
 foreach inst $scan_flops {
   if {[[$inst findITerm SI] getNet] ne "NULL"} {
@@ -629,42 +750,88 @@ if {$stitched == 0} {
 } elseif {$stitched < [llength $scan_flops]} {
   verdict chains 0 "partly stitched: $stitched of [llength $scan_flops] scan inputs connected"
 } else {
-  # Follow each chain from scan_in[i] through SI and QN to scan_out[i]
+  # The functional constraints time chains 0 to 12 on ls_clk, 13 and 14
+  # on disp_clk and 15 on reg_clk
+  set chain_domains [concat [lrepeat 13 ls_clk] [lrepeat 2 disp_clk] reg_clk]
+
+  # Follow each chain from scan_in[i] through SI and QN to scan_out[i],
+  # across the buffers that ports and hold repair put on the way
   set faults {}
   set visited 0
+  set lengths {}
   for {set chain 0} {$chain < 16} {incr chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    if {$bterm eq "NULL"} {
+      lappend faults "no port scan_in\[$chain\]"
+      continue
+    }
+    set net    [$bterm getNet]
     set clocks {}
     set length 0
-    while {1} {
-      set next ""
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-          set next [$iterm getInst]
-          break
-        }
-      }
-      if {$next eq ""} {
+    set last   ""
+    set ended  0
+    while {$length <= [llength $scan_flops]} {
+      lassign [scan_hop $net "scan_out\[$chain\]"] next port found
+      if {$found > 1} {
+        lappend faults "chain $chain forks after [expr {$last eq {} ? {its port} : [$last getName]}]"
         break
       }
+      if {$next eq ""} {
+        set ended $port
+        break
+      }
+      if {[dict exists $stage_of $next] && [dict get $stage_of $next] eq "second"
+          && ($last eq "" || [dict get $partner $next] ne $last)} {
+        lappend faults "[$next getName] follows [expr {$last eq {} ? {the port} : [$last getName]}], not its first stage"
+      }
       incr length
-      dict set clocks [[[$next findITerm CLK] getNet] getName] 1
-      set net [[$next findITerm QN] getNet]
+      dict set clocks [clock_root [[$next findITerm CLK] getNet]] 1
+      set last $next
+      set net  [[$next findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        break
+      }
     }
     incr visited $length
-    set ends [lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_out\[$chain\]"]
-    if {$ends < 0} {
-      lappend faults "chain $chain does not end on scan_out\[$chain\]"
+    if {!$ended} {
+      lappend faults "chain $chain does not end on scan_out\[$chain\] but stops after [expr {$last eq {} ? {its port} : [$last getName]}]"
     }
     if {$length == 0} {
       lappend faults "chain $chain is empty"
+      continue
+    }
+    if {[dict exists $stage_of $last] && [dict get $stage_of $last] eq "first"} {
+      lappend faults "chain $chain ends on the synchronizer stage [$last getName]"
+    }
+    set domains [dict keys $clocks]
+    if {[llength $domains] != 1 || [lindex $domains 0] ni {ls_clk disp_clk reg_clk}} {
+      lappend faults "chain $chain mixes or lacks clock domains: $domains"
+    } else {
+      dict lappend lengths [lindex $domains 0] $length
+      if {[lindex $domains 0] ne [lindex $chain_domains $chain]} {
+        lappend faults "chain $chain holds [lindex $domains 0] registers, the constraints time it on [lindex $chain_domains $chain]"
+      }
     }
   }
   if {$visited != [llength $scan_flops]} {
     lappend faults "chains hold $visited of [llength $scan_flops] scan flops"
   }
+  set summary {}
+  dict for {domain counts} $lengths {
+    set shortest [tcl::mathfunc::min {*}$counts]
+    set longest  [tcl::mathfunc::max {*}$counts]
+    if {$longest > 1.1 * $shortest} {
+      lappend faults "$domain chains from $shortest to $longest flops, over 10% apart"
+    }
+    lappend summary "$domain [llength $counts] x $shortest-$longest"
+  }
+  foreach domain {ls_clk disp_clk reg_clk} {
+    if {![dict exists $lengths $domain]} {
+      lappend faults "no chain for $domain"
+    }
+  }
   verdict chains [expr {[llength $faults] == 0}] \
-    [expr {[llength $faults] ? [join [lrange $faults 0 5] "; "] : "16 chains through all [llength $scan_flops] scan flops"}]
+    [expr {[llength $faults] ? [join [lrange $faults 0 5] "; "] : "16 chains through all [llength $scan_flops] scan flops: [join $summary {, }]"}]
 }
 
 # ----------------------------------------------------------------------

@@ -6,15 +6,17 @@
 include = "signoff/dptx.limits.toml"
 design  = "design.json"
 
-# The final stage by default; -D stage=3_3_place_gp reads the placed
-# design while the later stages are built.
+# The final stage of the base flow by default; -D stage=3_3_place_gp
+# reads the placed design while the later stages are built, and
+# -D variant=NAME another flow variant's results.
 [vars]
-stage = "6_final"
+stage   = "6_final"
+variant = "base"
 
 [files]
 synth = "build/flow/synth/dptx.v"
-def   = "build/flow/results/asap7/dptx/base/$stage.def"
-gds   = "build/flow/results/asap7/dptx/base/6_final.gds"
+def   = "build/flow/results/asap7/dptx/$variant/$stage.def"
+gds   = "build/flow/results/asap7/dptx/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Modes
@@ -39,6 +41,16 @@ model = ["models/fakeregfile_128x64.v"]
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
+
+# ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]",
+          "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "no register field reaches above bit 23, so writes ignore bits 31:24 of the write data"
 
 # ----------------------------------------------------------------------
 # Scan
@@ -81,7 +93,8 @@ reason = "four-phase register handshake and the ls_clk side's reset state"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_csr_port.cross_write*", "u_csr_port.cross_address*", "u_csr_port.pending*", "u_csr_regs.cross_read_data*"]
+from   = ["u_csr_port.cross_write*", "u_csr_port.cross_address*", "u_csr_port.pending*", "u_csr_port.rate_words*",
+          "u_csr_regs.cross_read_data*"]
 reason = "held access and pending configuration, stable while the synchronized request or acknowledge is up"
 
 # ----------------------------------------------------------------------

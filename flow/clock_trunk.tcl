@@ -1,0 +1,273 @@
+# ======================================================================
+# clock_trunk.tcl
+# ls_clk trunk, regional gates at its taps, tree nets
+# ======================================================================
+
+source $::env(PLAN_TCL)
+
+namespace eval clock_trunk {}
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# The platform estimates clock wires at 51 ohm/um, where the M5 and M6
+# that the trunk and upper tree take have 19 and 12
+set_wire_rc -clock -layer M5
+
+proc clock_trunk::driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Sink pins behind a clock net, through buffers, inverters and gates
+proc clock_trunk::sinks {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } else {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+proc clock_trunk::centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc clock_trunk::move {inst x y} {
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+}
+
+proc clock_trunk::new_net {block name} {
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc clock_trunk::new_buffer {block master name x y} {
+  set inst [odb::dbInst_create $block $master $name]
+  clock_trunk::move $inst $x $y
+  return $inst
+}
+
+# ----------------------------------------------------------------------
+# Trunk geometry
+# ----------------------------------------------------------------------
+
+# The west taps stand in the channel between the macro columns, the east
+# ones in the middle of the logic east of the columns, and the H's centre
+# halfway between them, just east of the east column. The taps lie at a
+# quarter and three quarters of the core height.
+set plan [plan::geometry]
+lassign [dict get $plan core] core_x0 core_y0 core_x1 core_y1
+lassign [dict get $plan stream_size] stream_w stream_h
+set west_tap_x [expr {([dict get $plan west_x] + $stream_w + [dict get $plan east_x]) / 2.0}]
+set east_tap_x [expr {([dict get $plan east_x] + $stream_w + $core_x1) / 2.0}]
+set centre_x   [expr {($west_tap_x + $east_tap_x) / 2.0}]
+set middle_y   [expr {($core_y0 + $core_y1) / 2.0}]
+set south_y    [expr {$core_y0 + ($core_y1 - $core_y0) / 4.0}]
+set north_y    [expr {$core_y0 + 3.0 * ($core_y1 - $core_y0) / 4.0}]
+
+set taps [dict create \
+  north_west [list $west_tap_x $north_y] \
+  south_west [list $west_tap_x $south_y] \
+  north_east [list $east_tap_x $north_y] \
+  south_east [list $east_tap_x $south_y]]
+
+# ----------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------
+
+# Every tap sits three buffers from the port: one at the east edge that
+# drives the spine, one at the H's centre that drives the whole H as one
+# net, and the tap's own. The two halves of the H are mirror images, so
+# the taps see the same delay.
+set port_net [[$block findBTerm ls_clk] getNet]
+set port_box [[$block findBTerm ls_clk] getBBox]
+set port_y   [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set loads    [lmap iterm [$port_net getITerms] {if {[$iterm isOutputSignal]} continue; set iterm}]
+
+set spine_master  [$db findMaster BUFx12f_ASAP7_75t_L]
+set centre_master [$db findMaster BUFx24_ASAP7_75t_L]
+set tap_master    [$db findMaster BUFx12f_ASAP7_75t_L]
+set free_master   [$db findMaster BUFx4_ASAP7_75t_L]
+foreach master [list $spine_master $centre_master $tap_master $free_master] {
+  if {$master eq "NULL"} {
+    utl::error FLW 950 "A clock trunk cell is missing from the libraries."
+  }
+}
+
+foreach iterm $loads {
+  $iterm disconnect
+}
+set trunk_nets {}
+proc clock_trunk::stage {block master name x y input} {
+  set buffer [clock_trunk::new_buffer $block $master "clock_trunk_buffer_$name" \
+                [plan::to_dbu $x] [plan::to_dbu $y]]
+  [$buffer findITerm A] connect $input
+  set net [clock_trunk::new_net $block "clock_trunk_$name"]
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
+set spine_net [clock_trunk::stage $block $spine_master spine [expr {$core_x1 - 1.0}] [plan::to_um $port_y] $port_net]
+set h_net     [clock_trunk::stage $block $centre_master centre $centre_x $middle_y $spine_net]
+lappend trunk_nets $spine_net $h_net
+
+set tap_nets {}
+dict for {tap point} $taps {
+  lassign $point x y
+  set net [clock_trunk::stage $block $tap_master tap_$tap $x $y $h_net]
+  dict set tap_nets $tap $net
+  lappend trunk_nets $net
+}
+
+proc clock_trunk::nearest {taps x y} {
+  set best ""
+  set distance 1e18
+  dict for {tap point} $taps {
+    lassign $point tap_x tap_y
+    set d [expr {abs([plan::to_dbu $tap_x] - $x) + abs([plan::to_dbu $tap_y] - $y)}]
+    if {$d < $distance} {
+      set distance $d
+      set best $tap
+    }
+  }
+  return $best
+}
+
+# ----------------------------------------------------------------------
+# Regional gates and their replicas
+# ----------------------------------------------------------------------
+
+# Each gate goes to the tap nearest the centre of its sinks, and the
+# advance replica that drives its enable, traced back through buffers and
+# inverters, goes beside it.
+set gates {}
+set placed_at {}
+set gated_nets {}
+foreach iterm $loads {
+  set inst [$iterm getInst]
+  if {![regexp {^u_gate_\w+\.} [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach sink [clock_trunk::sinks $gated] {
+    lassign [clock_trunk::centre [$sink getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 951 "Regional gate [$inst getName] drives no register."
+  }
+  set tap [clock_trunk::nearest $taps [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  set slot [expr {[dict exists $placed_at $tap] ? [dict get $placed_at $tap] : 0}]
+  dict set placed_at $tap [expr {$slot + 1}]
+  lassign [dict get $taps $tap] x y
+  set x [expr {$x + (($slot % 4) - 1.5) * 2.0}]
+  set y [expr {$y + ($slot / 4 + 1) * 0.54}]
+  clock_trunk::move $inst [plan::to_dbu $x] [plan::to_dbu $y]
+  [$inst findITerm CLK] connect [dict get $tap_nets $tap]
+  lappend gated_nets $gated
+  dict set gates $inst $tap
+
+  set net [[$inst findITerm ENA] getNet]
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set driver [clock_trunk::driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set source [$driver getInst]
+    if {[string match SDF* [[$source getMaster] getName]]} {
+      clock_trunk::move $source [plan::to_dbu $x] [plan::to_dbu [expr {$y + 0.27}]]
+      utl::report "Clock trunk: [$inst getName] at tap $tap, replica [$source getName]"
+      break
+    }
+    set net [[$source findITerm A] getNet]
+  }
+}
+
+# ----------------------------------------------------------------------
+# Free-running branches
+# ----------------------------------------------------------------------
+
+# The free-running registers and gates hang on a buffer at their nearest
+# tap, which stands in for a regional gate, and get a local tree like a
+# gated region's, so that their delay matches.
+set free_nets {}
+dict for {tap point} $taps {
+  lassign $point x y
+  set buffer [clock_trunk::new_buffer $block $free_master "clock_free_buffer_$tap" \
+                [plan::to_dbu [expr {$x + 3.0}]] [plan::to_dbu [expr {$y - 0.54}]]]
+  [$buffer findITerm A] connect [dict get $tap_nets $tap]
+  set net [clock_trunk::new_net $block "clock_free_$tap"]
+  [$buffer findITerm Y] connect $net
+  dict set free_nets $tap $net
+}
+set free_count 0
+foreach iterm $loads {
+  if {[$iterm getNet] ne "NULL"} {
+    continue
+  }
+  lassign [clock_trunk::centre [$iterm getInst]] x y
+  $iterm connect [dict get $free_nets [clock_trunk::nearest $taps $x $y]]
+  incr free_count
+}
+
+# ----------------------------------------------------------------------
+# Trunk routing rule
+# ----------------------------------------------------------------------
+
+# The trunk routes on M5 and M6 (the layers of the global route's clock
+# range) at twice the width and spacing
+create_ndr -name clock_trunk -width {M5:M6 *2} -spacing {M5:M6 *2}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# ----------------------------------------------------------------------
+# Nets for the tree builder
+# ----------------------------------------------------------------------
+
+# The builder makes a tree on every listed net and nothing above them:
+# the regional gates' outputs, the inferred gates' outputs below them and
+# in the free-running logic, the free branches, and the disp_clk and
+# reg_clk roots.
+set tree_nets [concat $gated_nets [dict values $free_nets]]
+foreach inst [$block getInsts] {
+  if {[string match ICGx8DC* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+foreach port {disp_clk reg_clk} {
+  lappend tree_nets [[$block findBTerm $port] getNet]
+}
+set names [lsort -unique [lmap net $tree_nets {$net getName}]]
+set ::env(CTS_ARGS) [list -clk_nets $names {*}$::env(CLOCK_TREE_ARGS)]
+
+utl::report [format "Clock trunk: %d taps, %d regional gates, %d free-running sinks, %d tree nets" \
+  [dict size $taps] [dict size $gates] $free_count [llength $names]]

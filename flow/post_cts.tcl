@@ -1,0 +1,41 @@
+# ======================================================================
+# post_cts.tcl
+# Constraints on the built tree, then timing repair
+# ======================================================================
+
+# Port budgets count from the mean arrival at the registers, which the
+# SDC reads off the tree once it is built. The shift paths from QN to SI
+# join hold repair here, with scan_en left free.
+set ::clock_tree_built 1
+set ::env(SCAN_EN_FREE) 1
+read_sdc $::env(FLOW_SDC_FILE)
+
+estimate_parasitics -placement
+
+# Placement estimates leave out the detours of the long leaf wires, so
+# only the disp_clk and reg_clk trees are matched to ls_clk now; the
+# ls_clk branches are balanced on the global routes.
+namespace eval clock_balance {
+  variable parasitics placement
+  variable prefix     clock_delay_cts
+  variable ls_clk     0
+}
+source $::env(CLOCK_BALANCE_TCL)
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+repair_timing_helper
+
+set_placement_padding -global \
+  -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
