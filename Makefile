@@ -117,6 +117,13 @@ layout-image:
 	  || { tail -20 $(FLOW_DIR)/layout_image.log; exit 1; }
 	@echo "layout picture: $(LAYOUT_IMAGE)"
 
+# The small picture at the head of the README
+readme-image:
+	env LEF_FILES="$(FLOW_LEFS)" DEF_FILE=$(RESULTS_DIR)/6_final.def IMAGE_FILE=$(PROJECT_DIR)/doc/layout.png \
+	    IMAGE_RESOLUTION=0.3 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash $(PROJECT_DIR)/scripts/layout_image.tcl > $(FLOW_DIR)/readme_image.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/readme_image.log; exit 1; }
+
 # The project's own clock report at both corners, on the final layout
 # unless STAGE_DEF names another
 STAGE_DEF ?= $(RESULTS_DIR)/6_final.def

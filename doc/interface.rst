@@ -38,8 +38,9 @@ csr_rdata              out   32     reg_clk     west   read data while csr_ack i
 phyN_word              out   20     ls_clk      east   lane N bits, bit 0 sent first
 phy_lane_active        out   4      ls_clk      east   bit N set while lane N runs
 scan_en                in    1      scan_clk    west   scan shift enable, 0 in func
-scan_in                in    16     scan_clk    west   scan chain inputs
-scan_out               out   16     scan_clk    west   scan chain outputs
+scan_in                in    16     scan_clk    west   scan chain inputs (0-12 ls_clk, 13-14
+                                                       disp_clk, 15 reg_clk in func)
+scan_out               out   16     scan_clk    west   scan chain outputs, as scan_in
 =====================  ====  =====  ==========  =====  ===================================
 
 Every output is driven by a register. The port budgets are 560 ps in and out

@@ -528,9 +528,14 @@ No signal, clock or power shape of the block enters them.
 
 ls_clk is distributed by a planned trunk from the ls_clk pin on the east edge
 to the block centre and then in an H to tap points in the four quadrants,
-routed on M5 and M6 with double width and spacing. Every regional gate sits
-at a tap, beside its region, so that every gate sees the clock with the same
-trunk delay. The tree builder makes a local tree below each gate.
+routed on M5 and M6 with double width and spacing. The trunk has three
+buffer levels: one on the spine, one at the centre of the H and one at each
+tap. Every regional gate sits at a tap, beside its region, so that every
+gate sees the clock with the same trunk delay. The tree builder makes a
+local tree below each gate, and the branches are balanced after global
+routing. disp_clk and reg_clk have ordinary trees, delayed to the mean
+ls_clk insertion so that the shift mode, which times all three as one
+clock, sees little skew between them.
 
 The regional gates are listed below with their enables.
 
@@ -565,7 +570,8 @@ the tree builder.
 ---------
 
 Signals route on M2 to M7. The grid has followpin rails on M1 and M2, narrow
-straps on M5 and M6 and wide straps on M8 (horizontal) and M9 (vertical).
+straps on M5 (0.216 um every 2.16 um) and M6, and wide straps on M8
+(horizontal) and M9 (vertical), every 10.8 um.
 The block's supply pins are its M9 straps. The SRAMs' M4 rails join the M5
 straps over them. The static drop must stay within 3% on each rail, with 5
 mW for each macro added to the workload's power.
@@ -573,7 +579,12 @@ mW for each macro added to the workload's power.
 6 Scan
 ======
 
-Every flip-flop is a scan flip-flop. There are 16 chains, none of which mixes
-clock domains or ends on a synchronizer's first stage, stitched by location
-after global placement. ASAP7's scan flip-flop has only an inverted output,
-so the chains invert, and the scan-shift simulation accounts for it.
+Every flip-flop is a scan flip-flop. There are 16 chains, stitched by
+location after global placement and shared out by flop count: chains 0 to
+12 hold the ls_clk flip-flops, 13 and 14 the disp_clk ones and 15 the
+reg_clk ones. No chain mixes clock domains or ends on a synchronizer's
+first stage, and the two stages of a synchronizer stay next to each other
+in their chain. ASAP7's scan flip-flop has only an inverted output, so the
+chains invert at every flip-flop, and the scan-shift simulation accounts
+for it. In func mode each scan port is timed against the clock of its
+chain.

@@ -42,3 +42,21 @@ overflow and area is the standard-cell area in um2.
      - n/a
      - n/a
      - `mutants-first <mutants-first.rst>`_
+   * - layout-next
+     - GDS, sign-off
+     - +0.046
+     - 0
+     - -0.040 (shift)
+     - not recorded
+     - 53
+     - not recorded
+     - `layout-next <layout-next.rst>`_
+   * - layout-base
+     - GDS, sign-off
+     - +0.025
+     - 0
+     - -0.038 (shift), +0.013 (func)
+     - 13 edges
+     - 0
+     - 6,249
+     - `layout-base <layout-base.rst>`_
