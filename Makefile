@@ -144,7 +144,7 @@ clock-report:
 # Utilization, SLVT share, taps and scan chains on the final layout
 check-layout:
 	mkdir -p $(CHECK_DIR)
-	$(FLOORPLAN_CHECK) DEF_FILE=$(RESULTS_DIR)/6_final.def $(FLOORPLAN_SCRIPT) > $(CHECK_DIR)/layout.log 2>&1; \
+	$(FLOORPLAN_CHECK) ROUTED_LAYOUT=1 DEF_FILE=$(RESULTS_DIR)/6_final.def $(FLOORPLAN_SCRIPT) > $(CHECK_DIR)/layout.log 2>&1; \
 	  status=$$?; grep -h -E "^(PASS|FAIL|NOTE)" $(CHECK_DIR)/layout.log; exit $$status
 
 # From a clean checkout to GDS, then sign-off and the project's checks.

@@ -475,7 +475,10 @@ foreach obstruction [$block getObstructions] {
   lappend bands [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   set total [expr {$total + [um [expr {[$box xMax] - [$box xMin]}]]}]
 }
-if {[llength $bands] == 0 && [llength $floorplan_bands]} {
+# The final flow stage removes the band blockages, so only the check of a
+# routed layout may take the bands from its floorplan
+set routed [expr {[info exists ::env(ROUTED_LAYOUT)] && $::env(ROUTED_LAYOUT)}]
+if {$routed && [llength $bands] == 0 && [llength $floorplan_bands]} {
   set bands $floorplan_bands
   set total 0.0
   foreach band $bands {
