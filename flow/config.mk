@@ -119,6 +119,7 @@ export CLOCK_BALANCE_WINDOW   = 35
 # Hold margin covers shift mode's 25 ps hold uncertainty against the
 # 10 ps of ls_clk that repair sees
 export HOLD_SLACK_MARGIN      = 15
+export SHIFT_HOLD_MARGIN     ?= 30
 export SETUP_SLACK_MARGIN     = 0
 
 # ----------------------------------------------------------------------

@@ -23,12 +23,13 @@ repair_timing_helper
 # the functional domains into paths of one clock, whose hold repair in
 # functional mode never sees. Hold is repaired under the shift
 # constraints, and the functional ones are then read back. The margin
-# covers what routing and extraction still move; with none, sign-off
-# still found some of these paths short at every corner.
+# covers what routing and extraction still move. Sign-off still finds a
+# few of these paths short at 30 ps (38 ps at FF), and more at 100 ps,
+# so the rest is left to a repair on the routed layout.
 read_sdc $::env(SHIFT_SDC_FILE)
 estimate_parasitics -global_routing
 report_worst_slack -min -digits 1
-repair_timing -hold -hold_margin 30 -verbose
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose
 unset_case_analysis [get_ports scan_en]
 set ::clock_tree_built 1
 set ::env(SCAN_EN_FREE) 1

@@ -60,3 +60,12 @@ overflow and area is the standard-cell area in um2.
      - 0
      - 6,249
      - `layout-base <layout-base.rst>`_
+   * - hold100
+     - GDS, slack only
+     - +0.024
+     - 0
+     - -0.048 (shift)
+     - not recorded
+     - not run
+     - not recorded
+     - `hold100 <hold100.rst>`_

@@ -46,3 +46,17 @@ under them, and the balancing step can only add delay, so every branch is
 raised to the latest sink. At FF insertion is 222.7 ps and skew 28.9 ps.
 Both open items stand in signoff/pending. Not run on this layout: the
 ECO stage, which does not exist yet.
+
+The project's simulations on the same build (``make four-state
+four-state-faults scan-shift``)::
+
+    PASS four-state netlist: no unknown output after reset, 1914 ls_clk cycles
+    PASS four-state-faults: both cut resets reported
+    PASS scan-shift netlist: 16 chains, 6084 flops, 1740 bits compared at scan_out
+
+The four-state run had failed on the synthesized netlist before commit
+3e320b5: the register port's handshake state stayed unknown after
+power-up in gates, where the RTL's if statement had hidden it, and the
+pending copy and the whole link followed it (72,561 unknown output
+samples, no access acknowledged). The port now drops a waiting access
+whenever both resets are seen.
