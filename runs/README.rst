@@ -8,7 +8,9 @@ Runs
 ====
 
 Every run that decided something is listed below, failed ones too, with a
-record of its own. Slack is setup at SS in ns (ideal clocks before the
+record of its own. runs/signoff.csv holds the main figures of the last
+whole sign-off run, written by ``signoff run signoff/dptx.toml --record``
+on layout-base, against which every later run is held within 2%. Slack is setup at SS in ns (ideal clocks before the
 tree), hold is the worst hold slack at FF, overflow is the global-route
 overflow and area is the standard-cell area in um2.
 

@@ -55,8 +55,10 @@ The die outline at 48% starting utilization is 103.140 x 152.550 um
 ## Status
 
 The block is **not signed off**. The last sign-off run on the routed
-layout failed only on shift-mode hold and on the missing record, and both
-stand in [signoff/pending](signoff/pending) with their figures. The
+layout (with `--record`, which wrote runs/signoff.csv) passed 27 checks
+and failed only on shift-mode hold, which stands in
+[signoff/pending](signoff/pending) with its figures, and on the pending
+row of the record, which that run made obsolete and which is now removed. The
 project's own clock report misses the ls_clk insertion limit at SS. Closed
 and open items:
 
@@ -66,9 +68,9 @@ and open items:
 | Equivalence, structure, crossings, gate simulation from random starts | closed |
 | Floorplan, scan chains (16), taps, M7 band, grid, IR drop, DRC, LVS | closed |
 | Setup in both modes, hold in func mode, at every corner | closed |
-| Hold in shift mode on cross-domain paths | open, in signoff/pending |
+| Hold in shift mode on cross-domain paths | open, in signoff/pending; a larger repair margin made it worse (run hold100), so a shift-mode hold repair on the routed layout comes next |
 | ls_clk insertion at SS (398.6 ps against 350) | open, in signoff/pending |
-| Record of the sign-off figures (runs/signoff.csv) | open, in signoff/pending |
+| Record of the sign-off figures (runs/signoff.csv) | closed |
 | ECO stage on the routed database | not started |
 
 ## Use
