@@ -10,14 +10,14 @@ gears its bytes down to one 20-bit PHY word per cycle on the east edge.
 
 <img src="doc/layout.png" width="300" alt="Routed layout of dptx">
 
-The routed block (run base, 103.1 x 152.6 um), drawn by
+The routed block (run layout-base, 103.1 x 152.6 um), drawn by
 scripts/layout_image.tcl without the supply grid: the macro columns on the
 west beside the M7 band, the crossbar and allocator in the centre, the lane
 logic on the east.
 
 ## Targets and results
 
-Every measured figure below comes from the layout of run base, built from
+Every measured figure below comes from the layout of run layout-base, built from
 commit 6ed8f98 and signed off by `signoff run signoff/dptx.toml`
 (records in [runs/](runs/)), unless the table names another source. The
 SRAM views are typical only, so figures on paths through the macros are
@@ -25,23 +25,23 @@ estimates.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| ls_clk setup at SS, func | slack >= 0 at 1.0 GHz | +24.8 ps, TNS 0 | sign-off, run base | met |
-| Hold at SS, TT and FF, func | slack >= 0 | +13.4 ps (FF) | sign-off, run base | met |
-| Hold in shift mode | slack >= 0 | -38.2 ps on 44 endpoints (FF) | sign-off, run base | open |
+| ls_clk setup at SS, func | slack >= 0 at 1.0 GHz | +24.8 ps, TNS 0 | sign-off, run layout-base | met |
+| Hold at SS, TT and FF, func | slack >= 0 | +13.4 ps (FF) | sign-off, run layout-base | met |
+| Hold in shift mode | slack >= 0 | -38.2 ps on 44 endpoints (FF) | sign-off, run layout-base | open |
 | Coded rate at UHBR20 | >= 77.57 Gb/s | 77.576 Gb/s | bench, `+test=workload` | met |
 | Grant-to-PHY latency | <= 24 cycles | 12 cycles | bench, every run | met |
-| ls_clk insertion, SS / FF | <= 350 ps | 398.6 / 222.7 ps | clock report, run base | open at SS |
-| ls_clk skew, SS / FF | <= 80 ps | 50.0 / 28.9 ps | clock report, run base | met |
-| ls_clk flops behind a regional gate | >= 85% | 95.3% | clock report, run base | met |
-| SLVT cells | <= 25% | 0% | layout check, run base | met |
-| Starting utilization | 48% | 47.75% | floorplan check, run base | met |
-| Outline height over width | 1.5 | 1.500 | floorplan check, run base | met |
-| Static IR drop per rail | <= 3% | 2.90% | sign-off, run base | met |
+| ls_clk insertion, SS / FF | <= 350 ps | 398.6 / 222.7 ps | clock report, run layout-base | open at SS |
+| ls_clk skew, SS / FF | <= 80 ps | 50.0 / 28.9 ps | clock report, run layout-base | met |
+| ls_clk flops behind a regional gate | >= 85% | 95.3% | clock report, run layout-base | met |
+| SLVT cells | <= 25% | 0% | layout check, run layout-base | met |
+| Starting utilization | 48% | 47.75% | floorplan check, run layout-base | met |
+| Outline height over width | 1.5 | 1.500 | floorplan check, run layout-base | met |
+| Static IR drop per rail | <= 3% | 2.90% | sign-off, run layout-base | met |
 | Routing layers | signals M2 to M7, power M8 and M9 | as limited | sign-off and layout check | met |
-| DRC, LVS | clean | 0 markers, clean | sign-off, run base | met |
-| Cells (ceiling 100,000; estimate 50,000) | <= 100,000 | 26,058 synthesized, 47,005 placed | synthesis and sign-off, run base | met |
-| Coverage, lines and branches | >= 90% | 100%, 100% | sign-off, run base | met |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off, run base | met |
+| DRC, LVS | clean | 0 markers, clean | sign-off, run layout-base | met |
+| Cells (ceiling 100,000; estimate 50,000) | <= 100,000 | 26,058 synthesized, 47,005 placed | synthesis and sign-off, run layout-base | met |
+| Coverage, lines and branches | >= 90% | 100%, 100% | sign-off, run layout-base | met |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off, run layout-base | met |
 
 The block is about half the planned size. The plan gave every crossbar
 output byte 88 candidates, but only 19 at most are reachable in link
@@ -50,7 +50,7 @@ difference, since four slots per advance is the only value at which one,
 two and four lanes all carry whole slots.
 
 The die outline at 48% starting utilization is 103.140 x 152.550 um
-(15,734 um2), with a core of 98.820 x 148.230 um (run base).
+(15,734 um2), with a core of 98.820 x 148.230 um (run layout-base).
 
 ## Status
 
@@ -79,10 +79,12 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the
-flow through global placement with its stage checks, the equivalence of the
-placed netlist with the RTL, the early sign-off run on the placed DEF and the
-floorplan check with its fault cases.
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks beside the flow through global placement with its stage checks, the
+equivalence of the placed netlist with the RTL, the early sign-off run on
+the placed DEF, the floorplan check and the four-state runs, each own check
+with a fault case that it must reject. A clean clone passed it in 26
+minutes on this machine.
 
 | Target | What it does |
 |---|---|
@@ -91,7 +93,13 @@ floorplan check with its fault cases.
 | `make check-floorplan` | floorplan and scan targets on the placed design |
 | `make early` | `signoff run --early` on the placed DEF |
 | `make equiv` | equivalence of the placed netlist with the RTL |
-| `make signoff` | the whole level from a clean checkout to GDS, then sign-off |
+| `make flow-all` | synthesis to GDS: place, clock tree, global and detailed routing, final |
+| `make clock-report` | the project's ls_clk report at SS and FF on the final layout |
+| `make check-layout` | utilization, SLVT share, taps, band and chains on the final layout |
+| `make four-state` | four-state power-up and ls_clk reset runs on the RTL and the netlist |
+| `make scan-shift` | a pattern through every scan chain of the routed netlist |
+| `make views` | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC in build/views |
+| `make signoff` | the whole level from a clean checkout to GDS, then sign-off and the checks above |
 
 `build/` may be a link to a folder elsewhere, so that CI and a release run
 start empty. Nothing under it is committed.
