@@ -19,7 +19,8 @@ display pipes should reach the block from the west.
 
 A third of the M7 tracks of the block is left to the top's display buses as
 full-height vertical bands whose widths add up to a third of the core
-width. The block draws no signal, clock or power shape inside them.
+width. The block draws no signal, clock or power shape inside them, and its
+LEF abstract leaves them free of obstructions on M7.
 
 2 Clocks and resets
 ===================
