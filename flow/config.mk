@@ -41,11 +41,12 @@ export GDS_ALLOW_EMPTY  = fake.*
 # Floorplan
 # ----------------------------------------------------------------------
 
-# The floorplan step sizes the core from the synthesized netlist
+# Outline frozen with the RTL at 48% starting utilization and a height
+# 1.5 times the width; the specification derives it
 export TARGET_UTILIZATION  = 48
 export TARGET_ASPECT_RATIO = 1.5
-export CORE_MARGIN         = 2.16
-export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/core_size.tcl
+export DIE_AREA            = 0 0 103.140 152.550
+export CORE_AREA           = 2.160 2.160 100.980 150.390
 export FOOTPRINT_TCL       = $(PROJECT_DIR)/flow/pin_placement.tcl
 export PIN_LAYER_H         = M4
 export PIN_LAYER_V         = M5

@@ -12,6 +12,8 @@ set failures 0
 # The specification's targets
 set target_utilization 48.0
 set target_aspect      1.5
+set frozen_die         {103.140 152.550}
+set frozen_core        {2.160 2.160 100.980 150.390}
 set least_west_strip   16.0
 set tap_reach          30.0
 set least_row          14.0
@@ -129,6 +131,18 @@ set core_h  [expr {$core_y1 - $core_y0}]
 # ----------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------
+
+# The outline frozen with the RTL
+set die_box  [list [um [$die xMax]] [um [$die yMax]]]
+set core_box [list $core_x0 $core_y0 $core_x1 $core_y1]
+set offsets  {}
+foreach have [concat [list [um [$die xMin]] [um [$die yMin]]] $die_box $core_box] \
+        want [concat {0 0} $frozen_die $frozen_core] {
+  lappend offsets [expr {abs($have - $want)}]
+}
+verdict outline [expr {[tcl::mathfunc::max {*}$offsets] < 0.0005}] \
+  [format "die %.3f x %.3f um, core %.3f %.3f %.3f %.3f (frozen: die %s, core %s)" \
+     {*}$die_box {*}$core_box [join $frozen_die " x "] $frozen_core]
 
 set aspect [expr {$core_h / $core_w}]
 verdict aspect [expr {abs($aspect - $target_aspect) <= 0.01}] \

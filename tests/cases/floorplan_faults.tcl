@@ -3,10 +3,11 @@
 # Placed design with known floorplan faults
 # ======================================================================
 
-# Writes FAULTY_DEF from the placed DEF_FILE with four faults that the
+# Writes FAULTY_DEF from the placed DEF_FILE with five faults that the
 # floorplan check must report: one east-column macro mirrored so that
 # its pins face away from the channel, a PHY pin moved to the west edge,
-# the M7 band removed, and the taps of one row removed.
+# the M7 band removed, the taps of one row removed, and a die 0.27 um
+# taller than the frozen outline.
 
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
@@ -47,5 +48,11 @@ foreach inst [$block getInsts] {
   }
 }
 puts "fault: taps of row [$row getName] removed"
+
+# Die taller than the frozen outline
+set die  [$block getDieArea]
+set rise [expr {int(0.27 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + $rise}]]
+puts "fault: die 0.27 um taller"
 
 write_def $::env(FAULTY_DEF)
