@@ -241,6 +241,22 @@ check-place-faults:
 	done
 	@echo "the stage checks reported every fault of the case"
 
+# The view comparison must fail on a functional SS view with shifted
+# arcs, and report each of them; it needs the views of make views
+VIEWS_CASE := $(PROJECT_DIR)/tests/cases/views_faults
+.PHONY: check-views-faults
+check-views-faults:
+	mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/work/faults
+	tclsh $(VIEWS_CASE).tcl $(VIEWS_DIR)/$(DESIGN_NAME)_ss_func.lib $(VIEWS_DIR)/work/faults/$(DESIGN_NAME)_ss_func.lib
+	status=0; $(call compare_block,ss,func) exit $$status
+	if $(call compare_view,ss,func,$(VIEWS_DIR)/work/faults/$(DESIGN_NAME)_ss_func.lib) > $(VIEWS_DIR)/logs/compare_faults.log 2>&1; then \
+	  echo "the view comparison passed a faulty view"; exit 1; fi
+	grep -h "^FAIL" $(VIEWS_DIR)/logs/compare_faults.log
+	sed -n 's/^FAIL ss func \([a-z]*\) \([^:]*\):.*/\1 \2/p' $(VIEWS_DIR)/logs/compare_faults.log > $(VIEWS_DIR)/work/faults/reported.txt
+	if grep -v "^#" $(VIEWS_CASE).expected | grep -vxFf $(VIEWS_DIR)/work/faults/reported.txt; then \
+	  echo "fault(s) above not reported"; exit 1; fi
+	@echo "the view comparison reported every fault of the case"
+
 early:
 	cd $(PROJECT_DIR) && signoff run signoff/dptx.toml --early $(PLACED_DEF)
 

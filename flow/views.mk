@@ -3,11 +3,16 @@
 # Hand-off views of the routed block
 # ======================================================================
 
-VIEWS_DIR     := $(PROJECT_DIR)/build/views
-VIEWS_DB      := $(RESULTS_DIR)/6_final.odb
-VIEWS_SCRIPT  := $(PROJECT_DIR)/flow/views.tcl
-VIEW_CORNERS  := ss tt ff
-VIEW_MODES    := func shift
+VIEWS_DIR       := $(PROJECT_DIR)/build/views
+VIEWS_DB        := $(RESULTS_DIR)/6_final.odb
+VIEWS_SCRIPT    := $(PROJECT_DIR)/flow/views.tcl
+COMPARE_SCRIPT  := $(PROJECT_DIR)/flow/views_compare.tcl
+VIEW_CORNERS    := ss tt ff
+VIEW_MODES      := func shift
+COMPARE_CORNERS := ss ff
+COMPARE_MODES   := func
+CLOCK_CORNERS   := slow fast
+VIEWS_THREADS   := 4
 
 TYPICAL_LIB_FILES = $(call cached_setting,TYPICAL_LIB_FILES,$(call flow_setting,TC_NLDM_LIB_FILES) $(call flow_setting,ADDITIONAL_LIBS))
 VIEWS_RCX_RULES   = $(call cached_setting,VIEWS_RCX_RULES,$(call flow_setting,RCX_RULES))
@@ -16,10 +21,17 @@ view_libs_ss = $(SLOW_LIB_FILES)
 view_libs_tt = $(TYPICAL_LIB_FILES)
 view_libs_ff = $(FAST_LIB_FILES)
 
+# The timing views are written from the mode's SDC without its
+# set_driving_cell lines
+model_sdc = $(VIEWS_DIR)/work/$(DESIGN_NAME)_$(1)_model.sdc
+
+CLOCK_REPORTS := $(foreach corner,$(CLOCK_CORNERS),$(VIEWS_DIR)/clock_report_$(corner).rpt)
+
 VIEW_FILES := $(VIEWS_DIR)/$(DESIGN_NAME).gds \
               $(VIEWS_DIR)/$(DESIGN_NAME).lef \
               $(VIEWS_DIR)/$(DESIGN_NAME).v \
-              $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib $(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef) \
+              $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef) \
+              $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner)_$(mode).lib)) \
               $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc)
 
 # A change of routed database, such as another variant, writes the
@@ -30,76 +42,109 @@ $(shell mkdir -p $(VIEWS_DIR)/work; echo "$(VIEWS_DB)" | cmp -s - $(VIEWS_SOURCE
 
 VIEWS_ENV = env VIEWS_DIR=$(VIEWS_DIR) DESIGN_NAME=$(DESIGN_NAME) FINAL_DB=$(VIEWS_DB)
 
-.PHONY: views views-check
+.PHONY: views views-check views-compare
 
 # ----------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------
 
-# The checks run every time; the views are written again only when the
-# routed database or the script changes.
-views: $(VIEW_FILES)
-	$(views_check)
-	@cd $(VIEWS_DIR) && ls -l $(notdir $(VIEW_FILES))
+# The checks, the port comparison and the clock reports run every time,
+# and any failure among them fails the target once all have run. The
+# views are written again only when the routed database, the
+# constraints or the script change.
+views: $(VIEW_FILES) $(VIEWS_DIR)/work/unloaded_inputs.txt
+	status=0; \
+	$(views_check) \
+	$(views_compare) \
+	$(views_clock_reports) \
+	cd $(VIEWS_DIR) && ls -l $(notdir $(VIEW_FILES) $(CLOCK_REPORTS)); \
+	exit $$status
 
 views-check:
-	$(views_check)
+	status=0; \
+	$(views_check) \
+	exit $$status
+
+views-compare:
+	status=0; \
+	$(views_compare) \
+	exit $$status
 
 $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(RESULTS_DIR)/6_final.gds $(VIEWS_SOURCE)
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(PROJECT_DIR)/constraints/$(DESIGN_NAME)_%.sdc
-	mkdir -p $(VIEWS_DIR)
-	cp $< $@
+# Run-time copy of a mode's SDC for the timing views
+$(call model_sdc,%): $(PROJECT_DIR)/constraints/$(DESIGN_NAME)_%.sdc
+	mkdir -p $(VIEWS_DIR)/work
+	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@
+	! grep -n set_driving_cell $@ || { rm -f $@; echo "set_driving_cell left in $@"; exit 1; }
 
-# LEF abstract with the M7 bands open, and the netlist
-$(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v &: $(VIEWS_DB) $(VIEWS_SCRIPT) $(VIEWS_SOURCE)
+# Port constraints of a mode for the top
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(call model_sdc,%) $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_SCRIPT)
 	mkdir -p $(VIEWS_DIR)/logs
+	$(VIEWS_ENV) VIEWS_STEP=handoff_sdc MODE=$* LIB_FILES="$(SLOW_LIB_FILES)" SDC_FILE=$< \
+	  sta -threads $(VIEWS_THREADS) -no_init -exit $(VIEWS_SCRIPT) > $(VIEWS_DIR)/logs/handoff_$*.log 2>&1 \
+	  || { rm -f $@; tail -20 $(VIEWS_DIR)/logs/handoff_$*.log; exit 1; }
+	grep -h -E "^(PASS|FAIL)" $(VIEWS_DIR)/logs/handoff_$*.log
+
+# LEF abstract with the M7 bands open, the netlist, and the inputs that
+# reach no cell
+$(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/work/unloaded_inputs.txt &: $(VIEWS_DB) $(VIEWS_SCRIPT) $(VIEWS_SOURCE)
+	mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/work
 	$(VIEWS_ENV) VIEWS_STEP=layout \
-	  $(OPENROAD_EXE) -exit $(VIEWS_SCRIPT) > $(VIEWS_DIR)/logs/layout.log 2>&1 \
-	  || { rm -f $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v; tail -20 $(VIEWS_DIR)/logs/layout.log; exit 1; }
+	  $(OPENROAD_EXE) -threads $(VIEWS_THREADS) -exit $(VIEWS_SCRIPT) > $(VIEWS_DIR)/logs/layout.log 2>&1 \
+	  || { rm -f $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/work/unloaded_inputs.txt; tail -20 $(VIEWS_DIR)/logs/layout.log; exit 1; }
 	grep -h -E "^(PASS|FAIL)" $(VIEWS_DIR)/logs/layout.log
 
-# SPEF and Liberty of one corner, in a session of its own
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(VIEWS_DB) $(VIEWS_SCRIPT) $(VIEWS_SOURCE) $(SDC_FUNC)
-	mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/work
-	$(VIEWS_ENV) VIEWS_STEP=corner CORNER=$* LIB_FILES="$(view_libs_$*)" \
-	    SDC_FILE=$(SDC_FUNC) RCX_RULES=$(VIEWS_RCX_RULES) \
-	  $(OPENROAD_EXE) -exit $(VIEWS_SCRIPT) > $(VIEWS_DIR)/logs/corner_$*.log 2>&1 \
-	  || { rm -f $(VIEWS_DIR)/$(DESIGN_NAME)_$*.lib $(VIEWS_DIR)/$(DESIGN_NAME)_$*.spef; tail -20 $(VIEWS_DIR)/logs/corner_$*.log; exit 1; }
+# SPEF of one corner
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(VIEWS_DB) $(VIEWS_SCRIPT) $(VIEWS_SOURCE)
+	mkdir -p $(VIEWS_DIR)/logs
+	$(VIEWS_ENV) VIEWS_STEP=parasitics CORNER=$* RCX_RULES=$(VIEWS_RCX_RULES) \
+	  $(OPENROAD_EXE) -threads $(VIEWS_THREADS) -exit $(VIEWS_SCRIPT) > $(VIEWS_DIR)/logs/parasitics_$*.log 2>&1 \
+	  || { rm -f $@; tail -20 $(VIEWS_DIR)/logs/parasitics_$*.log; exit 1; }
+
+# Liberty view of one corner and mode, in a session of its own
+define timing_view
+$(VIEWS_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib: $(VIEWS_DIR)/$(DESIGN_NAME)_$(1).spef $(call model_sdc,$(2)) $(VIEWS_DB) $(VIEWS_SCRIPT)
+	mkdir -p $(VIEWS_DIR)/logs
+	$$(VIEWS_ENV) VIEWS_STEP=timing CORNER=$(1) MODE=$(2) LIB_FILES="$$(view_libs_$(1))" SDC_FILE=$(call model_sdc,$(2)) \
+	  $$(OPENROAD_EXE) -threads $(VIEWS_THREADS) -exit $(VIEWS_SCRIPT) > $(VIEWS_DIR)/logs/timing_$(1)_$(2).log 2>&1 \
+	  || { rm -f $$@; tail -20 $(VIEWS_DIR)/logs/timing_$(1)_$(2).log; exit 1; }
+endef
+$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(eval $(call timing_view,$(corner),$(mode)))))
 
 # ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
 
 # The abstract is read with the platform's LEF in OpenROAD, and each
-# timing view alone in OpenSTA, each in a fresh session; the last step
-# compares the corners. Every step runs, and any failure fails the target.
+# timing view alone in OpenSTA, each in a fresh session; the last steps
+# compare the corners of each mode.
 define views_check
-mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/work
-rm -f $(VIEWS_DIR)/work/figures_*.txt
-status=0; \
+mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/work; \
+rm -f $(VIEWS_DIR)/work/figures_*.txt; \
 $(VIEWS_ENV) VIEWS_STEP=check_lef LEF_FILES="$(FLOW_LEFS)" \
-  openroad -exit -no_splash $(VIEWS_SCRIPT) > $(VIEWS_DIR)/logs/check_lef.log 2>&1 || status=1; \
+  openroad -threads $(VIEWS_THREADS) -exit -no_splash $(VIEWS_SCRIPT) > $(VIEWS_DIR)/logs/check_lef.log 2>&1 || status=1; \
 grep -h -E "^(PASS|FAIL)" $(VIEWS_DIR)/logs/check_lef.log || { tail -10 $(VIEWS_DIR)/logs/check_lef.log; status=1; }; \
-for corner in $(VIEW_CORNERS); do \
-  $(VIEWS_ENV) VIEWS_STEP=check_liberty CORNER=$$corner \
-    sta -no_init -exit $(VIEWS_SCRIPT) > $(VIEWS_DIR)/logs/check_liberty_$$corner.log 2>&1 || status=1; \
-  grep -h -E "^(PASS|FAIL)" $(VIEWS_DIR)/logs/check_liberty_$$corner.log || { tail -10 $(VIEWS_DIR)/logs/check_liberty_$$corner.log; status=1; }; \
+for mode in $(VIEW_MODES); do \
+  for corner in $(VIEW_CORNERS); do \
+    $(VIEWS_ENV) VIEWS_STEP=check_liberty CORNER=$$corner MODE=$$mode \
+      sta -threads $(VIEWS_THREADS) -no_init -exit $(VIEWS_SCRIPT) > $(VIEWS_DIR)/logs/check_liberty_$${corner}_$$mode.log 2>&1 || status=1; \
+    grep -h -E "^(PASS|FAIL)" $(VIEWS_DIR)/logs/check_liberty_$${corner}_$$mode.log || { tail -10 $(VIEWS_DIR)/logs/check_liberty_$${corner}_$$mode.log; status=1; }; \
+  done; \
+  $(VIEWS_ENV) VIEWS_STEP=check_corners MODE=$$mode \
+    sta -threads $(VIEWS_THREADS) -no_init -exit $(VIEWS_SCRIPT) > $(VIEWS_DIR)/logs/check_corners_$$mode.log 2>&1 || status=1; \
+  grep -h -E "^(PASS|FAIL)" $(VIEWS_DIR)/logs/check_corners_$$mode.log || { tail -10 $(VIEWS_DIR)/logs/check_corners_$$mode.log; status=1; }; \
 done; \
 $(foreach corner,$(VIEW_CORNERS),$(call spef_check,$(corner))) \
-$(VIEWS_ENV) VIEWS_STEP=check_corners \
-  sta -no_init -exit $(VIEWS_SCRIPT) > $(VIEWS_DIR)/logs/check_corners.log 2>&1 || status=1; \
-grep -h -E "^(PASS|FAIL)" $(VIEWS_DIR)/logs/check_corners.log || { tail -10 $(VIEWS_DIR)/logs/check_corners.log; status=1; }; \
 $(PYTHON_EXE) -c '$(GDS_CHECK)' $(VIEWS_DIR)/$(DESIGN_NAME).gds $(DESIGN_NAME) \
-  $$(sed -n 's/^ *SIZE \([0-9.]*\) BY \([0-9.]*\) ;/\1 \2/p' $(VIEWS_DIR)/$(DESIGN_NAME).lef) || status=1; \
-exit $$status
+  $$(sed -n 's/^ *SIZE \([0-9.]*\) BY \([0-9.]*\) ;/\1 \2/p' $(VIEWS_DIR)/$(DESIGN_NAME).lef) || status=1;
 endef
 
 # The corner's cell libraries differ, so make writes each command
 spef_check = $(VIEWS_ENV) VIEWS_STEP=check_spef CORNER=$(1) LIB_FILES="$(view_libs_$(1))" \
-    sta -no_init -exit $(VIEWS_SCRIPT) > $(VIEWS_DIR)/logs/check_spef_$(1).log 2>&1 || status=1; \
+    sta -threads $(VIEWS_THREADS) -no_init -exit $(VIEWS_SCRIPT) > $(VIEWS_DIR)/logs/check_spef_$(1).log 2>&1 || status=1; \
   grep -h -E "^(PASS|FAIL)" $(VIEWS_DIR)/logs/check_spef_$(1).log || { tail -10 $(VIEWS_DIR)/logs/check_spef_$(1).log; status=1; };
 
 # One top cell, named as the design, of the abstract's size
@@ -109,3 +154,62 @@ GDS_CHECK = import sys, klayout.db as db; \
   ok = tops == [sys.argv[2]] and len(sys.argv) == 5 and abs(box.width() - float(sys.argv[3])) < 1e-3 and abs(box.height() - float(sys.argv[4])) < 1e-3; \
   print("%s gds: top cells %s, %.3f by %.3f um, abstract %s" % ("PASS" if ok else "FAIL", " ".join(tops), box.width(), box.height(), " by ".join(sys.argv[3:]))); \
   sys.exit(0 if ok else 1)
+
+# ----------------------------------------------------------------------
+# Port comparison
+# ----------------------------------------------------------------------
+
+# The functional views at SS and FF against the routed block with the
+# same corner's SPEF. The block side runs in the layout tool, which reads
+# the routed database; the view side runs in OpenSTA. The shift views
+# relate every arc to ls_clk and are compared only on request, with
+# COMPARE_MODES="func shift".
+compare_block = $(VIEWS_ENV) COMPARE_SIDE=block CORNER=$(1) MODE=$(2) LIB_FILES="$(view_libs_$(1))" \
+    SDC_FILE=$(call model_sdc,$(2)) \
+    $(OPENROAD_EXE) -threads $(VIEWS_THREADS) -exit $(COMPARE_SCRIPT) > $(VIEWS_DIR)/logs/compare_block_$(1)_$(2).log 2>&1 || status=1; \
+  grep -h -E "^(PASS|FAIL)" $(VIEWS_DIR)/logs/compare_block_$(1)_$(2).log || { tail -10 $(VIEWS_DIR)/logs/compare_block_$(1)_$(2).log; status=1; };
+
+# The view side; a third argument names another Liberty view and folder
+compare_view = $(VIEWS_ENV) COMPARE_SIDE=view CORNER=$(1) MODE=$(2) \
+    SDC_FILE=$(VIEWS_DIR)/$(DESIGN_NAME)_$(2).sdc DERATE_SDC=$(call model_sdc,$(2)) \
+    $(if $(3),VIEW_LIB=$(3) OUT_DIR=$(dir $(3))) \
+    sta -threads $(VIEWS_THREADS) -no_init -exit $(COMPARE_SCRIPT)
+
+define views_compare
+mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/work; \
+rm -f $(VIEWS_DIR)/work/compare_*; \
+$(foreach mode,$(COMPARE_MODES),$(foreach corner,$(COMPARE_CORNERS),$(call compare_block,$(corner),$(mode)) \
+$(call compare_view,$(corner),$(mode)) > $(VIEWS_DIR)/logs/compare_view_$(corner)_$(mode).log 2>&1 || status=1; \
+grep -h -E "^(PASS|FAIL|NOTE)" $(VIEWS_DIR)/logs/compare_view_$(corner)_$(mode).log || { tail -10 $(VIEWS_DIR)/logs/compare_view_$(corner)_$(mode).log; status=1; }; \
+))
+endef
+
+# ----------------------------------------------------------------------
+# Clock reports
+# ----------------------------------------------------------------------
+
+# The reports of make clock-report go with the views; it runs again when
+# a report is missing or older than the routed layout. It fails while a
+# target is missed, such as the insertion, so its status is left aside
+# and each copied report's FAIL lines fail the views instead.
+CLOCK_LAYOUT := $(RESULTS_DIR)/6_final.def
+
+define views_clock_reports
+fresh=1; \
+for corner in $(CLOCK_CORNERS); do \
+  [ $(CHECK_DIR)/clock_report_$$corner.rpt -nt $(CLOCK_LAYOUT) ] || fresh=0; \
+done; \
+if [ $$fresh = 0 ]; then \
+  $(MAKE) --no-print-directory clock-report > $(VIEWS_DIR)/logs/clock_report.log 2>&1; \
+fi; \
+for corner in $(CLOCK_CORNERS); do \
+  report=$(CHECK_DIR)/clock_report_$$corner.rpt; \
+  if [ $$report -nt $(CLOCK_LAYOUT) ] && cp $$report $(VIEWS_DIR)/clock_report_$$corner.rpt; then \
+    sed -n "s/^\(PASS\|FAIL\) /\1 clock report $$corner, /p" $$report; \
+    grep -q "^PASS" $$report && ! grep -q "^FAIL" $$report || status=1; \
+  else \
+    echo "FAIL clock report $$corner: no report newer than $(notdir $(CLOCK_LAYOUT)), see $(VIEWS_DIR)/logs/clock_report.log"; \
+    rm -f $(VIEWS_DIR)/clock_report_$$corner.rpt; status=1; \
+  fi; \
+done;
+endef

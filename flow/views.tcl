@@ -117,59 +117,281 @@ if {$step eq "layout"} {
     }
   }
   write_verilog -remove_cells $physical_only $views_dir/$design.v
+
+  # Inputs that reach no cell, such as unused write data bits, have no
+  # arc in a timing view
+  set stream [open $views_dir/work/unloaded_inputs.txt w]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getSigType] eq "SIGNAL"} {
+      set net [$bterm getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+        puts $stream [$bterm getName]
+      }
+    }
+  }
+  close $stream
   finish
 }
 
 # ======================================================================
-# Corner: parasitics and timing view of one corner
+# Parasitics of one corner
 # ======================================================================
 
-# Each corner has a session of its own. With the slow and fast corners
-# loaded, the fast view came out with the slow corner's minimum periods.
-
-if {$step eq "corner"} {
+if {$step eq "parasitics"} {
   set corner $::env(CORNER)
-
-  foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
-  }
   read_db $::env(FINAL_DB)
-
-  # Constraints
-
-  # write_timing_model counts an input's driving cell into every arc
-  # from that input, so the lines that set one are left out; the top
-  # drives the pins itself. scan_en is left free so that the scan pins
-  # keep their arcs and checks.
-  set stream [open $::env(SDC_FILE) r]
-  set sdc    [read $stream]
-  close $stream
-  regsub -all -line {^\s*set_driving_cell\s.*$} $sdc "" sdc
-
-  set view_sdc $views_dir/work/${design}_$corner.sdc
-  set stream [open $view_sdc w]
-  puts $stream "# [file tail $view_sdc], written by flow/views.tcl from [file tail $::env(SDC_FILE)] without set_driving_cell"
-  puts -nonewline $stream $sdc
-  close $stream
-
-  set ::clock_tree_built    1
-  set ::env(SCAN_EN_FREE)   1
-  read_sdc $view_sdc
-
-  # Parasitics
 
   # The platform's rules hold a single model, so every corner's SPEF
   # carries the same parasitics.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $views_dir/${design}_$corner.spef
-  read_spef  $views_dir/${design}_$corner.spef
+  finish
+}
 
-  # Timing view
+# ======================================================================
+# Timing view of one corner and mode
+# ======================================================================
 
-  write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
+# Each view has a session of its own. With the slow and fast corners
+# loaded, the fast view came out with the slow corner's minimum periods.
+
+if {$step eq "timing"} {
+  set corner $::env(CORNER)
+  set mode   $::env(MODE)
+
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
+  read_db $::env(FINAL_DB)
+
+  # The SDC is the mode's own without set_driving_cell, which
+  # write_timing_model would count into every arc from an input.
+  # scan_en stays held, as sign-off reads both modes.
+  set ::clock_tree_built  1
+  set ::env(SCAN_EN_FREE) 0
+  read_sdc $::env(SDC_FILE)
+  read_spef $views_dir/${design}_$corner.spef
+
+  write_timing_model -library_name ${design}_${corner}_$mode -cell_name $design \
+    $views_dir/${design}_${corner}_$mode.lib
   report_checks -path_delay max -group_path_count 1 -format end
   report_checks -path_delay min -group_path_count 1 -format end
+  finish
+}
+
+# ======================================================================
+# Port constraints of one mode for the top
+# ======================================================================
+
+# The mode's SDC is read without ::clock_tree_built, so that each budget
+# stands against its clock alone rather than against a register inside
+# the block. OpenSTA writes it back, and the commands that concern the
+# ports are kept, grouped by value. The rest belongs to the block's own
+# timing: derates, which the top sets for itself, and the crossings
+# between the block's clocks.
+
+# Ports of a command, a whole bus as one pattern
+proc port_list {names buses} {
+  set whole {}
+  set single {}
+  foreach name [lsort -dictionary $names] {
+    if {[regexp {^(\w+)\[\d+\]$} $name -> base] && [dict exists $buses $base]} {
+      dict incr whole $base
+    } else {
+      lappend single $name
+    }
+  }
+  set words {}
+  dict for {base count} $whole {
+    if {$count == [dict get $buses $base]} {
+      lappend words "$base\[*\]"
+    } else {
+      foreach name [lsort -dictionary $names] {
+        if {[string match "$base\\\[*" $name]} {
+          lappend words $name
+        }
+      }
+    }
+  }
+  return [concat $single $words]
+}
+
+# One command over lines of about 90 characters
+proc wrapped {head words} {
+  set lines {}
+  set line  "$head \[get_ports {"
+  set first 1
+  foreach word $words {
+    if {!$first && [string length "$line $word"] > 90} {
+      lappend lines "$line \\"
+      set line "    "
+      set first 1
+    }
+    append line [expr {$first ? "" : " "}] $word
+    set first 0
+  }
+  lappend lines "$line}\]"
+  return [join $lines "\n"]
+}
+
+if {$step eq "handoff_sdc"} {
+  set mode $::env(MODE)
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
+  read_verilog $views_dir/$design.v
+  link_design $design
+  set ::env(SCAN_EN_FREE) 0
+  read_sdc $::env(SDC_FILE)
+
+  set written $views_dir/work/${design}_${mode}_written.sdc
+  write_sdc -no_timestamp $written
+  set stream [open $written r]
+  set text   [read $stream]
+  close $stream
+  regsub -all {\\\n\s*} $text " " text
+  regsub -all { +} $text " " text
+
+  # One query for a list of single ports
+  while {[regexp {\[list ((?:\[get_ports \{[^\}]+\}\] ?)+)\]} $text whole items]} {
+    set names [lmap {- name} [regexp -all -inline {\{([^\}]+)\}} $items] {set name}]
+    set text  [string map [list $whole "\[get_ports {[join $names]}\]"] $text]
+  }
+
+  set buses {}
+  foreach port [get_ports *] {
+    if {[regexp {^(\w+)\[\d+\]$} [get_full_name $port] -> base]} {
+      dict incr buses $base
+    }
+  }
+
+  # Commands by section, port delays and loads grouped by value
+  set clocks     {}
+  set cases      {}
+  set exceptions {}
+  set delays     {}
+  set loads      {}
+  set dropped    {}
+  set unparsed   {}
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set command [lindex [regexp -inline {^\S+} $line] 0]
+    switch -- $command {
+      create_clock - create_generated_clock - set_clock_uncertainty - set_clock_latency - set_clock_transition {
+        lappend clocks $line
+      }
+      set_input_delay - set_output_delay {
+        if {[regexp {^(\S+ \S+ .*) \[get_ports \{([^\}]+)\}\]$} $line -> key port]} {
+          dict lappend delays $key $port
+        } else {
+          lappend unparsed $line
+        }
+      }
+      set_load {
+        if {[regexp {^(set_load .*) \[get_ports \{([^\}]+)\}\]$} $line -> key port]} {
+          dict lappend loads $key $port
+        } else {
+          lappend unparsed $line
+        }
+      }
+      set_case_analysis {
+        if {[string match "*get_ports*" $line]} {
+          lappend cases $line
+        } else {
+          dict incr dropped $command
+        }
+      }
+      set_false_path - set_max_delay - set_min_delay - set_multicycle_path {
+        if {[string match "*get_ports*" $line] && ![regexp {get_(pins|cells|nets)} $line]} {
+          lappend exceptions $line
+        } else {
+          dict incr dropped $command
+        }
+      }
+      current_design - set_timing_derate - set_propagated_clock - set_driving_cell {
+        dict incr dropped $command
+      }
+      default {
+        lappend unparsed $line
+      }
+    }
+  }
+  verdict "handoff $mode commands" [expr {[llength $unparsed] == 0}] \
+    "[llength $unparsed] command(s) of [file tail $written] not understood[expr {[llength $unparsed] ? ", such as [lindex $unparsed 0]" : ""}]"
+  set inner [lsearch -all -inline [concat [dict keys $delays] $exceptions] "*-reference_pin*"]
+  verdict "handoff $mode references" [expr {[llength $inner] == 0}] \
+    "[llength $inner] budget(s) against a pin inside the block"
+
+  # Every data port has a budget; the clocks and the ports held by case
+  # analysis need none
+  set held {}
+  foreach line $cases {
+    regexp {get_ports \{([^\}]+)\}} $line -> port
+    lappend held $port
+  }
+  set sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend sources [get_full_name $source]
+    }
+  }
+  set budgeted {}
+  dict for {key ports} $delays {
+    foreach port $ports {
+      dict set budgeted $port 1
+    }
+  }
+  set open {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name ni $sources && $name ni $held && ![dict exists $budgeted $name]} {
+      lappend open $name
+    }
+  }
+  verdict "handoff $mode budgets" [expr {[llength $open] == 0 && [dict size $budgeted] > 0}] \
+    "[dict size $budgeted] ports with budgets, [llength $open] data port(s) without[expr {[llength $open] ? ", such as [lrange $open 0 4]" : ""}]"
+
+  set handoff $views_dir/${design}_$mode.sdc
+  set stream [open $handoff w]
+  set rule [string repeat = 70]
+  set thin [string repeat - 70]
+  puts $stream "# $rule\n# [file tail $handoff]\n# Port constraints of $design for the top, $mode mode\n# $rule"
+  puts $stream "\n# Written by flow/views.tcl from [string map {_model {}} [file tail $::env(SDC_FILE)]], in ps and fF.\n"
+  puts $stream "# $thin\n# Clocks\n# $thin\n"
+  puts $stream [join $clocks "\n"]
+  if {[llength $cases]} {
+    puts $stream "\n# $thin\n# Mode\n# $thin\n"
+    puts $stream [join $cases "\n"]
+  }
+  puts $stream "\n# $thin\n# Port budgets\n# $thin\n"
+  puts $stream "# Each clock edge stands for the mean arrival at the block's registers."
+  puts $stream "# The budgets are the top's share of the cycle at each port.\n"
+  dict for {key ports} $delays {
+    puts $stream [wrapped $key [port_list $ports $buses]]
+  }
+  if {[llength $exceptions]} {
+    puts $stream "\n# $thin\n# Asynchronous ports\n# $thin\n"
+    puts $stream "# The block bounds each path from these ports without clock latency and"
+    puts $stream "# takes no hold check from them. The timing view's arcs on them count"
+    puts $stream "# the clock insertion instead.\n"
+    puts $stream [join $exceptions "\n"]
+  }
+  if {[dict size $loads]} {
+    puts $stream "\n# $thin\n# Load\n# $thin\n"
+    puts $stream "# The load the block was closed with; the top's own wiring replaces it.\n"
+    dict for {key ports} $loads {
+      puts $stream [wrapped $key [port_list $ports $buses]]
+    }
+  }
+  close $stream
+
+  set left_out [join [lmap {command count} $dropped {format "%s %d" $command $count}] ", "]
+  verdict "handoff $mode" [expr {$failures == 0}] \
+    "[file tail $handoff]: [llength $clocks] clock command(s), [dict size $delays] budget group(s), [llength $exceptions] port exception(s); left out [expr {$left_out eq "" ? "nothing" : $left_out}]"
   finish
 }
 
@@ -208,11 +430,11 @@ if {$step eq "check_lef"} {
   }
 
   # Every signal pin of the abstract in the typical view, same direction
-  read_liberty $views_dir/${design}_tt.lib
+  read_liberty $views_dir/${design}_tt_func.lib
   set missing {}
   set turned  {}
   dict for {name direction} $lef_pins {
-    set lib_pin [get_lib_pins -quiet ${design}_tt/$design/$name]
+    set lib_pin [get_lib_pins -quiet ${design}_tt_func/$design/$name]
     if {$lib_pin eq ""} {
       lappend missing $name
     } elseif {[get_property $lib_pin direction] ne $direction} {
@@ -276,35 +498,90 @@ if {$step eq "check_spef"} {
 # ======================================================================
 
 # A small top holds the block, so that the view's clock to output can be
-# timed; the step after compares the corners.
+# timed; the step after compares the corners. In shift mode one clock
+# stands on all three clock pins, as in the mode's SDC.
 
 set outputs {
   ls_clk   phy0_word     20
   disp_clk stream0_ready 0
   reg_clk  csr_rdata     32
 }
+set clock_pins {ls_clk disp_clk reg_clk}
+
+# Timing groups of each pin in a Liberty file, and the minimum period
+# of each clock pin
+proc liberty_groups {lib_file} {
+  set stream  [open $lib_file r]
+  set groups  {}
+  set periods {}
+  set pin     ""
+  set type    ""
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+      set pin $name
+      dict set groups $pin {}
+    } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
+      dict lappend groups $pin $type
+    } elseif {$type eq "minimum_period" && [regexp {values\("([-0-9.]+)"\)} $line -> period]} {
+      dict set periods $pin $period
+      set type ""
+    }
+  }
+  close $stream
+  return [list $groups $periods]
+}
 
 if {$step eq "check_liberty"} {
   set corner $::env(CORNER)
-  read_liberty $views_dir/${design}_$corner.lib
-  set cell [get_lib_cells -quiet ${design}_$corner/$design]
-  verdict "liberty $corner" [expr {$cell ne ""}] \
-    "[file tail ${design}_$corner.lib]: [llength [get_lib_pins -quiet ${design}_$corner/$design/*]] pins"
+  set mode   $::env(MODE)
+  set view   ${design}_${corner}_$mode
+  read_liberty $views_dir/$view.lib
+  set cell [get_lib_cells -quiet $view/$design]
+  verdict "liberty $corner $mode" [expr {$cell ne ""}] \
+    "$view.lib: [llength [get_lib_pins -quiet $view/$design/*]] pins"
   if {$failures} {
     finish
   }
 
-  set top_file $views_dir/work/views_top_$corner.v
+  # Every data pin has an arc, but for inputs that reach no cell and
+  # scan_en, which both modes hold
+  set unloaded_file $views_dir/work/unloaded_inputs.txt
+  if {![file exists $unloaded_file]} {
+    verdict "arcs $corner $mode" 0 "no list of unloaded inputs from the layout step"
+    finish
+  }
+  set stream   [open $unloaded_file r]
+  set unloaded [read $stream]
+  close $stream
+  lassign [liberty_groups $views_dir/$view.lib] groups periods
+  set bare  {}
+  set idle  0
+  set arcs  0
+  dict for {pin types} $groups {
+    incr arcs [llength $types]
+    if {[llength $types] || $pin in $clock_pins || $pin eq "scan_en"} {
+      continue
+    }
+    if {$pin in $unloaded} {
+      incr idle
+    } else {
+      lappend bare $pin
+    }
+  }
+  verdict "arcs $corner $mode" [expr {$arcs > 0 && [llength $bare] == 0}] \
+    "$arcs timing groups, $idle unloaded input(s) and [llength $bare] other data pin(s) without any[expr {[llength $bare] ? ", such as [lrange $bare 0 4]" : ""}]"
+
+  set top_file $views_dir/work/views_top_${corner}_$mode.v
   set stream [open $top_file w]
   puts $stream "// [file tail $top_file], written by flow/views.tcl to time the block's view"
-  set ports       {ls_clk disp_clk reg_clk}
-  set connections [list .ls_clk(ls_clk) .disp_clk(disp_clk) .reg_clk(reg_clk)]
+  set ports       $clock_pins
+  set connections [lmap pin $clock_pins {format ".%s(%s)" $pin $pin}]
   foreach {clock port width} $outputs {
     lappend ports $port
     lappend connections ".${port}($port)"
   }
   puts $stream "module views_top ([join $ports {, }]);"
-  puts $stream "  input ls_clk, disp_clk, reg_clk;"
+  puts $stream "  input [join $clock_pins {, }];"
   foreach {clock port width} $outputs {
     puts $stream "  output [expr {$width ? "\[[expr {$width - 1}]:0\] " : ""}]$port;"
   }
@@ -314,51 +591,52 @@ if {$step eq "check_liberty"} {
 
   read_verilog $top_file
   link_design views_top
+  if {$mode eq "shift"} {
+    create_clock -name scan_clk -period 10000 [get_ports $clock_pins]
+  } else {
+    foreach pin $clock_pins {
+      create_clock -name $pin -period 10000 [get_ports $pin]
+    }
+  }
   foreach {clock port width} $outputs {
-    create_clock -name $clock -period 10000 [get_ports $clock]
-    set_output_delay 0 -clock $clock [get_ports "$port*"]
+    set_output_delay 0 -clock [expr {$mode eq "shift" ? "scan_clk" : $clock}] [get_ports "$port*"]
   }
   set_propagated_clock [all_clocks]
 
   # Figures for the comparison, one a line
-  set result_file $views_dir/work/figures_$corner.txt
+  set result_file $views_dir/work/figures_${mode}_$corner.txt
   set stream [open $result_file w]
   foreach {clock port width} $outputs {
+    if {$mode eq "shift"} {
+      set clock scan_clk
+    }
     foreach delay {max min} side {latest earliest} {
       set path_end [lindex [find_timing_paths -path_delay $delay -to [get_ports "$port*"]] 0]
-      set points   [get_property $path_end points]
-      set arrival  [format %.1f [get_property [lindex $points end] arrival]]
+      if {$path_end eq ""} {
+        verdict "$corner $mode $side $port" 0 "no path from $clock in the view"
+        continue
+      }
+      set points  [get_property $path_end points]
+      set arrival [format %.1f [get_property [lindex $points end] arrival]]
       puts $stream "{$side $clock to $port} $arrival"
-      puts "$corner $side $clock to $port: $arrival ps"
+      puts "$corner $mode $side $clock to $port: $arrival ps"
     }
   }
 
-  # Minimum period of each clock pin, from the view's text
-  set lib_stream [open $views_dir/${design}_$corner.lib r]
-  set periods    {}
-  set pin        ""
-  set in_period  0
-  while {[gets $lib_stream line] >= 0} {
-    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
-      set pin $name
-    } elseif {[string match "*timing_type : minimum_period;*" $line]} {
-      set in_period 1
-    } elseif {$in_period && [regexp {values\("([-0-9.]+)"\)} $line -> period]} {
-      if {$pin in {ls_clk disp_clk reg_clk}} {
-        dict set periods $pin $period
-      }
-      set in_period 0
+  # Minimum period of each clock pin. The shift view relates all its
+  # arcs to one of the pins, which alone has a period.
+  set timed {}
+  foreach pin $clock_pins {
+    if {[dict exists $periods $pin]} {
+      lappend timed $pin
     }
   }
-  close $lib_stream
-  foreach {clock port width} $outputs {
-    if {[dict exists $periods $clock]} {
-      set period [format %.1f [dict get $periods $clock]]
-      puts $stream "{$clock minimum period} $period"
-      puts "$corner $clock minimum period: $period ps"
-    } else {
-      verdict "$corner $clock period" 0 "no minimum period in the view"
-    }
+  verdict "$corner $mode periods" [expr {$mode eq "shift" ? [llength $timed] > 0 : [llength $timed] == 3}] \
+    "minimum period on [expr {[llength $timed] ? [join $timed {, }] : {no clock pin}}]"
+  foreach pin $timed {
+    set period [format %.1f [dict get $periods $pin]]
+    puts $stream "{$pin minimum period} $period"
+    puts "$corner $mode $pin minimum period: $period ps"
   }
   close $stream
   finish
@@ -373,12 +651,13 @@ if {$step eq "check_liberty"} {
 # as it carries some of the slow corner's figures.
 
 if {$step eq "check_corners"} {
+  set mode    $::env(MODE)
   set corners {ss tt ff}
   set figures {}
   foreach corner $corners {
-    set result_file $views_dir/work/figures_$corner.txt
+    set result_file $views_dir/work/figures_${mode}_$corner.txt
     if {![file exists $result_file]} {
-      verdict "corner $corner" 0 "no figures from the view's check"
+      verdict "corner $corner $mode" 0 "no figures from the view's check"
       continue
     }
     set stream [open $result_file r]
@@ -391,14 +670,15 @@ if {$step eq "check_corners"} {
   if {$failures} {
     finish
   }
+  verdict "corners $mode" [expr {[dict size $figures] > 0}] "[dict size $figures] figures in each view"
 
   dict for {name values} $figures {
     if {[dict size $values] != [llength $corners]} {
-      verdict $name 0 "not in every view"
+      verdict "$mode $name" 0 "not in every view"
       continue
     }
     lassign [lmap corner $corners {dict get $values $corner}] ss tt ff
-    verdict $name [expr {$ff < $tt && $tt < $ss}] "SS $ss, TT $tt, FF $ff ps"
+    verdict "$mode $name" [expr {$ff < $tt && $tt < $ss}] "SS $ss, TT $tt, FF $ff ps"
   }
   finish
 }
