@@ -13,6 +13,11 @@
 OPENROAD_EXE := /usr/local/bin/laypnr
 export OPENROAD_EXE
 
+# laypnr's hold repair also pads endpoints that already meet the margin
+# unless told not to, and on a routed block it must move no placed cell
+export HOLD_REPAIR_ARGS   := -hold_missed_only
+export ROUTED_REPAIR_ARGS := -skip_cell_moves
+
 # ----------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------
