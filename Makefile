@@ -24,9 +24,12 @@ include $(PROJECT_DIR)/tools/tools.mk
 # ----------------------------------------------------------------------
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command
-# line. Scan flops stay usable for sizing after the swap, and ICGx1 is
-# barred because it adds up to 150 ps of clock insertion.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICGx1_*
+# line. The weak xp cells stay barred except the HB delay cells, which pad
+# a hold path with a third of the buffers that BUFx2 needs. Scan flops
+# stay usable for sizing after the swap, and ICGx1 is barred because it
+# adds up to 150 ps of clock insertion.
+FLOW_WEAK_CELLS := A*xp*_ASAP7* O*xp*_ASAP7* INV*xp*_ASAP7* N*xp*_ASAP7* X*xp*_ASAP7* MAJ*xp*_ASAP7* HAxp*_ASAP7*
+FLOW_DONT_USE   := *x1p*_ASAP7* $(FLOW_WEAK_CELLS) DFFHQx4_* DFFLQx4_* ICGx1_*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
@@ -55,7 +58,7 @@ FLOW_LEFS      = $(call cached_setting,FLOW_LEFS,$(foreach name,TECH_LEF SC_LEF 
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: synth place cts grt route final layout-image clock-report check-layout signoff flow-all check-constraints check-constraints-func check-constraints-shift check-floorplan check-floorplan-faults check-constraints-faults check-place-faults early equiv ci-flow clean-flow
+.PHONY: synth place cts grt route eco final layout-image clock-report cell-report check-layout signoff flow-all check-constraints check-constraints-func check-constraints-shift check-floorplan check-floorplan-faults check-constraints-faults check-place-faults early equiv ci-flow clean-flow
 
 synth: $(SYNTH_NETLIST)
 	@grep " cells$$" $(SYNTH_DIR)/cell_usage.rpt
@@ -96,18 +99,29 @@ grt:
 	grep -h -E "overflow|GRT-0096|worst slack|tns" $(LOG_DIR)/5_1_grt.log | tail -12
 
 route:
-	$(call restart,5_2 5_3 5_route 6_)
-	$(ORFS_TARGET) $(RESULTS_DIR)/5_route.odb > $(FLOW_DIR)/route_$(FLOW_VARIANT).log 2>&1 \
+	$(call restart,5_2 5_3 5_4 5_route 6_)
+	$(ORFS_TARGET) $(RESULTS_DIR)/5_2_route.odb > $(FLOW_DIR)/route_$(FLOW_VARIANT).log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/route_$(FLOW_VARIANT).log; exit 1; }
 	grep -h -E "violations|DRT-0199" $(LOG_DIR)/5_2_route.log | tail -5
 
+# Hold repair on the routed database. The routed database is kept as
+# 5_2_route_pre_eco.odb, and each run starts again from it.
+eco:
+	$(call restart,5_3 5_4 5_route 6_)
+	cd $(RESULTS_DIR) && { [ -f 5_2_route_pre_eco.odb ] || cp 5_2_route.odb 5_2_route_pre_eco.odb; } && rm -f 5_2_route.odb
+	$(ORFS_TARGET) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_INPUT=5_2_route_pre_eco.odb ECO_OUTPUT=$(RESULTS_DIR)/5_2_route.odb \
+	  > $(FLOW_DIR)/eco_$(FLOW_VARIANT).log 2>&1
+	test -f $(RESULTS_DIR)/5_2_route.odb || { tail -30 $(FLOW_DIR)/eco_$(FLOW_VARIANT).log; exit 1; }
+	grep -h -E "^ECO" $(LOG_DIR)/5_4_eco.log
+
 final:
-	$(call restart,6_)
+	$(call restart,5_3 5_route 6_)
 	$(ORFS_TARGET) $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.def > $(FLOW_DIR)/final_$(FLOW_VARIANT).log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/final_$(FLOW_VARIANT).log; exit 1; }
 	$(MAKE) --no-print-directory layout-image
 
-flow-all: synth place cts grt route final
+flow-all: synth place cts grt route eco final
 
 # Picture of the final layout, for the design description
 LAYOUT_IMAGE := $(FLOW_DIR)/layout.png
@@ -141,6 +155,12 @@ clock-report:
 	  cat $(CHECK_DIR)/clock_report_$$corner.rpt 2>/dev/null || tail -5 $(CHECK_DIR)/clock_report_$$corner.log; \
 	done; exit $$status
 
+# Placed instances of the final layout by class
+cell-report:
+	mkdir -p $(CHECK_DIR)
+	python3 $(PROJECT_DIR)/scripts/cell_classes.py $(RESULTS_DIR)/6_final.def > $(CHECK_DIR)/cell_classes.rpt
+	cat $(CHECK_DIR)/cell_classes.rpt
+
 # Utilization, SLVT share, taps and scan chains on the final layout
 check-layout:
 	mkdir -p $(CHECK_DIR)
@@ -149,17 +169,20 @@ check-layout:
 
 # From a clean checkout to GDS, then sign-off and the project's checks.
 # Every step runs, and any failure fails the target.
+# The run renews runs/signoff.csv, the record of its figures.
 signoff:
 	$(MAKE) --no-print-directory clean-flow
 	$(MAKE) --no-print-directory flow-all
 	status=0; \
-	cd $(PROJECT_DIR) && signoff run signoff/dptx.toml || status=1; \
+	cd $(PROJECT_DIR) && signoff run signoff/dptx.toml --record || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) clock-report || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) check-floorplan || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) check-layout || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) four-state || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) scan-shift || status=1; \
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) cell-report || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) views || status=1; \
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) check-views-faults || status=1; \
 	exit $$status
 
 # Both modes' constraints on the placed design, in fresh sessions
@@ -269,18 +292,23 @@ ci-flow: synth place check-constraints-faults check-place-faults check-floorplan
 # ----------------------------------------------------------------------
 
 # The function checks and the flow share no files, so they run side by
-# side. The flow's steps depend on each other and run one at a time.
-CI_FUNCTION_DIR := build/signoff/ci-function
+# side. The mutant bench's compile is the longest step, so the function
+# checks take ten jobs and the flow four threads, on a machine of 15
+# cores. The flow's steps depend on each other and run one at a time.
+CI_FUNCTION_DIR  := build/signoff/ci-function
+CI_FUNCTION_JOBS := 10
+CI_FLOW_CORES    := 4
 
 .PHONY: ci ci-function ci-layout
 ci:
 	$(MAKE) --no-print-directory -j2 ci-function ci-layout
 
 ci-function:
-	cd $(PROJECT_DIR) && signoff run signoff/dptx.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_FUNCTION_DIR)
+	cd $(PROJECT_DIR) && signoff run signoff/dptx.toml --only lock,design,bench,coverage,mutants \
+	  -j $(CI_FUNCTION_JOBS) --out $(CI_FUNCTION_DIR)
 
 ci-layout:
-	$(MAKE) --no-print-directory -j1 ci-flow
+	$(MAKE) --no-print-directory -j1 ci-flow NUM_CORES=$(CI_FLOW_CORES)
 	$(MAKE) --no-print-directory -j1 four-state four-state-faults
 
 clean-flow:

@@ -71,6 +71,24 @@ proc clock_trunk::new_buffer {block master name x y} {
 }
 
 # ----------------------------------------------------------------------
+# Clock gates in LVT
+# ----------------------------------------------------------------------
+
+# Synthesis maps the gates in RVT. Every cell of the ls_clk, disp_clk and
+# reg_clk trees is taken in LVT, so that the trees are faster and scale
+# alike from SS to FF.
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^(ICG\w+_ASAP7_75t_)R$} $name -> stem]} {
+    set twin [$db findMaster ${stem}L]
+    if {$twin eq "NULL"} {
+      utl::error FLW 952 "No LVT twin of $name."
+    }
+    $inst swapMaster $twin
+  }
+}
+
+# ----------------------------------------------------------------------
 # Trunk geometry
 # ----------------------------------------------------------------------
 
@@ -239,6 +257,82 @@ foreach iterm $loads {
 }
 
 # ----------------------------------------------------------------------
+# Inferred gates
+# ----------------------------------------------------------------------
+
+# The inferred gates drive their registers directly, in place of the last
+# buffer level. A gate whose registers spread wider than a local cluster
+# is cloned, with the same enables, once for each cluster, and each copy
+# stands at the centre of its own registers. Their nets get no tree.
+set cluster_span [expr {[plan::to_dbu $::env(CLOCK_GATE_CLUSTER_SPAN)]}]
+
+proc clock_trunk::split {pins span} {
+  set x0 1e18; set y0 1e18; set x1 -1e18; set y1 -1e18
+  foreach iterm $pins {
+    lassign [clock_trunk::centre [$iterm getInst]] x y
+    set x0 [expr {min($x0, $x)}]; set x1 [expr {max($x1, $x)}]
+    set y0 [expr {min($y0, $y)}]; set y1 [expr {max($y1, $y)}]
+  }
+  if {[llength $pins] < 2 || ($x1 - $x0) + ($y1 - $y0) <= $span} {
+    return [list $pins]
+  }
+  set axis [expr {($x1 - $x0) >= ($y1 - $y0) ? 0 : 1}]
+  set ordered [lsort -real -command [list apply {{axis a b} {
+    set pa [lindex [clock_trunk::centre [$a getInst]] $axis]
+    set pb [lindex [clock_trunk::centre [$b getInst]] $axis]
+    expr {$pa < $pb ? -1 : ($pa > $pb ? 1 : 0)}
+  }} $axis] $pins]
+  set half [expr {[llength $ordered] / 2}]
+  return [concat [clock_trunk::split [lrange $ordered 0 [expr {$half - 1}]] $span] \
+                 [clock_trunk::split [lrange $ordered $half end] $span]]
+}
+
+proc clock_trunk::place_at_sinks {inst pins} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $pins {
+    lassign [clock_trunk::centre [$iterm getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  clock_trunk::move $inst [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+}
+
+set clones 0
+set inferred 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_gate_\w+\.} [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {![string match ICGx8DC* [[$inst getMaster] getName]]} {
+    utl::error FLW 953 "Inferred gate [$inst getName] is a [[$inst getMaster] getName], too weak to drive its registers alone."
+  }
+  incr inferred
+  set gated [[$inst findITerm GCLK] getNet]
+  set pins  [lmap iterm [$gated getITerms] {if {[$iterm isOutputSignal]} continue; set iterm}]
+  if {[llength $pins] == 0} {
+    utl::error FLW 954 "Inferred gate [$inst getName] drives nothing."
+  }
+  set groups [clock_trunk::split $pins $cluster_span]
+  clock_trunk::place_at_sinks $inst [lindex $groups 0]
+  foreach group [lrange $groups 1 end] {
+    set clone [odb::dbInst_create $block [$inst getMaster] "clock_gate_clone_$clones"]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [clock_trunk::new_net $block "clock_gate_clone_net_$clones"]
+    [$clone findITerm GCLK] connect $net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    clock_trunk::place_at_sinks $clone $group
+    incr clones
+  }
+}
+utl::report "Clock trunk: $inferred inferred gates, $clones clones"
+
+# ----------------------------------------------------------------------
 # Trunk routing rule
 # ----------------------------------------------------------------------
 
@@ -254,15 +348,9 @@ foreach net $trunk_nets {
 # ----------------------------------------------------------------------
 
 # The builder makes a tree on every listed net and nothing above them:
-# the regional gates' outputs, the inferred gates' outputs below them and
-# in the free-running logic, the free branches, and the disp_clk and
+# the regional gates' outputs, the free branches, and the disp_clk and
 # reg_clk roots.
 set tree_nets [concat $gated_nets [dict values $free_nets]]
-foreach inst [$block getInsts] {
-  if {[string match ICGx8DC* [[$inst getMaster] getName]]} {
-    lappend tree_nets [[$inst findITerm GCLK] getNet]
-  }
-}
 foreach port {disp_clk reg_clk} {
   lappend tree_nets [[$block findBTerm $port] getNet]
 }

@@ -99,13 +99,17 @@ export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/post_global_place.tcl
 
 # The trunk script builds the ls_clk trunk, places the regional gates and
 # names the nets that the tree builder takes; the builder's own options
-# follow. Clusters of up to 30 sinks let an inferred gate drive its
-# registers through a single buffer. The stock step does not repair the
+# follow. Inferred gates are cloned so that none drives registers over a
+# span (half perimeter, um) wider than CLOCK_GATE_CLUSTER_SPAN, and each
+# drives its registers without a tree. The stock step does not repair the
 # tree: the hook after it matches the disp_clk and reg_clk trees to
 # ls_clk, reads the constraints again on the built tree and repairs both
 # corners. The ls_clk branches are balanced after global routing.
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/clock_trunk.tcl
-export CLOCK_TREE_ARGS        = -apply_ndr none -max_skew 30 -sink_clustering_size 30 -sink_clustering_max_diameter 60
+export CLOCK_GATE_CLUSTER_SPAN = 30
+export CLOCK_TREE_BUFFERS     = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CLOCK_TREE_ARGS        = -apply_ndr none -max_skew 30 -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+                                -buf_list {$(CLOCK_TREE_BUFFERS)} -root_buf BUFx24_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
 export CLOCK_BALANCE_TCL      = $(PROJECT_DIR)/flow/clock_balance.tcl
@@ -117,10 +121,14 @@ export SHIFT_SDC_FILE         = $(PROJECT_DIR)/constraints/dptx_shift.sdc
 # than the global routes do, and the 80 ps limit must hold that too.
 export CLOCK_BALANCE_WINDOW   = 35
 
-# Hold margin covers shift mode's 25 ps hold uncertainty against the
-# 10 ps of ls_clk that repair sees
+# Functional hold margin on the estimates before routing. Shift-mode hold
+# is repaired in shift mode, with its own 25 ps uncertainty, so its margin
+# only covers what routing and extraction move.
 export HOLD_SLACK_MARGIN      = 15
-export SHIFT_HOLD_MARGIN     ?= 30
+export SHIFT_HOLD_MARGIN     ?= 10
+
+# Shift-mode hold margin of the repair on the routed, extracted block
+export ECO_HOLD_MARGIN        = 5
 export SETUP_SLACK_MARGIN     = 0
 
 # ----------------------------------------------------------------------

@@ -4,10 +4,12 @@
 # ======================================================================
 
 # Port budgets count from the mean arrival at the registers, which the
-# SDC reads off the tree once it is built. The shift paths from QN to SI
-# join hold repair here, with scan_en left free.
+# SDC reads off the tree once it is built. scan_en stays held at 0: the
+# shift paths from QN to SI are repaired once, in shift mode, after
+# global routing, since padding them here as well against the functional
+# margin had put in about 6,500 hold buffers.
 set ::clock_tree_built 1
-set ::env(SCAN_EN_FREE) 1
+set ::env(SCAN_EN_FREE) 0
 read_sdc $::env(FLOW_SDC_FILE)
 
 estimate_parasitics -placement

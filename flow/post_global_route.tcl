@@ -20,16 +20,16 @@ estimate_parasitics -global_routing
 repair_timing_helper
 
 # Shift mode: one scan clock on all three ports turns the paths between
-# the functional domains into paths of one clock, whose hold repair in
-# functional mode never sees. Hold is repaired under the shift
-# constraints, and the functional ones are then read back. The margin
-# covers what routing and extraction still move. Sign-off still finds a
-# few of these paths short at 30 ps (38 ps at FF), and more at 100 ps,
-# so the rest is left to a repair on the routed layout.
+# the functional domains into paths of one clock, which functional hold
+# repair never sees, and the chains' QN to SI links are timed only here.
+# Hold is repaired under the shift constraints, and the functional ones
+# are then read back. What routing and extraction still move is left to
+# the repair on the routed block.
 read_sdc $::env(SHIFT_SDC_FILE)
 estimate_parasitics -global_routing
 report_worst_slack -min -digits 1
-repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose
+set extra [expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : ""}]
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) {*}$extra -verbose
 unset_case_analysis [get_ports scan_en]
 set ::clock_tree_built 1
 set ::env(SCAN_EN_FREE) 1

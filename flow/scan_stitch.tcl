@@ -147,36 +147,63 @@ if {$given != $scan_stitch::chains} {
 }
 
 # ----------------------------------------------------------------------
-# Order by location
+# Order by clock net and location
 # ----------------------------------------------------------------------
 
-# A serpentine through bands of equal height, west to east in even bands
-# and back in odd ones, then cut into chains of equal length
+# Registers that share a clock net, the output of one inferred gate or
+# one regional net, follow each other in their chain, so that a shift
+# hop sees no gate delay between launch and capture. Each such group is
+# a serpentine of its own through bands of equal height, west to east in
+# even bands and back in odd ones, and the groups follow the same
+# serpentine by their centres. Hold repair pads only the hops between
+# groups.
 set band [expr {int($scan_stitch::band_height * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+
+proc scan_stitch::serpentine {units band} {
+  set keyed {}
+  foreach unit $units {
+    lassign $unit x y payload
+    set row [expr {int($y) / $band}]
+    lappend keyed [list $row [expr {$row % 2 ? -int($x) : int($x)}] $payload]
+  }
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  return [lmap unit $keyed {lindex $unit 2}]
+}
+
 set order {}
 foreach domain {ls_clk disp_clk reg_clk} {
   if {![dict exists $flops $domain]} {
     continue
   }
-  set units {}
+  set groups {}
   foreach inst [dict get $flops $domain] {
     if {[dict exists $seconds $inst]} {
       continue
     }
-    lassign [scan_stitch::centre $inst] x y
-    set row [expr {$y / $band}]
-    set key [expr {$row % 2 ? -$x : $x}]
     set members [list $inst]
     if {[dict exists $paired $inst]} {
       lappend members [dict get $paired $inst]
     }
-    lappend units [list $row $key $members]
+    lassign [scan_stitch::centre $inst] x y
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $x $y $members]
   }
-  set units [lsort -integer -index 1 $units]
-  set units [lsort -integer -index 0 $units]
+  set group_units {}
+  dict for {net units} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach unit $units {
+      set sum_x [expr {$sum_x + [lindex $unit 0]}]
+      set sum_y [expr {$sum_y + [lindex $unit 1]}]
+    }
+    set inside [scan_stitch::serpentine $units $band]
+    lappend group_units [list [expr {$sum_x / [llength $units]}] [expr {$sum_y / [llength $units]}] $inside]
+  }
   set sequence {}
-  foreach unit $units {
-    lappend sequence {*}[lindex $unit 2]
+  foreach inside [scan_stitch::serpentine $group_units $band] {
+    foreach members $inside {
+      lappend sequence {*}$members
+    }
   }
   dict set order $domain $sequence
 }

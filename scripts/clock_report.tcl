@@ -137,6 +137,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_free_buffer_(\w+)$} [$inst getName]  -> tap]} {
+    foreach pin [sinks_below [[$inst findITerm Y] getNet]] {
+      if {![dict exists $seen $pin]} {
+        dict lappend branches free_$tap $pin
+        dict set seen $pin 1
+      }
+    }
+  }
+}
 set all_ls {}
 set root [[$block findBTerm ls_clk] getNet]
 foreach pin [sinks_below $root] {
@@ -209,7 +219,7 @@ foreach gate [dict keys $branches] {
       continue
     }
     incr flops
-    if {$gate ne "free_running"} {
+    if {[string match u_gate_* $gate]} {
       incr behind
     }
   }

@@ -1,0 +1,145 @@
+# ======================================================================
+# eco_hold.tcl
+# Hold repair on the routed block, extracted
+# ======================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_INPUT) 5_1_grt.sdc
+set block [ord::get_db_block]
+namespace eval eco {}
+
+proc env_var_or_empty {name} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+}
+
+# ----------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------
+
+# Both corners share one extraction, read once for each corner so that
+# the fast corner's hold sees its own delays
+proc eco::extract {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc eco::read_mode {mode} {
+  set ::clock_tree_built 1
+  set ::env(SCAN_EN_FREE) 0
+  if {$mode eq "shift"} {
+    read_sdc $::env(SHIFT_SDC_FILE)
+  } else {
+    unset_case_analysis [get_ports scan_en]
+    read_sdc $::env(FLOW_SDC_FILE)
+  }
+  set_propagated_clock [all_clocks]
+}
+
+proc eco::report {label} {
+  foreach corner $::env(CORNERS) {
+    utl::report [format "ECO %s %s: setup %.1f ps, hold %.1f ps" $label $corner \
+      [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
+  }
+}
+
+eco::extract 5_4_eco_before
+
+# ----------------------------------------------------------------------
+# Slack before
+# ----------------------------------------------------------------------
+
+eco::read_mode func
+eco::report "func before"
+eco::read_mode shift
+eco::report "shift before"
+
+# ----------------------------------------------------------------------
+# Hold repair, shift mode and then functional
+# ----------------------------------------------------------------------
+
+# Cells that exist now stay where they are; only the new hold buffers
+# are legalized around them.
+set old_insts {}
+foreach inst [$block getInsts] {
+  dict set old_insts [$inst getName] [$inst getPlacementStatus]
+}
+
+# Cells keep their footprint and place, so that only the new buffers
+# need room and the routes of the rest stand. The tool's own options for
+# this come from the make include of the tools.
+global_route -start_incremental
+foreach mode {shift func} {
+  eco::read_mode $mode
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_size_down -match_cell_footprint \
+    {*}[env_var_or_empty HOLD_REPAIR_ARGS] {*}[env_var_or_empty ROUTED_REPAIR_ARGS] -verbose
+}
+
+set new_insts {}
+foreach inst [$block getInsts] {
+  if {[dict exists $old_insts [$inst getName]]} {
+    if {![$inst isFixed]} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend new_insts $inst
+  }
+}
+utl::report "ECO: [llength $new_insts] new cells"
+
+set_placement_padding -global \
+  -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+dict for {name status} $old_insts {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED" && $status ne "LOCKED"} {
+    $inst setPlacementStatus $status
+  }
+}
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------
+# Routing of the changed nets
+# ----------------------------------------------------------------------
+
+set changed {}
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::report "ECO: [dict size $changed] nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty OR_SEED]} {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$route_args
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+# ----------------------------------------------------------------------
+# Slack after
+# ----------------------------------------------------------------------
+
+eco::extract 5_4_eco_after
+eco::read_mode func
+eco::report "func after"
+eco::read_mode shift
+eco::report "shift after"
+
+orfs_write_db $::env(ECO_OUTPUT)
