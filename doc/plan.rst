@@ -490,10 +490,35 @@ with stale data. The handshake therefore behaves as follows.
 -----------
 
 The outline is 1.5 times taller than wide and sized for 48% starting
-utilization (standard cells, taps and macros over the core). The macros
-occupy 2,481 um2: eight 8.36 x 33.6 um and one 8.36 x 28.0 um. The flow sizes
-the core from the synthesized cell area, and the outline is frozen with the
-RTL.
+utilization (standard cells, taps and macros over the core). It was derived
+once from the frozen RTL's synthesized netlist and is now fixed in the flow
+settings, so that later synthesis or clock-gating changes cannot move it.
+The floorplan check holds the die and core to the figures below.
+
+The area that the core must hold is given below.
+
+=================================================  ==========
+Item                                               Area (um2)
+=================================================  ==========
+standard cells after scan swap, without buffers    4,410.7
+macros (eight 8.36 x 33.6 um, one 8.36 x 28.0 um)  2,481.2
+taps and end caps (estimate)                       121.9
+total                                              7,013.8
+=================================================  ==========
+
+At 48% the core needs 14,612 um2, which at a height of 1.5 times the width
+gives about 98.7 x 148.1 um. The height is rounded up to 549 rows of 0.27
+um (148.230 um) and the width to the nearest whole site of 0.054 um that
+keeps the ratio (1,830 sites, 98.820 um), which starts placement at 47.9%
+by this estimate and 47.75% as measured. A margin of 2.16 um on every side
+gives the die.
+
+=======  ======================================  ==============================
+Outline  Corners (um)                            Size (um)
+=======  ======================================  ==============================
+die      (0, 0) to (103.140, 152.550)            103.140 x 152.550 (15,734 um2)
+core     (2.160, 2.160) to (100.980, 150.390)    98.820 x 148.230
+=======  ======================================  ==============================
 
 5.2 Bands
 ---------
@@ -532,10 +557,12 @@ routed on M5 and M6 with double width and spacing. The trunk has three
 buffer levels: one on the spine, one at the centre of the H and one at each
 tap. Every regional gate sits at a tap, beside its region, so that every
 gate sees the clock with the same trunk delay. The tree builder makes a
-local tree below each gate, and the branches are balanced after global
-routing. disp_clk and reg_clk have ordinary trees, delayed to the mean
-ls_clk insertion so that the shift mode, which times all three as one
-clock, sees little skew between them.
+local tree below each regional gate, and the branches are balanced after
+global routing. disp_clk and reg_clk have ordinary trees, delayed to the
+mean ls_clk insertion so that the shift mode, which times all three as one
+clock, sees little skew between them. Every cell of the three trees,
+clock gates included, is an LVT cell, so that the trees are fast and scale
+alike from SS to FF.
 
 The regional gates are listed below with their enables.
 
@@ -558,13 +585,33 @@ lane count, ``phy_lane_active`` and the synchronizers are free-running. They
 must stay under 15% of the ls_clk flip-flops, and hang on branches whose
 delay matches a gate and its local tree.
 
-The ls_clk budget at SS is 170 ps for the trunk, 35 ps for the gate and 105
-ps for the local tree, 310 ps in all against the limit of 350 ps. Skew is
-budgeted as 15 ps between taps, 35 ps inside a region and a 30 ps lead for
-the SRAM clock pins, 80 ps in all. Synthesis may add fine-grained gates below
-the regional ones. Each then replaces the last buffer level, is a strong
-cell driving at most about 32 flip-flops, and its output net is listed for
-the tree builder.
+Synthesis adds fine-grained gates below the regional ones, each an
+ICGx8DC for at most 32 flip-flops. Each replaces the last buffer level of
+its regional tree and drives its flip-flops directly, with no tree of its
+own. Where its flip-flops spread over more than 30 um of half perimeter,
+the gate is cloned with the same enables, once for each cluster, and each
+copy stands among its own flip-flops. The inferred gates' clock pins are
+sinks of the regional tree, and flip-flops directly on that tree are
+delayed by the balance to match the gate delay.
+
+The ls_clk budget at SS is given below, against the limit of 350 ps at
+every flip-flop and macro clock pin.
+
+===========================================  =========
+Stage                                        Delay (ps)
+===========================================  =========
+trunk, from the port to a tap output         100
+balance delay ahead of a regional gate       60
+regional gate (ICGx4)                        30
+regional tree, two buffer levels             75
+inferred gate (ICGx8DC) and its leaf wire    40
+total                                        305
+===========================================  =========
+
+Skew is budgeted as 15 ps between taps, 35 ps inside a region and a 30 ps
+lead for the SRAM clock pins, 80 ps in all, at SS and at FF. The balance
+works on global routes, so the extracted spread inside a region can exceed
+its 35 ps window by the difference between the two estimates.
 
 5.4 Power
 ---------

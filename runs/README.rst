@@ -71,3 +71,39 @@ overflow and area is the standard-cell area in um2.
      - not run
      - not recorded
      - `hold100 <hold100.rst>`_
+   * - clock-lvt
+     - GDS, clock report
+     - not run
+     - not run
+     - not run
+     - 31 edges
+     - 0
+     - not run
+     - `clock-lvt <clock-lvt.rst>`_
+   * - clock-clone
+     - GDS, slack only
+     - +0.053
+     - 0
+     - +0.005 (shift, after the ECO)
+     - 34 edges
+     - 0
+     - not run
+     - `clock-clone <clock-clone.rst>`_
+   * - hold-cells
+     - GDS
+     - not run
+     - not run
+     - not run
+     - 47 edges
+     - 0
+     - not run
+     - `hold-cells <hold-cells.rst>`_
+   * - clock-closure
+     - GDS, sign-off
+     - +0.035
+     - 0
+     - +0.004 (shift), +0.012 (func)
+     - 45 edges
+     - 0
+     - 5,159
+     - `clock-closure <clock-closure.rst>`_
