@@ -187,3 +187,108 @@ specification and covered as listed.
        four rows from stream 0 in the north, and the packet macro sits at
        the south end just east of the columns, facing crossbar stage 1.
      - floorplan check in CI
+
+3 Mutant check
+==============
+
+The sign-off mutant check leaves one survivor, bit 1 of the control bytes
+of slot position 3 of an advance stuck at 0 (``control_bytes[97]`` in
+``slot_allocator``), and it is equivalent to the design. The header of
+frame f after a restart sits at link slot position 64f + 2 floor(64f / 125),
+which is always even, so it falls at position 0 or 2 of its advance at four
+lanes and at position 0 at one or two lanes, and ``header_at[3]`` is never
+set. The lookahead that can be loaded in the one advance between a
+lane-count change and the data-path reset mixes the new lane count with the
+old position, but that reset clears ``header_at`` at the edge that would take
+its header flags, so the control bytes of position 3 are zero in every
+reachable state.
+
+4 Review of the clock structure change
+======================================
+
+Clock closure changed the structure of section 5.3 in two ways: every cell
+of the three clock trees is taken in LVT, and the inferred gates drive their
+flip-flops without a tree of their own, cloned per cluster of at most 30 um
+half perimeter. The change was tried on run clock-clone and then, before it
+was committed to the flow, reviewed against the specification and the
+change alone. The findings, their fixes and the checks that cover them are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - Any clock gate outside the regional ones was treated as an inferred
+       gate, so a weak gate from synthesis would drive its flip-flops
+       without a buffer, which is the fault of DR-7.
+     - high
+     - Only ICGx8DC may stand below a regional gate. Any other cell, or a
+       gate that drives nothing, stops the tree step with an error.
+     - tree step; slew and capacitance in sign-off (electrical)
+   * - CR-2
+     - A moved or cloned gate sees its enable later, and its clock one gate
+       delay ahead of its flip-flops.
+     - high
+     - None needed. The worst clock-gating setup slack of the inferred
+       gates at SS rose from 138 ps to 229 ps, and that of the regional
+       gates from 410 ps to 503 ps (extracted, run layout-base against
+       run clock-clone).
+     - sign-off slack, clock-gating checks at every corner
+   * - CR-3
+     - Flip-flops behind an inferred gate arrive one gate delay after those
+       on the regional tree. Cell delay matched against wire delay holds at
+       one corner only, which can break hold at FF.
+     - high
+     - The balance pads the direct flip-flops with LVT buffers, the same
+       cells as the tree, and hold is judged at FF on the extracted layout
+       with the repair on the routed block behind it.
+     - clock report at SS and FF; sign-off slack, hold at FF
+   * - CR-4
+     - The SRAM read clocks sit on the regional trees while their address
+       flip-flops may sit behind inferred gates, which moves the 30 ps
+       lead of the skew budget.
+     - medium
+     - None needed. Setup and hold into the macros are met at every corner
+       with the 10% derate of their typical-only views.
+     - sign-off slack (marked as estimates)
+   * - CR-5
+     - A clone copies the net on the original's SE pin. A gate whose SE is
+       not on scan_en would stop shifting whenever its enable is low, and
+       chain neighbours behind different copies add shift skew.
+     - medium
+     - Every clock gate's SE joins scan_en at the scan swap, before the
+       clones are made. Chains follow clock nets, so a hop between two
+       copies of one gate is rare, and shift hold is repaired in shift mode.
+     - scan-shift simulation through all 16 chains; sign-off slack in
+       shift mode
+   * - CR-6
+     - The clones have no counterpart in the synthesized netlist.
+     - medium
+     - None needed. Equivalence and crossings are judged on the final
+       netlist.
+     - sign-off equiv and crossings
+   * - CR-7
+     - Bisection by count can leave one flip-flop behind a full gate, an
+       empty gate would divide by zero, and clones are dropped on top of
+       placed cells.
+     - low
+     - A gate with no load stops the step. A small group is legal. Clones
+       are legalized with the tree's buffers.
+     - placement check of the tree step and sign-off placement
+   * - CR-8
+     - 69 more gates toggle every cycle, and the tree leaks at LVT rates.
+     - low
+     - None needed. Power and static drop are judged on the workload.
+     - sign-off power and ir
+   * - CR-9
+     - The sentences of section 5.3 on the budget, on the inferred gates'
+       nets and on the skew budget no longer held.
+     - low
+     - Section 5.3 rewritten with the new structure and budget.
+     - this document

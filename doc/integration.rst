@@ -11,58 +11,302 @@ aquamarine-dptx integration notes
 ===========
 
 The display engine top places four copies of ``dptx``, one for each output
-connector, as a flat hard block. The block is 1.5 times taller than wide.
-Its stream, packet, register, reset and scan pins lie on the west edge and
-its PHY lanes and ls_clk on the east edge, lane 0 in the north quarter. The
-west pins of each stream sit beside that stream's FIFO macros, so the
-display pipes should reach the block from the west.
+connector, as a flat hard block of 103.140 by 152.550 um, with its core
+2.160 um inside each edge (the specification, section 5.1). The PHY lanes
+and ls_clk lie on the east edge, lane 0 in the north quarter. All other
+pins lie on the west edge, where the pins of each stream sit level with its
+FIFO macros. The display pipes should therefore reach the block from the
+west.
 
-A third of the M7 tracks of the block is left to the top's display buses as
-full-height vertical bands whose widths add up to a third of the core
-width. The block draws no signal, clock or power shape inside them, and its
-LEF abstract leaves them free of obstructions on M7.
+The signal pins are M4 rectangles of 0.084 by 0.024 um on the die edge, on
+a pitch of 0.096 um within a group. A group follows the port list of the
+interface description, section 1, with bus bits rising from the south. The
+table below gives the groups of run clock-closure by their span from the
+south edge of the die, or by the centre of a single pin.
+
+=======================================  ====  =====  ================
+Group                                    Pins  Edge   Position (um)
+=======================================  ====  =====  ================
+stream0 (valid, ready, data)             130   west   126.05 to 138.46
+register port (``csr_*``), then reg_clk  76    west   114.82 to 122.04
+reg_rst_n                                1     west   113.20
+stream1                                  130   west   92.45 to 104.86
+disp_clk                                 1     west   83.20
+scan_en, scan_in, scan_out               33    west   74.40 to 77.50
+stream2                                  130   west   59.04 to 71.45
+ls_rst_n                                 1     west   58.00
+disp_rst_n                               1     west   50.41
+stream3                                  130   west   24.86 to 37.27
+packet (valid, ready, data)              66    west   9.02 to 15.29
+lane 0 (phy0_word, phy_lane_active[0])   21    east   115.49 to 117.43
+lane 1                                   21    east   77.28 to 79.22
+ls_clk                                   1     east   76.28
+lane 2                                   21    east   73.25 to 75.19
+lane 3                                   21    east   31.87 to 33.82
+=======================================  ====  =====  ================
+
+The block leaves one vertical M7 band to the top's display buses, over the
+full die height from x = 22.400 um to x = 55.296 um. Its width of 32.896 um
+is a third of the core width rounded down to M7 tracks, and it lies over
+the macro columns and their channel, where the block needs the least
+vertical routing. The band is laid as an M7 routing blockage before the
+power grid, and no signal, clock or power shape of the block enters it. The
+layout check of run clock-closure found no block shape on M7, V6 or V7
+inside the band, and the LEF abstract has no M7 obstruction there.
 
 2 Clocks and resets
 ===================
 
-ls_clk comes from the PHY transmit PLL, disp_clk from the display engine
-and reg_clk from the register clock. The three are asynchronous to each
-other and every crossing inside the block is synchronized. ls_clk must run
-whenever reg_clk does, since register accesses to status registers and
-commits are answered by the ls_clk side.
+ls_clk (1.0 GHz) comes from the PHY transmit PLL, disp_clk (800 MHz) from
+the display engine and reg_clk (250 MHz) from the register clock. The three
+are asynchronous to each other and all crossings inside the block are
+synchronized. ls_clk must run whenever reg_clk does, since register
+accesses to status registers and commits are answered by the ls_clk side.
 
-At power-up all three resets must be asserted together for at least three
-reg_clk cycles while every clock runs. Later, each reset may be pulsed
-alone for at least three reg_clk cycles, with the effects listed in the
-specification, section 3.3. The block needs no reset sequencing between
-the domains.
-
-In scan shift the chip's clock controller drives the scan clock into all
-three clock ports and holds scan_en at 1. The block has 16 chains from
-``scan_in[i]`` to ``scan_out[i]``. ASAP7's scan flip-flop has only an
-inverted output, so a chain inverts its data an odd or even number of
-times according to its length, as the chain report states.
+Each clock has an active-low reset, which is synchronized into its domain.
+The registers reset synchronously, so a reset takes effect only while its
+clock runs. At power-up all three resets must be asserted together for at
+least three reg_clk cycles (12 ns) while all three clocks run. Later, each
+reset may be pulsed alone for at least three reg_clk cycles, with the
+effects listed in the specification, section 3.3. The block needs no reset
+sequencing between the domains. The resets are timed as asynchronous
+inputs, as section 5.1 describes.
 
 3 Timing
 ========
 
-The port budgets are 560 ps in and out on disp_clk, 2.0 ns in and out on
-reg_clk and 400 ps out on ls_clk. They count from the mean clock arrival at
-the port registers, so the top must balance its clock arrival at the pins
-to the block's insertion delay, which the clock report lists for each
-corner. The SDC of each mode states the budgets as the block sets them.
+A port budget is the external delay with which the block was closed, that
+is the share of the cycle left to the top outside the pin. The minimum
+external delay is 0 on all ports. The functional budgets are listed below.
+
+===========  ======================================  ==========  ===========
+Clock        Ports                                   Input (ps)  Output (ps)
+===========  ======================================  ==========  ===========
+disp_clk     stream and packet ports                 560         560
+reg_clk      register port                           2,000       2,000
+ls_clk       PHY lanes                               none        400
+chain clock  scan_in[i] and scan_out[i] (section 6)  500         500
+===========  ======================================  ==========  ===========
+
+Each budget counts from the mean clock arrival at the block's registers of
+its clock, not from the clock pin. The top therefore brings each clock to
+the block's pin one mean insertion delay ahead of the clock at the top's
+registers, as section 5.2 describes for the views.
+
+The insertion delays below, in ps, were measured on the routed layout of
+run clock-closure with the functional SDC and the parasitics extracted by
+the clock report. They take each register's arrival midway between early
+and late with the 5% derates, as the budgets do, without macros and clock
+gates.
+
+=========  =========  =======  ==============  =======  ==============
+Clock      Registers  SS mean  SS range        FF mean  FF range
+=========  =========  =======  ==============  =======  ==============
+ls_clk     4,869      242.4    222.7 to 262.6  146.1    133.8 to 159.3
+disp_clk   847        242.1    235.0 to 251.2  144.7    140.4 to 151.9
+reg_clk    368        238.3    232.8 to 243.9  141.8    138.6 to 143.9
+=========  =========  =======  ==============  =======  ==============
+
+The disp_clk and reg_clk trees are delayed to the mean ls_clk insertion,
+and the three means lie within 4.1 ps of each other at SS and 4.3 ps at FF.
+The clock report of run clock-closure takes the latest ls_clk arrival at
+each flip-flop and macro clock pin, late derate included. It runs from
+239.0 ps under u_gate_stream1 to 284.8 ps under u_gate_stream3 at SS and
+from 143.9 ps under u_gate_stream0 to 172.2 ps under u_gate_stream3 at FF.
+Both corners meet the specification's 350 ps of insertion and 80 ps of
+skew, with 45.9 ps of skew at SS and 28.3 ps at FF.
 
 4 Power
 =======
 
-The block's supply pins are its M9 straps, fed by the top. M8 and M9 carry
-power only. The block's own static drop is held within 3% of the supply
-on each rail, with 5 mW assumed for each SRAM macro. The top's drop adds to
-it, so the top must budget its grid with the block's share taken off.
+The block's supply pins are its M9 straps of VDD and VSS, fed by the top.
+M8 and M9 carry power only. The table below gives the wide straps of run
+clock-closure in um, with the strap centres measured from the die origin.
+
+=====  ==========  =====  =====  ==================  ==================
+Layer  Direction   Width  Pitch  VSS centres         VDD centres
+=====  ==========  =====  =====  ==================  ==================
+M8     horizontal  1.600  10.8   y = 4.16 to 144.56  y = 6.76 to 147.16
+M9     vertical    1.600  10.8   x = 4.16 to 90.56   x = 6.76 to 93.16
+=====  ==========  =====  =====  ==================  ==================
+
+The 14 M8 straps of each net span the core width, and the 9 M9 straps the
+core height from y = 2.151 um to 150.399 um. Below them, each net has
+followpin rails of 0.018 um on M1 and M2, vertical M5 straps of 0.216 um
+on a 2.16 um pitch and horizontal M6 straps of 0.288 um on a 5.4 um pitch.
+The M5 straps pass over the macros and join their M4 supply rails, and the
+stacks from M5 to M8 stay out of the M7 band.
+
+The static IR drop of run clock-closure was analysed at TT with ideal
+supplies at the M9 pins and the power of the bench workload, 90.16 mW in
+all. Of this, 80.30 mW lie in the nine macros, since the 5 mW for each
+macro that the specification assumes is added to their Liberty power. The
+worst drop is 2.89% of the 0.70 V supply on VDD (20.2 mV) and 2.49% on VSS
+(17.4 mV), both at the rails of u_stream_fifo0.u_ram_high inside the M7
+band. The drop inside the block adds to the top's drop up to the M9 pins,
+and the two together must stay within the specification's 3% on each rail.
+This leaves the top 0.11% on VDD (0.8 mV) and 0.51% on VSS (3.6 mV).
 
 5 Views
 =======
 
 The hand-off views are built by the Makefile under build/ and are not
-committed: the GDS, the LEF abstract, a Liberty view for each corner, the
-netlist, the SPEF for each corner and the SDC for each mode.
+committed. ``make views`` writes them from the routed database, checks each
+one in a fresh session, compares the functional timing views with the routed
+block and copies the clock reports. The table below lists what it hands
+over.
+
+========================================  ===============================================
+File                                      Contents
+========================================  ===============================================
+``dptx.gds``                              layout
+``dptx.lef``                              abstract with the M7 bands open
+``dptx.v``                                netlist without taps, fillers and decaps
+``dptx_ss.spef``, ``_tt``, ``_ff``        parasitics of each corner
+``dptx_ss_func.lib`` and five more        timing view of each corner and mode
+``dptx_func.sdc``, ``dptx_shift.sdc``     port constraints of each mode for the top
+``clock_report_slow.rpt``, ``_fast``      ls_clk insertion and skew by regional gate
+========================================  ===============================================
+
+5.1 Timing views
+----------------
+
+There is a Liberty view for each corner (SS, TT and FF) and each mode (func
+and shift), and each is written in a session of its own. With several
+corners loaded in one session the fast view took the slow clock-to-output,
+which hides hold at the top. Each view is written from a copy of its mode's
+SDC without the set_driving_cell lines, because the writer counts an input's
+driving cell into every arc from that input. Both modes hold scan_en as
+sign-off does, so scan_en has no arcs. The inputs csr_wdata[31:24] reach no
+cell and have none either.
+
+The setup and hold checks of the views carry the block's 5% derates, but
+their clock-to-output arcs carry none. The top derates the block's cell
+delays by 5% early and late, as it does its own cells for sign-off, and then
+sees the block's clock-to-output as the block itself does.
+
+The three resets are asynchronous. The block bounds the path from each reset
+pin to its synchronizer to 1 ns without clock latency and checks no hold on
+it. A view cannot hold such a bound, so its setup arcs on the resets count
+the clock insertion instead. The top keeps the resets asynchronous, with no
+hold check and a bound of its own on the wires to the pins.
+
+In shift mode one clock stands on all three clock pins, and the writer
+relates every arc of the shift views to ls_clk. The top must therefore bring
+the scan clock to the three pins together, as the specification assumes in
+section 5.3. In the viewwork run the hold checks of the disp_clk and reg_clk
+ports and the latest clock-to-output of their outputs came out 48 to 49 ps
+above the block's own at SS and 25 to 26 ps above at FF, which errs on the
+safe side. The ls_clk ports and the early figures agreed within 1 ps.
+
+No port path of the block starts or ends at a register file macro, so no
+port arc rests on the macros' typical Liberty. Where the minimum periods of
+the views rest on paths through the macros, they are estimates at SS and FF.
+
+5.2 Port constraints
+--------------------
+
+The block's own SDC files do not suit a top. Once the clock tree is built
+they set each budget against a register inside the block, and they derate
+the block's cells and bound the crossings between its clocks. For each mode
+the views therefore carry an SDC for the block's ports alone, written from
+the mode's SDC. It holds the clocks on the clock pins with their periods and
+uncertainties, the mode's value of scan_en, a budget on every data port, the
+exceptions of the resets and the 4 fF output load the block was closed
+with. The block was also closed with its inputs driven by BUFx4, which the
+SDC leaves out, since the views take the top's own slews.
+
+Each clock edge in this SDC stands for the mean clock arrival at the block's
+registers, and each budget is the top's share of the cycle at its port, as
+section 3 describes. The arcs of the views count from the clock pins and
+hold the block's insertion. A top that brings each clock to the pins one mean
+insertion ahead of its own registers therefore meets the arcs of the views
+whenever it keeps to the budgets. Timed against the views with each clock
+ideal at its pin, the budgets leave out the insertion and look short by that
+much.
+
+5.3 Comparison with the routed block
+------------------------------------
+
+``make views`` compares the functional views at SS and FF with the routed
+block. The block is timed on its routed database with the view's SPEF under
+the mode's SDC. The view is timed as a cell in a wrapper under the port SDC
+of section 5.2, with the 5% derates of section 5.1. Both sides take each
+clock ideal at its pin. For every input the comparison takes the latest and
+earliest arrival that its setup and hold checks allow, and for every output
+its latest and earliest arrival. A figure fails when the two sides differ by
+more than 2 ps or when only one side has it. The setup figures of the resets
+are listed but not compared, for the reason given in section 5.1.
+
+The table below gives the worst differences of the viewwork run, view minus
+block, in ps. The counts are the ports compared.
+
+======  =============  ============  ===================  =====================
+Corner  Setup (631)    Hold (631)    Latest output (138)  Earliest output (138)
+======  =============  ============  ===================  =====================
+SS      +0.01          0.00          +0.66                -0.40
+FF      -0.01          0.00          +0.59                -0.25
+======  =============  ============  ===================  =====================
+
+What remains is the view's interpolation over load and slew.
+``make check-views-faults`` shifts a setup check, a hold check and the late
+and early clock-to-output of two outputs by 5 ps in a copy of the SS
+functional view, and passes only if the comparison fails on each of them.
+The shift views are compared only on request, with
+``make views-compare COMPARE_MODES="func shift"``, which gave the figures of
+section 5.1.
+
+5.4 Clock reports
+-----------------
+
+``make views`` copies the slow and fast reports of ``make clock-report`` into
+the views, and runs it first when a report is missing or older than the
+routed layout. It prints every PASS and FAIL line of both reports. A FAIL
+line fails ``make views``, once every view is written and checked. In the
+viewwork run the slow report failed on an ls_clk insertion of 398.6 ps
+against the specification's limit of 350 ps, so ``make views`` failed there.
+
+6 Scan
+======
+
+All flip-flops of the block are scan flip-flops, 6,084 in run
+clock-closure, stitched after placement into 16 chains from
+``scan_in[i]`` to ``scan_out[i]``. A chain holds the flip-flops of one
+clock only. The table below gives the chains of run clock-closure as
+traced from its netlist, and the floorplan check found the same lengths.
+
+=====================  ========  =====  ========
+Chains                 Clock     Flops  Inverted
+=====================  ========  =====  ========
+0, 2, 4, 6, 8, 10, 12  ls_clk    375    yes
+1, 3, 5, 7, 9, 11      ls_clk    374    no
+13                     disp_clk  424    no
+14                     disp_clk  423    yes
+15                     reg_clk   368    no
+=====================  ========  =====  ========
+
+ASAP7's scan flip-flop has only an inverted output, so a chain of odd
+length delivers at ``scan_out[i]`` the complement of what entered at
+``scan_in[i]``.
+
+In shift mode the chip's clock controller drives one scan clock into
+ls_clk, disp_clk and reg_clk at the same time and holds scan_en at 1, which
+also holds the clock gates open. The shift SDC gives the scan clock a
+period of 10 ns with 100 ps of setup and 25 ps of hold uncertainty. The
+tester drives the scan inputs and samples the scan outputs within 3 ns of
+the mean scan clock arrival at the registers, with a minimum of 0, and the
+functional ports take the same window. Since shift mode times the three
+clock trees as one clock, any skew between the three clock pins adds to
+the hold of the paths between the domains. Both modes hold scan_en
+constant, and no change of it is timed.
+
+7 Open items
+============
+
+The sign-off of run clock-closure met every check of the layout in both
+modes and at all three corners, among them timing, IR drop, DRC and LVS,
+with a worst setup slack of +34.6 ps (func, SS) and a worst hold slack of
++4.4 ps (shift, FF). ``make views`` passed on the same run. The only item
+listed as open concerns a goal of sign-off and not the layout. The die area
+of 15,734.007 um2 exceeds the locked maximum of 15,734 um2, which is the
+area of the frozen outline rounded down, and the outline is kept as frozen.
