@@ -88,27 +88,26 @@ ls_clk       PHY lanes                               none        400
 chain clock  scan_in[i] and scan_out[i] (section 6)  500         500
 ===========  ======================================  ==========  ===========
 
-Each budget counts from the mean clock arrival at the block's registers of
-its clock, not from the clock pin. The top therefore brings each clock to
-the block's pin one mean insertion delay ahead of the clock at the top's
+Each budget counts from the mean clock arrival at the port registers of its
+clock, not from the clock pin. The top therefore brings each clock to the
+block's pin one mean insertion delay ahead of the clock at the top's
 registers, as section 5.2 describes for the views.
 
-The insertion delays below, in ps, were measured on the routed layout of
-run clock-closure with the functional SDC and the parasitics extracted by
-the clock report. They take each register's arrival midway between early
-and late with the 5% derates, as the budgets do, without macros and clock
-gates.
+The mean arrivals at the port registers, in ps, are given below. Sign-off's
+clock check measured them on the routed layout of run clock-closure with
+extracted parasitics, and held each port register within the skew that
+its port allows.
 
-=========  =========  =======  ==============  =======  ==============
-Clock      Registers  SS mean  SS range        FF mean  FF range
-=========  =========  =======  ==============  =======  ==============
-ls_clk     4,869      242.4    222.7 to 262.6  146.1    133.8 to 159.3
-disp_clk   847        242.1    235.0 to 251.2  144.7    140.4 to 151.9
-reg_clk    368        238.3    232.8 to 243.9  141.8    138.6 to 143.9
-=========  =========  =======  ==============  =======  ==============
+=========  ==============  =======  =======  =======  ============
+Clock      Port registers  SS mean  TT mean  FF mean  SS port skew
+=========  ==============  =======  =======  =======  ============
+ls_clk     110             248.2    186.9    152.4    16.7
+disp_clk   628             246.6    184.7    149.6    9.8
+reg_clk    329             241.8    180.4    145.5    5.5
+=========  ==============  =======  =======  =======  ============
 
 The disp_clk and reg_clk trees are delayed to the mean ls_clk insertion,
-and the three means lie within 4.1 ps of each other at SS and 4.3 ps at FF.
+and the three means lie within 6.4 ps of each other at SS and 6.9 ps at FF.
 The clock report of run clock-closure takes the latest ls_clk arrival at
 each flip-flop and macro clock pin, late derate included. It runs from
 239.0 ps under u_gate_stream1 to 284.8 ps under u_gate_stream3 at SS and
@@ -194,10 +193,11 @@ hold check and a bound of its own on the wires to the pins.
 In shift mode one clock stands on all three clock pins, and the writer
 relates every arc of the shift views to ls_clk. The top must therefore bring
 the scan clock to the three pins together, as the specification assumes in
-section 5.3. In the viewwork run the hold checks of the disp_clk and reg_clk
-ports and the latest clock-to-output of their outputs came out 48 to 49 ps
-above the block's own at SS and 25 to 26 ps above at FF, which errs on the
-safe side. The ls_clk ports and the early figures agreed within 1 ps.
+section 5.3. On the routed layout of run layout-base the hold checks of the
+disp_clk and reg_clk ports and the latest clock-to-output of their outputs
+came out 48 to 49 ps above the block's own at SS and 25 to 26 ps above at
+FF, which errs on the safe side. This comparison was not repeated on the
+final layout. The ls_clk ports and the early figures agreed within 1 ps.
 
 No port path of the block starts or ends at a register file macro, so no
 port arc rests on the macros' typical Liberty. Where the minimum periods of
@@ -238,14 +238,14 @@ its latest and earliest arrival. A figure fails when the two sides differ by
 more than 2 ps or when only one side has it. The setup figures of the resets
 are listed but not compared, for the reason given in section 5.1.
 
-The table below gives the worst differences of the viewwork run, view minus
+The table below gives the worst differences of run signoff-1.0, view minus
 block, in ps. The counts are the ports compared.
 
 ======  =============  ============  ===================  =====================
 Corner  Setup (631)    Hold (631)    Latest output (138)  Earliest output (138)
 ======  =============  ============  ===================  =====================
-SS      +0.01          0.00          +0.66                -0.40
-FF      -0.01          0.00          +0.59                -0.25
+SS      -0.01          +0.01         +0.62                -0.36
+FF      +0.01          0.00          +0.33                -0.23
 ======  =============  ============  ===================  =====================
 
 What remains is the view's interpolation over load and slew.
@@ -262,9 +262,11 @@ section 5.1.
 ``make views`` copies the slow and fast reports of ``make clock-report`` into
 the views, and runs it first when a report is missing or older than the
 routed layout. It prints every PASS and FAIL line of both reports. A FAIL
-line fails ``make views``, once every view is written and checked. In the
-viewwork run the slow report failed on an ls_clk insertion of 398.6 ps
-against the specification's limit of 350 ps, so ``make views`` failed there.
+line fails ``make views``, once every view is written and checked. On the
+layout of run layout-base the slow report failed on an ls_clk insertion of
+398.6 ps against the specification's limit of 350 ps, and ``make views``
+failed with it. In run signoff-1.0 both reports passed, with an insertion
+of 284.8 ps at SS and 172.2 ps at FF.
 
 6 Scan
 ======
@@ -306,7 +308,9 @@ constant, and no change of it is timed.
 The sign-off of run clock-closure met every check of the layout in both
 modes and at all three corners, among them timing, IR drop, DRC and LVS,
 with a worst setup slack of +34.6 ps (func, SS) and a worst hold slack of
-+4.4 ps (shift, FF). ``make views`` passed on the same run. The only item
++4.4 ps (shift, FF). The clean run of ``make signoff`` (run signoff-1.0)
+rebuilt the same layout and repeated every figure, and ``make views``
+passed in it. The only item
 listed as open concerns a goal of sign-off and not the layout. The die area
 of 15,734.007 um2 exceeds the locked maximum of 15,734 um2, which is the
 area of the frozen outline rounded down, and the outline is kept as frozen.

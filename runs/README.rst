@@ -10,9 +10,11 @@ Runs
 Every run that decided something is listed below, failed ones too, with a
 record of its own. runs/signoff.csv holds the main figures of the last
 whole sign-off run, written by ``signoff run signoff/dptx.toml --record``
-on layout-base, against which every later run is held within 2%. Slack is setup at SS in ns (ideal clocks before the
-tree), hold is the worst hold slack at FF, overflow is the global-route
-overflow and area is the standard-cell area in um2.
+inside ``make signoff`` in run signoff-1.0, against which every later run is
+held within 2%. Slack is setup at SS in ns (ideal clocks before the tree),
+hold is the worst hold slack at FF, overflow is the global-route overflow
+(gcell edges over their adjusted capacity) and area is the standard-cell
+area in um2.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +109,12 @@ overflow and area is the standard-cell area in um2.
      - 0
      - 5,159
      - `clock-closure <clock-closure.rst>`_
+   * - signoff-1.0
+     - GDS, make signoff
+     - +0.035
+     - 0
+     - +0.004 (shift), +0.012 (func)
+     - 45 edges
+     - 0
+     - 5,159
+     - `signoff-1.0 <signoff-1.0.rst>`_

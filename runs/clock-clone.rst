@@ -33,7 +33,16 @@ block, left one shift-mode miss, where layout-base had 44::
          u_stream_reader2.word[0]$_DFFE_PP_/SI; 1 of 13088 endpoints miss
 
 The trees now track each other from SS to FF, so the cross-domain paths of
-layout-base no longer miss. The new eco stage (hold repair on the routed
+layout-base no longer miss. There, at FF, the worst path ran from
+u_csr_port.pending_lanes[0] (reg_clk) to u_advance_control.active_lanes[0]
+(ls_clk). Its launch clock took nine LVT matching buffers of about 13 ps
+and two RVT tree buffers (155.3 ps), and its capture clock the LVT trunk,
+five LVT balance buffers, the free-running buffer and three RVT tree and
+balance stages (226.5 ps). The data took 63 ps, which against 71 ps of
+clock difference and 25 ps of uncertainty left -38.2 ps. The matching
+chains had been sized at SS, where the RVT stages are relatively slower, so
+the gap opened at FF. With every stage in LVT and the free branches no
+longer raised by a tall gated tree, the same path met hold at every corner. The new eco stage (hold repair on the routed
 block with extracted parasitics, in both modes) was first run here. With
 the repair's default options and a 15 ps margin it put 617 hold buffers
 in and cost 30 ps of functional setup at SS. With a 5 ps margin it still

@@ -106,7 +106,8 @@ name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# The chains' ends at the ports, timed against ls_clk in functional mode
+# The chains' ends at the ports, each timed against its chain's clock in
+# functional mode
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
