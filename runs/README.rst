@@ -118,3 +118,12 @@ area in um2.
      - 0
      - 5,159
      - `signoff-1.0 <signoff-1.0.rst>`_
+   * - release-1.0
+     - sign-off, --release
+     - +0.035
+     - 0
+     - +0.004 (shift), +0.012 (func)
+     - as signoff-1.0
+     - 0
+     - 5,159
+     - `release-1.0 <release-1.0.rst>`_
