@@ -42,7 +42,7 @@ column names the bench run (``+test=NAME``) or flow run that covers it.
      - The allocator gate takes the advance alone. The pending copy lives
        in the reg_clk domain and is loaded on an advance edge at a frame
        boundary.
-     - ``commit_phase``
+     - ``commits``
    * - DR-3
      - Availability was undefined. An empty FIFO that received one word
        could be granted before the word landed, sending stale bytes, and a
@@ -50,7 +50,7 @@ column names the bench run (``+test=NAME``) or flow run that covers it.
      - high
      - Exact byte count per source (landed, in flight, less untaken
        grants), applied in the same advance as the grant.
-     - ``fifo_edges``
+     - ``fifo``
    * - DR-4
      - A lane-count change at a frame boundary left a restarted lane's
        gearbox fill apart from the shared fill model for ever.
@@ -64,7 +64,7 @@ column names the bench run (``+test=NAME``) or flow run that covers it.
        acknowledge.
      - high
      - Reset-aware four-phase handshake (specification section 4.7).
-     - ``reg_reset``, ``ls_reset``, ``csr``
+     - ``reg_reset``, ``ls_reset``, ``registers``
    * - DR-6
      - Free-running registers on a bare trunk tap arrived 135 ps before the
        gated ones, far beyond the 80 ps skew limit.
@@ -85,7 +85,7 @@ column names the bench run (``+test=NAME``) or flow run that covers it.
        it in most commits at one lane.
      - medium
      - The commit is acknowledged only after the copy is applied.
-     - ``commit_phase``
+     - ``commits``
    * - DR-9
      - A 16-byte packet window with an 8-byte macro stuffed long runs of
        packet slots while the packet FIFO held hundreds of bytes.
@@ -140,7 +140,7 @@ specification and covered as listed.
      - high
      - The reg_clk side sees the ls_clk reset, drops its request and issues
        the access again once the ls_clk side is out of reset.
-     - ``csr``, ``ls_reset``
+     - ``registers``, ``ls_reset``
    * - DR-14
      - Stuffing and data could not be told apart by the sink, since pixels
        and packets use every byte value.
@@ -154,7 +154,7 @@ specification and covered as listed.
      - high
      - A commit is applied only on an advance edge whose first slot position
        is frame slot 0, at most three frames later.
-     - ``commit_phase``
+     - ``commits``
    * - DR-16
      - A disp_clk reset emptied the readers but left the allocator's byte
        counts, so it granted slots from an empty reader.
