@@ -125,7 +125,7 @@ with its stage checks, the equivalence of the placed netlist with the RTL,
 the early sign-off run on the placed DEF, the floorplan check and the
 four-state runs, each own check with a fault case that it must reject. A
 clean clone of commit 80ae213 passed it in 16 min 6 s on this machine, with
-an empty HOME; the coverage build is now its longest step.
+an empty HOME. The coverage build is now its longest step.
 
 | Target | What it does |
 |---|---|
@@ -160,7 +160,7 @@ every figure, and failed only on the locked die-area goal, which a release
 run cannot take as open. Release 1.0 is therefore **not signed off**: its
 layout meets every check of the block, and its one open item is a locked
 limit that misstates the frozen outline. Later commits change only
-documents and records.
+documents, records and one comment in the sign-off configuration.
 
 ## Tools
 
