@@ -121,11 +121,12 @@ export SHIFT_SDC_FILE         = $(PROJECT_DIR)/constraints/dptx_shift.sdc
 # than the global routes do, and the 80 ps limit must hold that too.
 export CLOCK_BALANCE_WINDOW   = 35
 
-# Functional hold margin on the estimates before routing. Shift-mode hold
-# is repaired in shift mode, with its own 25 ps uncertainty, so its margin
-# only covers what routing and extraction move.
-export HOLD_SLACK_MARGIN      = 15
-export SHIFT_HOLD_MARGIN     ?= 10
+# Hold margins on the estimates before routing. The repair on the routed,
+# extracted block takes what routing and extraction move in both modes,
+# so the earlier repairs aim only at the uncertainties themselves; larger
+# margins here had padded thousands of paths that met hold after routing.
+export HOLD_SLACK_MARGIN      = 5
+export SHIFT_HOLD_MARGIN     ?= 0
 
 # Shift-mode hold margin of the repair on the routed, extracted block
 export ECO_HOLD_MARGIN        = 5

@@ -28,7 +28,7 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-repair_timing_helper
+repair_timing_helper {*}[expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : ""}]
 
 set_placement_padding -global \
   -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

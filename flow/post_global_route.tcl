@@ -17,7 +17,8 @@ namespace eval clock_balance {
 source $::env(CLOCK_BALANCE_TCL)
 
 estimate_parasitics -global_routing
-repair_timing_helper
+set extra [expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : ""}]
+repair_timing_helper {*}$extra
 
 # Shift mode: one scan clock on all three ports turns the paths between
 # the functional domains into paths of one clock, which functional hold
@@ -28,7 +29,6 @@ repair_timing_helper
 read_sdc $::env(SHIFT_SDC_FILE)
 estimate_parasitics -global_routing
 report_worst_slack -min -digits 1
-set extra [expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : ""}]
 repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) {*}$extra -verbose
 unset_case_analysis [get_ports scan_en]
 set ::clock_tree_built 1
@@ -36,6 +36,11 @@ set ::env(SCAN_EN_FREE) 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -global_routing
 repair_timing_helper -setup
+
+# Setup repair may take out buffers of the scan_en tree, whose leaves
+# then drive over a hundred SE pins, so slew and capacitance are repaired
+# once more.
+repair_design_helper
 
 set_placement_padding -global \
   -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
