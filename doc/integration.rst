@@ -94,26 +94,25 @@ block's pin one mean insertion delay ahead of the clock at the top's
 registers, as section 5.2 describes for the views.
 
 The mean arrivals at the port registers, in ps, are given below. Sign-off's
-clock check measured them on the routed layout of run clock-closure with
+clock check measured them on the routed layout of run signoff-1.0 with
 extracted parasitics, and held each port register within the skew that
 its port allows.
 
 =========  ==============  =======  =======  =======  ============
 Clock      Port registers  SS mean  TT mean  FF mean  SS port skew
 =========  ==============  =======  =======  =======  ============
-ls_clk     110             248.2    186.9    152.4    16.7
-disp_clk   628             246.6    184.7    149.6    9.8
-reg_clk    329             241.8    180.4    145.5    5.5
+ls_clk     110             245.3    184.7    150.6    19.4
+disp_clk   628             246.9    185.0    149.8    10.6
+reg_clk    329             242.4    180.7    145.7    5.6
 =========  ==============  =======  =======  =======  ============
 
 The disp_clk and reg_clk trees are delayed to the mean ls_clk insertion,
-and the three means lie within 6.4 ps of each other at SS and 6.9 ps at FF.
-The clock report of run clock-closure takes the latest ls_clk arrival at
-each flip-flop and macro clock pin, late derate included. It runs from
-239.0 ps under u_gate_stream1 to 284.8 ps under u_gate_stream3 at SS and
-from 143.9 ps under u_gate_stream0 to 172.2 ps under u_gate_stream3 at FF.
-Both corners meet the specification's 350 ps of insertion and 80 ps of
-skew, with 45.9 ps of skew at SS and 28.3 ps at FF.
+and the three means lie within 4.5 ps of each other at SS and 4.9 ps at FF.
+The clock report of run signoff-1.0 takes the latest ls_clk arrival at each
+flip-flop and macro clock pin, late derate included. It runs from 238.4 ps
+to 281.2 ps at SS (u_gate_stream1 to u_gate_packet) and from 143.8 ps to
+167.5 ps at FF. Both corners meet the specification's 350 ps of insertion
+and 80 ps of skew, with 42.8 ps of skew at SS and 23.6 ps at FF.
 
 4 Power
 =======
@@ -136,8 +135,8 @@ on a 2.16 um pitch and horizontal M6 straps of 0.288 um on a 5.4 um pitch.
 The M5 straps pass over the macros and join their M4 supply rails, and the
 stacks from M5 to M8 stay out of the M7 band.
 
-The static IR drop of run clock-closure was analysed at TT with ideal
-supplies at the M9 pins and the power of the bench workload, 90.16 mW in
+The static IR drop of run signoff-1.0 was analysed at TT with ideal
+supplies at the M9 pins and the power of the bench workload, 90.09 mW in
 all. Of this, 80.30 mW lie in the nine macros, since the 5 mW for each
 macro that the specification assumes is added to their Liberty power. The
 worst drop is 2.89% of the 0.70 V supply on VDD (20.2 mV) and 2.49% on VSS
@@ -244,8 +243,8 @@ block, in ps. The counts are the ports compared.
 ======  =============  ============  ===================  =====================
 Corner  Setup (631)    Hold (631)    Latest output (138)  Earliest output (138)
 ======  =============  ============  ===================  =====================
-SS      -0.01          +0.01         +0.62                -0.36
-FF      +0.01          0.00          +0.33                -0.23
+SS      -0.04          -0.01         +0.61                -0.39
+FF      -0.02          0.00          +0.32                -0.22
 ======  =============  ============  ===================  =====================
 
 What remains is the view's interpolation over load and slew.
@@ -266,7 +265,7 @@ line fails ``make views``, once every view is written and checked. On the
 layout of run layout-base the slow report failed on an ls_clk insertion of
 398.6 ps against the specification's limit of 350 ps, and ``make views``
 failed with it. In run signoff-1.0 both reports passed, with an insertion
-of 284.8 ps at SS and 172.2 ps at FF.
+of 281.2 ps at SS and 167.5 ps at FF.
 
 6 Scan
 ======
@@ -305,12 +304,12 @@ constant, and no change of it is timed.
 7 Open items
 ============
 
-The sign-off of run clock-closure met every check of the layout in both
-modes and at all three corners, among them timing, IR drop, DRC and LVS,
-with a worst setup slack of +34.6 ps (func, SS) and a worst hold slack of
-+4.4 ps (shift, FF). The clean run of ``make signoff`` (run signoff-1.0)
-rebuilt the same layout and repeated every figure, and ``make views``
-passed in it. The only item
+The clean run of ``make signoff`` (run signoff-1.0) met every check of the
+layout in both modes and at all three corners, among them timing, IR drop,
+DRC and LVS, with a worst setup slack of +70.5 ps (func, SS) and a worst
+hold slack of +3.7 ps (shift, FF), and ``make views`` passed in it. The
+pins, the M7 band, the grid and the chains given above for run
+clock-closure are the same in it. The only item
 listed as open concerns a goal of sign-off and not the layout. The die area
 of 15,734.007 um2 exceeds the locked maximum of 15,734 um2, which is the
 area of the frozen outline rounded down, and the outline is kept as frozen.

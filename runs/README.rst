@@ -109,7 +109,7 @@ area in um2.
      - 0
      - 5,159
      - `clock-closure <clock-closure.rst>`_
-   * - signoff-1.0
+   * - signoff-rc1
      - GDS, make signoff
      - +0.035
      - 0
@@ -117,13 +117,22 @@ area in um2.
      - 45 edges
      - 0
      - 5,159
-     - `signoff-1.0 <signoff-1.0.rst>`_
-   * - release-1.0
+     - `signoff-rc1 <signoff-rc1.rst>`_
+   * - release-rc1
      - sign-off, --release
      - +0.035
      - 0
      - +0.004 (shift), +0.012 (func)
-     - as signoff-1.0
+     - as signoff-rc1
      - 0
      - 5,159
-     - `release-1.0 <release-1.0.rst>`_
+     - `release-rc1 <release-rc1.rst>`_
+   * - hold-margins
+     - GDS, slack, electrical, clocks
+     - +0.071 (hold6)
+     - 0
+     - +0.004 (hold6)
+     - 29 edges (hold6)
+     - 0
+     - not run
+     - `hold-margins <hold-margins.rst>`_

@@ -1,14 +1,14 @@
 .. ======================================================================
-.. release-1.0.rst
-.. Release run on the clean make signoff
+.. release-rc1.rst
+.. Release run on the first clean make signoff
 .. ======================================================================
 
 ===========
-release-1.0
+release-rc1
 ===========
 
 ``signoff run signoff/dptx.toml --release`` ran in the clone of run
-signoff-1.0 (commit 6243d6f) on the layout that its ``make signoff`` had
+signoff-rc1 (commit 6243d6f) on the layout that its ``make signoff`` had
 built, and took 26 min. A release run takes no open item, so the pending
 row of the die-area goal counts as a failure there::
 
@@ -20,8 +20,8 @@ row of the die-area goal counts as a failure there::
     SIGNOFF FAIL dptx (not signed off): 28 passed; failed: goals
 
 Every other check passed, and the record check found every figure equal to
-runs/signoff.csv, which that ``make signoff`` had written. Release 1.0 is
-therefore not signed off. It stands on commit 6243d6f with the one listed
-item, a locked limit that misstates the frozen outline (103.140 x 152.550
-um, 15,734.007 um2, against at most 15,734 um2). The outline was not
-trimmed to pass the limit.
+runs/signoff.csv, which that ``make signoff`` had written. This first
+candidate was therefore not signed off, with the one listed item, a locked
+limit that misstates the frozen outline (103.140 x 152.550 um, 15,734.007
+um2, against at most 15,734 um2). The outline was not trimmed to pass the
+limit. The release was then taken from a later commit (run release-1.0).
