@@ -136,3 +136,21 @@ area in um2.
      - 0
      - not run
      - `hold-margins <hold-margins.rst>`_
+   * - signoff-1.0
+     - GDS, make signoff
+     - +0.071
+     - 0
+     - +0.004 (shift), +0.005 (func)
+     - 29 edges
+     - 0
+     - 5,006
+     - `signoff-1.0 <signoff-1.0.rst>`_
+   * - release-1.0
+     - sign-off, --release
+     - +0.071
+     - 0
+     - +0.004 (shift), +0.005 (func)
+     - as signoff-1.0
+     - 0
+     - 5,006
+     - `release-1.0 <release-1.0.rst>`_

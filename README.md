@@ -18,43 +18,43 @@ logic on the east.
 ## Targets and results
 
 Every measured figure below comes from run signoff-1.0: one `make signoff`
-from a clean checkout of commit 6243d6f, which rebuilt the block to GDS
+from a clean checkout of commit 1f5c049, which rebuilt the block to GDS
 with its ECO stage and ran `signoff run signoff/dptx.toml --record` and
 the project's own checks (records in [runs/](runs/)). The SRAM views are
 typical only, so figures on paths through the macros are estimates.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| ls_clk setup at SS, func | slack >= 0 at 1.0 GHz | +34.6 ps, TNS 0 | sign-off slack | met |
-| Hold, every mode and corner | slack >= 0 | +4.4 ps (shift, FF) | sign-off slack | met |
-| Hold, func, FF | slack >= 0 | +12.1 ps | sign-off slack | met |
+| ls_clk setup at SS, func | slack >= 0 at 1.0 GHz | +70.5 ps, TNS 0 | sign-off slack | met |
+| Hold, every mode and corner | slack >= 0 | +3.7 ps (shift, FF) | sign-off slack | met |
+| Hold, func, FF | slack >= 0 | +4.8 ps | sign-off slack | met |
 | Coded rate at UHBR20 | >= 77.57 Gb/s | 77.576 Gb/s | bench, `+test=workload` | met |
 | Grant-to-PHY latency | <= 24 cycles | 12 cycles | bench, every run | met |
-| ls_clk insertion, SS / FF | <= 350 ps | 284.8 / 172.2 ps | clock report | met |
-| ls_clk skew, SS / FF | <= 80 ps | 45.9 / 28.3 ps | clock report | met |
+| ls_clk insertion, SS / FF | <= 350 ps | 281.2 / 167.5 ps | clock report | met |
+| ls_clk skew, SS / FF | <= 80 ps | 42.8 / 23.6 ps | clock report | met |
 | ls_clk flops behind a regional gate | >= 85% | 95.3% | clock report | met |
 | SLVT cells | <= 25% | 0% | layout check | met |
 | Starting utilization | 48% | 47.75% | floorplan check | met |
 | Outline | die 103.140 x 152.550 um, height 1.5 x width | as frozen, 1.500 | floorplan check | met |
 | Die area goal | 15,733 to 15,734 um2 (locked) | 15,734.007 um2 | sign-off goals | open, see below |
 | Static IR drop per rail | <= 3% | 2.89% (VDD), 2.49% (VSS) | sign-off ir | met |
-| Power, workload at TT | none | 90.2 mW | sign-off power | recorded |
+| Power, workload at TT | none | 90.1 mW | sign-off power | recorded |
 | Routing layers | signals M2 to M7, power M8 and M9 | as limited | sign-off and layout check | met |
 | DRC, LVS | clean | 0 violations, clean | sign-off | met |
-| Cells (ceiling 100,000; estimate 50,000 placed) | <= 100,000 | 26,049 synthesized, 39,133 placed | synthesis, cell report | met, under the estimate |
+| Cells (ceiling 100,000; estimate 50,000 placed) | <= 100,000 | 26,049 synthesized, 36,418 placed | synthesis, cell report | met, under the estimate |
 | Coverage, lines and branches | >= 90% | 100%, 100% | sign-off coverage | met |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off mutants | met |
 
 The specification's estimate of about 50,000 counts placed instances, so
 it compares with the cell report's "placed, without fill" figure, which
 takes in every logic cell, flop, clock cell, buffer, tap and tie but no
-filler or decap. The block has 39,133 of them, below the estimate for two
+filler or decap. The block has 36,418 of them, below the estimate for two
 reasons. The plan gave every crossbar output byte 88 candidates, but only
 19 at most are reachable in link order (design review, DR-17), and four
 slots per advance, the sizing parameter, is the only value at which one,
 two and four lanes all carry whole slots. The hold buffers, which had
-inflated the count to 50,542 (run layout-base, counted the same way), fell to 6,906 once
-their causes were removed (runs hold-cells and clock-closure).
+inflated the count to 50,542 (run layout-base, counted the same way), fell to 4,201 once
+their causes were removed (runs hold-cells, clock-closure and hold-margins).
 
 The cell report of run signoff-1.0 by class (`make cell-report`):
 
@@ -64,14 +64,14 @@ The cell report of run signoff-1.0 by class (`make cell-report`):
 | ties | 704 |
 | macros | 9 |
 | clock gates (18 regional, 123 inferred, 82 clones of inferred gates) | 223 |
-| clock buffers (trunk, tree, balance) | 413 |
-| hold buffers | 6,906 |
+| clock buffers (trunk, tree, balance) | 412 |
+| hold buffers | 4,201 |
 | scan enable buffers | 194 |
-| repair buffers | 1,559 |
+| repair buffers | 1,552 |
 | flip-flops | 6,084 |
-| logic | 19,513 |
-| placed, without fill | 39,133 |
-| fill and decap | 40,637 |
+| logic | 19,511 |
+| placed, without fill | 36,418 |
+| fill and decap | 40,183 |
 
 ## Status
 
@@ -152,15 +152,16 @@ start empty. Nothing under it is committed.
 
 ## Release 1.0
 
-Release 1.0 is commit 6243d6f. A fresh clone of it passed `make signoff`
+Release 1.0 is commit 1f5c049. A fresh clone of it passed `make signoff`
 (run signoff-1.0, sign-off OPEN on the die-area goal only), and `signoff
 run signoff/dptx.toml --release` then ran on the same build (run
 release-1.0). The release run passed 28 checks, among them the record of
 every figure, and failed only on the locked die-area goal, which a release
 run cannot take as open. Release 1.0 is therefore **not signed off**: its
 layout meets every check of the block, and its one open item is a locked
-limit that misstates the frozen outline. Later commits change only
-documents, records and one comment in the sign-off configuration.
+limit that misstates the frozen outline. An earlier candidate, commit
+6243d6f, gave the same verdicts with more hold buffers (runs signoff-rc1
+and release-rc1). Later commits change only documents and records.
 
 ## Tools
 
