@@ -124,7 +124,7 @@ checks (ten jobs) beside the flow through global placement (four threads)
 with its stage checks, the equivalence of the placed netlist with the RTL,
 the early sign-off run on the placed DEF, the floorplan check and the
 four-state runs, each own check with a fault case that it must reject. A
-clean clone of commit 80ae213 passed it in 16 min 6 s on this machine, with
+clean clone of commit 09acdc3 passed it in 16 min 4 s on this machine, with
 an empty HOME. The coverage build is now its longest step.
 
 | Target | What it does |
