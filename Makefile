@@ -120,6 +120,7 @@ final:
 	$(ORFS_TARGET) $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.def > $(FLOW_DIR)/final_$(FLOW_VARIANT).log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/final_$(FLOW_VARIANT).log; exit 1; }
 	$(MAKE) --no-print-directory layout-image
+	$(MAKE) --no-print-directory placement-image
 
 flow-all: synth place cts grt route eco final
 
@@ -137,6 +138,24 @@ readme-image:
 	    IMAGE_RESOLUTION=0.3 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash $(PROJECT_DIR)/scripts/layout_image.tcl > $(FLOW_DIR)/readme_image.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/readme_image.log; exit 1; }
+
+# Placement coloured by unit, with the macros, the M7 band and the ls_clk
+# trunk. The final stage drops the band's blockage, so the band is taken
+# from the floorplan DEF.
+.PHONY: placement-image readme-placement-image
+PLACEMENT_IMAGE := $(FLOW_DIR)/placement.png
+placement_picture = rm -f $(1); \
+	env LEF_FILES="$(FLOW_LEFS)" DEF_FILE=$(RESULTS_DIR)/6_final.def \
+	    BAND_DEF=$(RESULTS_DIR)/2_4_floorplan_pdn.def IMAGE_FILE=$(1) $(3) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -no_settings $(PROJECT_DIR)/scripts/placement_image.tcl > $(2) 2>&1 \
+	  && test -s $(1) || { tail -20 $(2); echo "no picture at $(1)"; exit 1; }
+
+placement-image:
+	$(call placement_picture,$(PLACEMENT_IMAGE),$(FLOW_DIR)/placement_image.log)
+	@echo "placement picture: $(PLACEMENT_IMAGE)"
+
+readme-placement-image:
+	$(call placement_picture,$(PROJECT_DIR)/doc/placement.png,$(FLOW_DIR)/readme_placement_image.log,IMAGE_RESOLUTION=0.3)
 
 # The project's own clock report at both corners, on the final layout
 # unless STAGE_DEF names another
