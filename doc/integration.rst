@@ -135,15 +135,19 @@ on a 2.16 um pitch and horizontal M6 straps of 0.288 um on a 5.4 um pitch.
 The M5 straps pass over the macros and join their M4 supply rails, and the
 stacks from M5 to M8 stay out of the M7 band.
 
-The static IR drop of run signoff-1.0 was analysed at TT with ideal
-supplies at the M9 pins and the power of the bench workload, 90.09 mW in
-all. Of this, 80.30 mW lie in the nine macros, since the 5 mW for each
-macro that the specification assumes is added to their Liberty power. The
-worst drop is 2.89% of the 0.70 V supply on VDD (20.2 mV) and 2.49% on VSS
-(17.4 mV), both at the rails of u_stream_fifo0.u_ram_high inside the M7
-band. The drop inside the block adds to the top's drop up to the M9 pins,
-and the two together must stay within the specification's 3% on each rail.
-This leaves the top 0.11% on VDD (0.8 mV) and 0.51% on VSS (3.6 mV).
+The specification, section 5.4, defines the block's static drop as the drop
+from its M9 supply pins to the cells, with 5 mW for each macro added to the
+power of the workload, and holds it to 3% of the supply on each rail. Run
+signoff-1.0 analysed it at TT with every M9 strap of the net as an ideal
+source and the bench workload's power, 90.09 mW in all, of which 80.30 mW
+lie in the nine macros. The worst drop is 2.89% of the 0.70 V supply on
+VDD (20.2 mV) and 2.49% on VSS (17.4 mV), both at the rails of
+u_stream_fifo0.u_ram_high. The drop peaks at the macros because they draw
+most of the current, and at those under the M7 band because no stack joins
+M8 to M6 inside the band. Their current comes down through the stacks at the
+band's edges and then runs sideways along the M6 straps and down the M5
+straps to the macros' M4 rails. The drop of the top's grid up to the M9
+pins is not part of these figures and falls under the top's own budget.
 
 5 Views
 =======
