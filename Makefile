@@ -157,6 +157,36 @@ placement-image:
 readme-placement-image:
 	$(call placement_picture,$(PROJECT_DIR)/doc/placement.png,$(FLOW_DIR)/readme_placement_image.log,IMAGE_RESOLUTION=0.3)
 
+# Static drop map of each supply net on the final layout, with the power
+# table of the last sign-off run and the specification's 5 mW for each
+# macro. PDN_TRIAL names a trial grid, which replaces the routed one in
+# memory only.
+.PHONY: ir-map readme-ir-image
+IR_POWER_FILE ?= $(PROJECT_DIR)/build/signoff/dptx/power/instances.tsv
+IR_MACRO_MW   ?= 5
+IR_NAME       ?= final
+PDN_TRIAL     ?=
+IR_RESOLUTION ?= 0.12
+ir-map:
+	mkdir -p $(CHECK_DIR)
+	test -s $(IR_POWER_FILE) || { echo "FAIL no power table at $(IR_POWER_FILE)"; exit 1; }
+	status=0; \
+	for net in VDD VSS; do \
+	  stem=$(CHECK_DIR)/ir_$(IR_NAME)_$$net; \
+	  env LEF_FILES="$(FLOW_LEFS)" DEF_FILE=$(RESULTS_DIR)/6_final.def BAND_DEF=$(RESULTS_DIR)/2_4_floorplan_pdn.def \
+	      PDN_SCRIPT="$(PDN_TRIAL)" NET=$$net MACRO_MW=$(IR_MACRO_MW) POWER_FILE=$(IR_POWER_FILE) \
+	      OUT_PREFIX=$$stem REPORT_FILE=$$stem.rpt IMAGE_FILE=$$stem.png IMAGE_RESOLUTION=$(IR_RESOLUTION) \
+	      QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash -no_settings -threads 4 $(PROJECT_DIR)/scripts/ir_map.tcl > $$stem.log 2>&1 \
+	    || { status=1; tail -5 $$stem.log; }; \
+	  cat $$stem.rpt 2>/dev/null; \
+	done; exit $$status
+
+# The drop map of VDD at README size
+readme-ir-image:
+	$(MAKE) --no-print-directory ir-map IR_NAME=readme IR_RESOLUTION=0.3
+	cp $(CHECK_DIR)/ir_readme_VDD.png $(PROJECT_DIR)/doc/ir_drop.png
+
 # The project's own clock report at both corners, on the final layout
 # unless STAGE_DEF names another
 STAGE_DEF ?= $(RESULTS_DIR)/6_final.def
