@@ -119,6 +119,43 @@ is acknowledged after the active copy has been loaded at a frame boundary,
 and COMMIT_STATUS is cleared. A commit that changes the lane count restarts
 the link.
 
+The restart flushes all five FIFOs. ``ready`` falls on every stream and
+packet port within 2 ls_clk plus 3 disp_clk cycles (5.75 ns) of the advance
+edge that applies the commit, and is 1 again at most 25 ls_clk plus 3
+disp_clk cycles (28.75 ns) after that edge. The data path is held in reset
+for 8 ls_clk cycles from the next edge. Each FIFO's ls_clk side then counts
+15 cycles more and releases its reset on the following edge, the 25th, and
+the disp_clk side sees the release through a two-flop synchronizer and sets
+``ready`` on the third disp_clk edge. ``phy_lane_active`` falls to 0 one
+ls_clk cycle after the applying edge. The handshake raises ``csr_ack`` six
+reg_clk cycles after the first reg_clk edge that follows the applying edge,
+24 to 28 ns after it. ``ready`` is therefore 1 again at most 27.75 ns after
+``phy_lane_active`` falls and at most 4.75 ns after ``csr_ack`` rises.
+
+An ls_clk reset can meet a commit that the ls_clk side has already applied.
+The register port learns of that reset only through synchronizers. The
+ls_clk side reports its reset on the third ls_clk edge after ``ls_rst_n``
+falls (two synchronizer stages and the register that reports it) and clears
+the active copy during the reset, and the port sees the report two reg_clk
+edges later. Until
+then it completes the commit normally, so ``csr_ack`` can rise up to 3
+ls_clk plus 2 reg_clk cycles (11 ns) after ``ls_rst_n`` falls for a commit
+that the reset has cleared. A commit that the port has not acknowledged when
+it sees the reset is issued again once the ls_clk side is out of reset, and
+takes effect. Since every ``ls_rst_n`` pulse lasts at least 12 ns (section
+3.3 of the specification), a commit is in effect exactly when its
+``csr_ack`` comes after ``ls_rst_n`` last rose. Software that cannot order
+the two must write COMMIT again once ``ls_rst_n`` has ended. The pending
+copy is kept through an ls_clk reset, and committing a copy that is already
+active changes nothing on the link. LINK_STATUS shows the outcome only for a
+commit to one or two lanes.
+
+These bounds are derived from the RTL. The testbench checks the 11 ns bound
+in every run, and the 27.75 ns bound after every lane-count restart that no
+reset meets. Its ``ls_reset`` run lets ``ls_rst_n`` fall at 11 points from
+1.3 ns after to 13.2 ns before a commit's ``csr_ack``, for changes to one
+and two lanes and for a table change at four lanes.
+
 4 Collisions
 ============
 
@@ -136,8 +173,9 @@ commit at a frame boundary             the allocator loads the whole pending cop
                                        every slot of that advance follows the new copy, every
                                        earlier slot the old one
 commit that changes the lane count     the link restarts on that advance edge; the commit is
-                                       acknowledged after the restart has begun, and the ports
-                                       show not-ready until the FIFOs are out of reset
+                                       acknowledged 24 to 28 ns after it, and ready falls on
+                                       every port within 5.75 ns of it and is 1 again within
+                                       28.75 ns (section 3.3)
 commit with an illegal packet share    refused at once, COMMIT_STATUS bits 0 and 1 set, active
                                        copy unchanged
 commit with an illegal lane count      refused at once, COMMIT_STATUS bits 0 and 2 set
@@ -151,8 +189,14 @@ ls_rst_n ends                          a commit waits until the ls_clk side has 
                                        reset for 2 reg_clk cycles, then completes normally
 access in the first cycle after        unaffected
 disp_rst_n ends
-ls_rst_n during an ls_clk access       the access is issued again after the reset and completes;
-                                       a commit is applied to the cleared active copy
+ls_rst_n during an ls_clk access       if the port sees the reset before it acknowledges the
+                                       access, the access is issued again after the reset and
+                                       completes; a commit is applied to the cleared active
+                                       copy and acknowledged after ls_rst_n rises
+ls_rst_n after the ls_clk side has     csr_ack can still rise up to 3 ls_clk + 2 reg_clk cycles
+answered an access                     (11 ns) after ls_rst_n falls; a status read returns the
+                                       value from before the reset, and a commit is lost, the
+                                       link running the cleared copy at four lanes (section 3.3)
 reg_rst_n during an ls_clk access      the access completes unacknowledged, a commit taking
                                        full effect; the pending copy is cleared after it
 word offered in the first cycle        not taken: ready is 0 until both sides of the FIFO are
