@@ -616,12 +616,25 @@ its 35 ps window by the difference between the two estimates.
 5.4 Power
 ---------
 
-Signals route on M2 to M7. The grid has followpin rails on M1 and M2, narrow
-straps on M5 (0.216 um every 2.16 um) and M6, and wide straps on M8
-(horizontal) and M9 (vertical), every 10.8 um.
-The block's supply pins are its M9 straps. The SRAMs' M4 rails join the M5
+Signals route on M2 to M7. The grid has followpin rails on M1 and M2,
+narrow straps on M5 (0.216 um every 2.16 um) and M6 (0.416 um every 5.4
+um), and wide straps on M8 (horizontal) and M9 (vertical), every 10.8 um.
+Stacks join the M5 straps to M8 where they cross outside the M7 band. The
+block's supply pins are its M9 straps. The SRAMs' M4 rails join the M5
 straps over them. The static drop must stay within 3% on each rail, with 5
 mW for each macro added to the workload's power.
+
+No stack can enter the M7 band, so the register files under it draw their
+current sideways along the M6 straps from the stacks beside the band. Each
+draws about 13 mA, its assumed 5 mW and 3.9 mW of its own, through six M6
+straps of each net, and at 0.288 um these straps lost 13 mV over the 6 um
+from the band edge to the worst macro (run ir-grid). Two changes
+cut this loss. The M6 straps are 0.416 um wide, the widest that keeps
+136 nm between the M6 pairs and the M8 pairs, where the grid places the
+stacks' M6 landings. A pair of M7 straps (0.544 um, one of each net) stands
+just outside each band edge over the M5 straps of its own net and joins
+every M6 strap there to the M8 straps above, so that the current no longer
+runs along M5 from the nearest stack to each M6 strap.
 
 6 Scan
 ======
