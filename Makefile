@@ -230,6 +230,7 @@ signoff:
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) four-state || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) scan-shift || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) cell-report || status=1; \
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) ir-map || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) views || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) check-views-faults || status=1; \
 	exit $$status
