@@ -75,8 +75,10 @@ so that no constant net runs along a macro's pin edge among the address
 and data pins. One cell for each macro would serve as well electrically;
 the 567 cells so saved (25 um2) are area to recover. The 123 tie-low
 cells drove the test enable of the clock gates that synthesis infers. The
-scan swap moves that pin to scan_en and left each cell without a load;
-they served no function in release 1.0, and release 1.1 removes them. The
+scan swap moves that pin to scan_en and left each cell without a load,
+so they serve no function. Removing them in the scan swap changed the
+global placement enough to move 589 pins (run signoff-1.1-rc1), so they
+stay in release 1.1 and are listed as area to recover (5.4 um2). The
 five remaining cells give constant data to five flip-flops without a
 reset, where the RTL computes a bit that never changes: four registers of
 the slot allocator (p_before[1], p_rank[1], select[0] and select[1]) and
