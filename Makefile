@@ -58,7 +58,7 @@ FLOW_LEFS      = $(call cached_setting,FLOW_LEFS,$(foreach name,TECH_LEF SC_LEF 
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: synth place cts grt route eco final layout-image clock-report cell-report check-layout signoff flow-all check-constraints check-constraints-func check-constraints-shift check-floorplan check-floorplan-faults check-constraints-faults check-place-faults early equiv ci-flow clean-flow
+.PHONY: check-pins check-pins-faults synth place cts grt route eco final layout-image clock-report cell-report check-layout signoff flow-all check-constraints check-constraints-func check-constraints-shift check-floorplan check-floorplan-faults check-constraints-faults check-place-faults early equiv ci-flow clean-flow
 
 synth: $(SYNTH_NETLIST)
 	@grep " cells$$" $(SYNTH_DIR)/cell_usage.rpt
@@ -227,6 +227,7 @@ signoff:
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) clock-report || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) check-floorplan || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) check-layout || status=1; \
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) check-pins PIN_DEF=$(RESULTS_DIR)/6_final.def || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) four-state || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) scan-shift || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) cell-report || status=1; \
@@ -280,6 +281,21 @@ check-floorplan-faults:
 	    || { echo "fault not reported: $$item"; exit 1; }; \
 	done
 	@echo "check_floorplan reported every fault of the case"
+
+# Pins against the list of release 1.0. The pins are fixed before global
+# placement ends, so the placed DEF serves as well as the final one.
+PIN_LIST ?= $(PROJECT_DIR)/doc/pins.txt
+PIN_DEF  ?= $(PLACED_DEF)
+check-pins:
+	python3 $(PROJECT_DIR)/scripts/pin_list.py $(PIN_DEF) --compare $(PIN_LIST)
+
+# The pin check must fail on a list with one pin moved by a pitch
+check-pins-faults:
+	mkdir -p $(CHECK_DIR)
+	awk -f $(PROJECT_DIR)/tests/cases/pins_faults.awk $(PIN_LIST) > $(CHECK_DIR)/pins_moved.txt
+	if python3 $(PROJECT_DIR)/scripts/pin_list.py $(PIN_DEF) --compare $(CHECK_DIR)/pins_moved.txt; then \
+	  echo "the pin check passed a moved pin"; exit 1; fi
+	@echo "the pin check reported the moved pin"
 
 # The constraint check must fail on constraints with known gaps
 CONSTRAINT_CASE := $(PROJECT_DIR)/tests/cases/constraints_faults
@@ -335,7 +351,7 @@ early:
 
 equiv: equiv-run
 
-ci-flow: synth place check-constraints-faults check-place-faults check-floorplan check-floorplan-faults early equiv
+ci-flow: synth place check-constraints-faults check-place-faults check-floorplan check-floorplan-faults check-pins check-pins-faults early equiv
 
 # ----------------------------------------------------------------------
 # Continuous integration
