@@ -10,8 +10,8 @@ Runs
 Every run that decided something is listed below, failed ones too, with a
 record of its own. runs/signoff.csv holds the main figures of the last
 whole sign-off run, written by ``signoff run signoff/dptx.toml --record``
-inside ``make signoff`` in run signoff-1.0, against which every later run is
-held within 2%. Slack is setup at SS in ns (ideal clocks before the tree),
+inside ``make signoff`` in run signoff-1.1, against which the release run
+on the same build held every figure within 2%. Slack is setup at SS in ns (ideal clocks before the tree),
 hold is the worst hold slack at FF, overflow is the global-route overflow
 (gcell edges over their adjusted capacity) and area is the standard-cell
 area in um2.
@@ -154,3 +154,48 @@ area in um2.
      - 0
      - 5,006
      - `release-1.0 <release-1.0.rst>`_
+   * - signoff-1.0-final
+     - GDS, make signoff
+     - +0.071
+     - 0
+     - +0.004 (shift), +0.005 (func)
+     - 29 edges
+     - 0
+     - 5,006
+     - `signoff-1.0-final <signoff-1.0-final.rst>`_
+   * - release-1.0-final
+     - sign-off, --release
+     - +0.071
+     - 0
+     - +0.004 (shift), +0.005 (func)
+     - as signoff-1.0-final
+     - 0
+     - 5,006
+     - `release-1.0-final <release-1.0-final.rst>`_
+   * - ir-grid
+     - drop map, trial grids, GDS (g4, g6)
+     - +0.053 (g4), +0.038 (g6)
+     - 0
+     - +0.004 (g4, g6)
+     - 25 edges (g4), 38 edges (g6)
+     - 0
+     - not recorded
+     - `ir-grid <ir-grid.rst>`_
+   * - signoff-1.1-rc1
+     - GDS, make signoff
+     - +0.029
+     - 0
+     - +0.003 (shift), +0.004 (func)
+     - not recorded
+     - 0
+     - 5,022
+     - `signoff-1.1-rc1 <signoff-1.1-rc1.rst>`_
+   * - signoff-1.1
+     - GDS, make signoff
+     - +0.038
+     - 0
+     - +0.004 (shift), +0.005 (func)
+     - 38 edges
+     - 0
+     - 5,001
+     - `signoff-1.1 <signoff-1.1.rst>`_

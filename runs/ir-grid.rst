@@ -91,6 +91,10 @@ cleared them all. The sign-off command on variant g4 (``--only`` slack,
 electrical, clocks, drc, lvs, power, ir) passed all seven groups, with a
 drop of 1.76% (12.35 mV), power 89.99 mW, setup +53.1 ps and hold +4.1 ps.
 
+The flow's grid went into release 1.1. Its clean run (run signoff-1.1)
+built the layout of variant g6 again, with a drop of 1.91% on VDD and
+1.60% on VSS in sign-off.
+
 What was not done
 =================
 
