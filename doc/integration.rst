@@ -22,7 +22,9 @@ The signal pins are M4 rectangles of 0.084 by 0.024 um on the die edge, on
 a pitch of 0.096 um within a group. A group follows the port list of the
 interface description, section 1, with bus bits rising from the south. The
 table below gives the groups of run clock-closure by their span from the
-south edge of the die, or by the centre of a single pin.
+south edge of the die, or by the centre of a single pin. Releases 1.0 and
+1.1 have these pins, and doc/pins.txt lists every pin shape of release 1.0,
+against which ``make check-pins`` holds each new layout.
 
 =======================================  ====  =====  ================
 Group                                    Pins  Edge   Position (um)
@@ -51,8 +53,9 @@ is a third of the core width rounded down to M7 tracks, and it lies over
 the macro columns and their channel, where the block needs the least
 vertical routing. The band is laid as an M7 routing blockage before the
 power grid, and no signal, clock or power shape of the block enters it. The
-layout check of run clock-closure found no block shape on M7, V6 or V7
-inside the band, and the LEF abstract has no M7 obstruction there.
+layout checks of runs clock-closure and signoff-1.1 found no block shape
+on M7, V6 or V7 inside the band, and the LEF abstract has no M7
+obstruction there.
 
 2 Clocks and resets
 ===================
@@ -94,25 +97,26 @@ block's pin one mean insertion delay ahead of the clock at the top's
 registers, as section 5.2 describes for the views.
 
 The mean arrivals at the port registers, in ps, are given below. Sign-off's
-clock check measured them on the routed layout of run signoff-1.0 with
+clock check measured them on the routed layout of run signoff-1.1 with
 extracted parasitics, and held each port register within the skew that
 its port allows.
 
 =========  ==============  =======  =======  =======  ============
 Clock      Port registers  SS mean  TT mean  FF mean  SS port skew
 =========  ==============  =======  =======  =======  ============
-ls_clk     110             245.3    184.7    150.6    19.4
-disp_clk   628             246.9    185.0    149.8    10.6
-reg_clk    329             242.4    180.7    145.7    5.6
+ls_clk     110             232.0    173.6    141.2    16.4
+disp_clk   628             227.9    170.0    137.2    5.0
+reg_clk    329             244.1    182.7    148.0    4.2
 =========  ==============  =======  =======  =======  ============
 
 The disp_clk and reg_clk trees are delayed to the mean ls_clk insertion,
-and the three means lie within 4.5 ps of each other at SS and 4.9 ps at FF.
-The clock report of run signoff-1.0 takes the latest ls_clk arrival at each
-flip-flop and macro clock pin, late derate included. It runs from 238.4 ps
-to 281.2 ps at SS (u_gate_stream1 to u_gate_packet) and from 143.8 ps to
-167.5 ps at FF. Both corners meet the specification's 350 ps of insertion
-and 80 ps of skew, with 42.8 ps of skew at SS and 23.6 ps at FF.
+and the three means lie within 16.2 ps of each other at SS and 10.8 ps at
+FF. The clock report of run signoff-1.1 takes the latest ls_clk arrival at
+each flip-flop and macro clock pin, late derate included. It runs from
+223.5 ps to 268.9 ps at SS (u_gate_stream1 to u_gate_stream0) and from
+131.9 ps to 159.8 ps at FF. Both corners meet the specification's 350 ps
+of insertion and 80 ps of skew, with 45.4 ps of skew at SS and 27.9 ps at
+FF.
 
 4 Power
 =======
@@ -131,23 +135,45 @@ M9     vertical    1.600  10.8   x = 4.16 to 90.56   x = 6.76 to 93.16
 The 14 M8 straps of each net span the core width, and the 9 M9 straps the
 core height from y = 2.151 um to 150.399 um. Below them, each net has
 followpin rails of 0.018 um on M1 and M2, vertical M5 straps of 0.216 um
-on a 2.16 um pitch and horizontal M6 straps of 0.288 um on a 5.4 um pitch.
+on a 2.16 um pitch and horizontal M6 straps of 0.416 um on a 5.4 um pitch.
 The M5 straps pass over the macros and join their M4 supply rails, and the
-stacks from M5 to M8 stay out of the M7 band.
+stacks from M5 to M8 stay out of the M7 band. Release 1.1 widened the M6
+straps from 0.288 um and added the M7 straps in the table below, which
+stand just outside the band over M5 straps of their own net and join every
+M6 strap there to the M8 straps. The M8 and M9 straps, the supply pins and
+the band are those of release 1.0.
+
+=====  ======================  =====  ===========  ===========
+Layer  Place                   Width  VSS centre   VDD centre
+=====  ======================  =====  ===========  ===========
+M7     west of the band        0.544  x = 19.740   x = 20.820
+M7     east of the band        0.544  x = 56.460   x = 57.540
+=====  ======================  =====  ===========  ===========
+
+The M7 straps run over the core height and carry the block's own supply
+only. The top must keep its M7 routing out of them as it does out of the
+rest of the block outside the band.
 
 The specification, section 5.4, defines the block's static drop as the drop
 from its M9 supply pins to the cells, with 5 mW for each macro added to the
 power of the workload, and holds it to 3% of the supply on each rail. Run
-signoff-1.0 analysed it at TT with every M9 strap of the net as an ideal
+signoff-1.1 analysed it at TT with every M9 strap of the net as an ideal
 source and the bench workload's power, 90.09 mW in all, of which 80.30 mW
-lie in the nine macros. The worst drop is 2.89% of the 0.70 V supply on
-VDD (20.2 mV) and 2.49% on VSS (17.4 mV), both at the rails of
-u_stream_fifo0.u_ram_high. The drop peaks at the macros because they draw
-most of the current, and at those under the M7 band because no stack joins
-M8 to M6 inside the band. Their current comes down through the stacks at the
-band's edges and then runs sideways along the M6 straps and down the M5
-straps to the macros' M4 rails. The drop of the top's grid up to the M9
-pins is not part of these figures and falls under the top's own budget.
+lie in the nine macros. The worst drop is 1.91% of the 0.70 V supply on
+VDD (13.4 mV), at the rails of u_stream_fifo0.u_ram_high, and 1.60% on VSS
+(11.2 mV), at a clock leaf buffer in the channel between the macro
+columns. Release 1.0 had 2.89% and 2.49%.
+
+The drop peaks at the macros under the M7 band because they draw most of
+the current and no stack joins M8 to M6 inside the band. Their current
+comes down through the stacks and the M7 straps beside the band and then
+runs sideways along the M6 straps and down the M5 straps to the macros' M4
+rails. In release 1.0 the M6 straps lost 12.8 of the 20.2 mV of VDD at the
+worst macro (record ir-grid). With 7.5 mW for each macro, the project's own
+analysis of the layout of release 1.1 (``make ir-map IR_MACRO_MW=7.5``,
+not a sign-off figure) gives 2.43% on VDD and 2.01% on VSS. The drop of the
+top's grid up to the M9 pins is not part of these figures and falls under
+the top's own budget.
 
 5 Views
 =======
@@ -241,14 +267,14 @@ its latest and earliest arrival. A figure fails when the two sides differ by
 more than 2 ps or when only one side has it. The setup figures of the resets
 are listed but not compared, for the reason given in section 5.1.
 
-The table below gives the worst differences of run signoff-1.0, view minus
+The table below gives the worst differences of run signoff-1.1, view minus
 block, in ps. The counts are the ports compared.
 
 ======  =============  ============  ===================  =====================
 Corner  Setup (631)    Hold (631)    Latest output (138)  Earliest output (138)
 ======  =============  ============  ===================  =====================
-SS      -0.04          -0.01         +0.61                -0.39
-FF      -0.02          0.00          +0.32                -0.22
+SS      -0.10          +0.01         +0.58                -0.51
+FF      -0.02          0.00          +0.30                -0.22
 ======  =============  ============  ===================  =====================
 
 What remains is the view's interpolation over load and slew.
@@ -268,8 +294,8 @@ routed layout. It prints every PASS and FAIL line of both reports. A FAIL
 line fails ``make views``, once every view is written and checked. On the
 layout of run layout-base the slow report failed on an ls_clk insertion of
 398.6 ps against the specification's limit of 350 ps, and ``make views``
-failed with it. In run signoff-1.0 both reports passed, with an insertion
-of 281.2 ps at SS and 167.5 ps at FF.
+failed with it. In run signoff-1.1 both reports passed, with an insertion
+of 268.9 ps at SS and 159.8 ps at FF.
 
 6 Scan
 ======
@@ -278,7 +304,8 @@ All flip-flops of the block are scan flip-flops, 6,084 in run
 clock-closure, stitched after placement into 16 chains from
 ``scan_in[i]`` to ``scan_out[i]``. A chain holds the flip-flops of one
 clock only. The table below gives the chains of run clock-closure as
-traced from its netlist, and the floorplan check found the same lengths.
+traced from its netlist, and the floorplan check found the same lengths
+in it and in run signoff-1.1.
 
 =====================  ========  =====  ========
 Chains                 Clock     Flops  Inverted
@@ -308,12 +335,12 @@ constant, and no change of it is timed.
 7 Open items
 ============
 
-The clean run of ``make signoff`` (run signoff-1.0) met every check of the
-layout in both modes and at all three corners, among them timing, IR drop,
-DRC and LVS, with a worst setup slack of +70.5 ps (func, SS) and a worst
-hold slack of +3.7 ps (shift, FF), and ``make views`` passed in it. The
-pins, the M7 band, the grid and the chains given above for run
-clock-closure are the same in it. The only item
-listed as open concerns a goal of sign-off and not the layout. The die area
-of 15,734.007 um2 exceeds the locked maximum of 15,734 um2, which is the
-area of the frozen outline rounded down, and the outline is kept as frozen.
+The clean run of ``make signoff`` for release 1.1 (run signoff-1.1) met
+every check of the layout in both modes and at all three corners, among
+them timing, IR drop, DRC and LVS, with a worst setup slack of +37.7 ps
+(func, SS) and a worst hold slack of +3.6 ps (shift, FF), and ``make
+views`` passed in it. Its ``--release`` run (run release-1.1) passed too,
+and no item of sign-off is open. The block keeps 704 tie cells and five
+flip-flops with constant data that a later release can remove (record
+signoff-1.0-final). Removing the 123 tie cells without a load moved the
+pins in run signoff-1.1-rc1, so release 1.1 keeps them.

@@ -199,3 +199,12 @@ area in um2.
      - 0
      - 5,001
      - `signoff-1.1 <signoff-1.1.rst>`_
+   * - release-1.1
+     - sign-off, --release
+     - +0.038
+     - 0
+     - +0.004 (shift), +0.005 (func)
+     - as signoff-1.1
+     - 0
+     - 5,001
+     - `release-1.1 <release-1.1.rst>`_
