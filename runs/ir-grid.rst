@@ -87,7 +87,9 @@ and the M7 capacity by 4%. The final congestion report listed 25 (g4) and
 38 (g6) overflowing gcell edges against 29 for release 1.0, and 11 and 16
 of them lay between x = 45 and 55 um, at the pin edge of the east macro
 column and the band edge, against 6 for release 1.0. Detailed routing
-cleared them all. The sign-off command on variant g4 (``--only`` slack,
+cleared them all. The setup slack at SS after the repairs on the global
+routes was +30.0 ps (g4) and +26.1 ps (g6), against +46.3 ps for release
+1.0. The sign-off command on variant g4 (``--only`` slack,
 electrical, clocks, drc, lvs, power, ir) passed all seven groups, with a
 drop of 1.76% (12.35 mV), power 89.99 mW, setup +53.1 ps and hold +4.1 ps.
 
