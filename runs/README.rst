@@ -208,3 +208,12 @@ area in um2.
      - 0
      - 5,001
      - `release-1.1 <release-1.1.rst>`_
+   * - bench-split
+     - RTL, bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `bench-split <bench-split.rst>`_
