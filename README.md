@@ -155,7 +155,10 @@ checks (ten jobs) beside the flow through global placement (four threads)
 with its stage checks, the equivalence of the placed netlist with the RTL,
 the early sign-off run on the placed DEF, the floorplan check and the
 four-state runs and the pin check against release 1.0, each own check with
-a fault case that it must reject. A clean clone of commit @CICOMMIT@ passed it in @CITIME@ on this machine, with an empty HOME. The coverage build is its longest step.
+a fault case that it must reject. A clean clone of commit 0eee538 passed it in 5 min
+52 s on this machine, with an empty HOME. Commit 6471f53 had taken 23 min 12
+s, most of it in compiling the testbench for coverage, until the testbench
+ran each test in a process of its own (run bench-split).
 
 | Target | What it does |
 |---|---|
@@ -198,7 +201,9 @@ whose `--release` run (run release-1.0) failed on the locked die-area
 goal alone, since the lock then allowed at most 15,734 um2 for an outline
 of 15,734.007 um2. The lock now allows 15,733 to 15,735 um2, and the
 records of those earlier runs stay as they were. Commits after 02b7b06
-change only documents, records and checks that do not enter the layout.
+change only documents, records and checks that do not enter the layout,
+among them the testbench's split into one process per test, which gave
+the same runs in a fifth of the compile time (run bench-split).
 
 ## Tools
 
