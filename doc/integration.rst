@@ -22,9 +22,11 @@ The signal pins are M4 rectangles of 0.084 by 0.024 um on the die edge, on
 a pitch of 0.096 um within a group. A group follows the port list of the
 interface description, section 1, with bus bits rising from the south. The
 table below gives the groups of run clock-closure by their span from the
-south edge of the die, or by the centre of a single pin. Releases 1.0 and
-1.1 have these pins, and doc/pins.txt lists every pin shape of release 1.0,
-against which ``make check-pins`` holds each new layout.
+south edge of the die, or by the centre of a single pin. Every release has
+these pins. doc/pins.txt lists every pin shape of release 1.0, and from
+release 1.2 on the floorplan places each signal pin at its listed shape
+before global placement, so that no later change of the placement can
+move a pin. ``make check-pins`` holds each new layout against the list.
 
 =======================================  ====  =====  ================
 Group                                    Pins  Edge   Position (um)

@@ -48,11 +48,10 @@ export TARGET_ASPECT_RATIO = 1.5
 export DIE_AREA            = 0 0 103.140 152.550
 export CORE_AREA           = 2.160 2.160 100.980 150.390
 export FOOTPRINT_TCL       = $(PROJECT_DIR)/flow/pin_placement.tcl
-export PIN_LAYER_H         = M4
-export PIN_LAYER_V         = M5
+export PIN_LIST            = $(PROJECT_DIR)/doc/pins.txt
 export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scan_swap.tcl
 
-# Plan geometry shared by the pin, macro, band and tap scripts
+# Plan geometry shared by the macro, band and tap scripts
 export PLAN_TCL            = $(PROJECT_DIR)/flow/plan.tcl
 export WEST_STRIP_WIDTH    = 18
 export MACRO_CHANNEL_WIDTH = 18.36
