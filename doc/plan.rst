@@ -324,7 +324,8 @@ X2     crossbar merge, 4L link bytes            u_gate_xbar_merge           2
 R      link bytes with parity inserted          u_gate_rs                   2
 C      scrambled lane bytes                     u_gate_laneN_front          2
 F      framed lane word                         u_gate_laneN_front          2
-       gearbox and PHY output register          u_gate_laneN_gear           4
+       gearbox and PHY output register          u_gate_laneN_gear, lane 0   4
+                                                free-running
 =====  =======================================  ==========================  ======
 
 Advance gaps are one or two cycles, so each front stage costs at most 2
@@ -576,14 +577,16 @@ u_gate_alloc                       advance                     allocator, active
 u_gate_xbar_north, _south, _merge  advance                     crossbar stages
 u_gate_rs                          advance                     both RS encoders
 u_gate_lane0_front to 3            advance and lane active     scrambler, framer
-u_gate_lane0_gear to 3             lane active                 gearbox, PHY output register
+u_gate_lane1_gear to 3             lane active                 gearbox, PHY output register
 =================================  ==========================  ================================
 
-Every enable is also forced on while the data path is in reset. Only advance
-control with its replicas, the ls_clk side of the register port, the active
-lane count, ``phy_lane_active`` and the synchronizers are free-running. They
-must stay under 15% of the ls_clk flip-flops, and hang on branches whose
-delay matches a gate and its local tree.
+Every enable is also forced on while the data path is in reset. Lane 0 is
+active at every lane count, so its gearbox and PHY output register have no
+gate. Only these, advance control with its replicas, the ls_clk side of the
+register port, the active lane count, ``phy_lane_active`` and the
+synchronizers are free-running. They must stay under 15% of the ls_clk
+flip-flops, and hang on branches whose delay matches a gate and its local
+tree.
 
 Synthesis adds fine-grained gates below the regional ones, each an
 ICGx8DC for at most 32 flip-flops. Each replaces the last buffer level of

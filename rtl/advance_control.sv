@@ -161,7 +161,9 @@ module advance_control
     end
     for (int lane = 0; lane < LANES; lane++) begin
       gate_enable[GATE_LANE_FRONT0 + lane] <= reset_lead | (advance_lead & lane_mask[lane]);
-      gate_enable[GATE_LANE_GEAR0 + lane]  <= reset_lead | lane_mask[lane];
+    end
+    for (int lane = 1; lane < LANES; lane++) begin
+      gate_enable[GATE_LANE_GEAR1 + lane - 1] <= reset_lead | lane_mask[lane];
     end
   end
 

@@ -131,7 +131,6 @@ module dptx #(
   logic clk_lane1_front;
   logic clk_lane2_front;
   logic clk_lane3_front;
-  logic clk_lane0_gear;
   logic clk_lane1_gear;
   logic clk_lane2_gear;
   logic clk_lane3_gear;
@@ -234,30 +233,23 @@ module dptx #(
     .gated_clk   (clk_lane3_front)
   );
 
-  clock_gate u_gate_lane0_gear (
-    .clk         (ls_clk),
-    .enable      (gate_enable[GATE_LANE_GEAR0]),
-    .test_enable (scan_en),
-    .gated_clk   (clk_lane0_gear)
-  );
-
   clock_gate u_gate_lane1_gear (
     .clk         (ls_clk),
-    .enable      (gate_enable[GATE_LANE_GEAR0 + 1]),
+    .enable      (gate_enable[GATE_LANE_GEAR1]),
     .test_enable (scan_en),
     .gated_clk   (clk_lane1_gear)
   );
 
   clock_gate u_gate_lane2_gear (
     .clk         (ls_clk),
-    .enable      (gate_enable[GATE_LANE_GEAR0 + 2]),
+    .enable      (gate_enable[GATE_LANE_GEAR1 + 1]),
     .test_enable (scan_en),
     .gated_clk   (clk_lane2_gear)
   );
 
   clock_gate u_gate_lane3_gear (
     .clk         (ls_clk),
-    .enable      (gate_enable[GATE_LANE_GEAR0 + 3]),
+    .enable      (gate_enable[GATE_LANE_GEAR1 + 2]),
     .test_enable (scan_en),
     .gated_clk   (clk_lane3_gear)
   );
@@ -574,8 +566,10 @@ module dptx #(
     .framed_valid   (framed_valid[0])
   );
 
+  // Lane 0 is active at every lane count, so its gearbox runs on the
+  // free-running clock and has no gate.
   lane_gearbox u_lane_gearbox0 (
-    .clk            (clk_lane0_gear),
+    .clk            (ls_clk),
     .datapath_reset (datapath_reset),
     .absorb         (absorb),
     .framed_word    (framed_word[0]),

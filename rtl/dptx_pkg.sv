@@ -67,8 +67,8 @@ package dptx_pkg;
   localparam int GATE_XBAR_MERGE   = 8;
   localparam int GATE_RS           = 9;
   localparam int GATE_LANE_FRONT0  = 10;
-  localparam int GATE_LANE_GEAR0   = 14;
-  localparam int GATES             = 18;
+  localparam int GATE_LANE_GEAR1   = 14;
+  localparam int GATES             = 17;
 
   // ----------------------------------------------------------------------
   // Scrambler

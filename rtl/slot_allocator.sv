@@ -249,8 +249,10 @@ module slot_allocator
   logic [S-1:0]                        p_header;
   logic [S-1:0][2:0]                   p_source;
   logic [S-1:1]                        p_after;
-  logic [S-1:1][1:0]                   p_rank;
-  logic [S-1:1][1:0]                   p_before;
+  logic                                p_rank_second;
+  logic                                p_before_second;
+  logic [S-1:2][1:0]                   p_rank;
+  logic [S-1:2][1:0]                   p_before;
   logic [STREAMS-1:0][2:0]             p_stream_before;
   logic [STREAMS-1:0][1:0]             p_stream_after;
   logic [STREAMS-1:0][BUDGET_BITS-1:0] p_budget;
@@ -270,8 +272,10 @@ module slot_allocator
     p_header        <= position_header;
     p_source        <= position_source;
     p_after         <= position_after[S-1:1];
-    p_rank          <= position_rank[S-1:1];
-    p_before        <= position_before[S-1:1];
+    p_rank_second   <= position_rank[1][0];
+    p_before_second <= position_before[1][0];
+    p_rank          <= position_rank[S-1:2];
+    p_before        <= position_before[S-1:2];
     p_stream_before <= stream_before;
     p_stream_after  <= stream_after;
     p_budget        <= header_budget;
@@ -334,14 +338,15 @@ module slot_allocator
     end
   end
 
-  // Position 0 has no earlier position in its advance
+  // Position 0 has no earlier position in its advance, and position 1 has
+  // one at most, so its rank and count keep one bit.
   logic [S-1:0]      slot_after;
   logic [S-1:0][1:0] slot_rank;
   logic [S-1:0][1:0] slot_before;
 
   assign slot_after  = {p_after, 1'b0};
-  assign slot_rank   = {p_rank, 2'd0};
-  assign slot_before = {p_before, 2'd0};
+  assign slot_rank   = {p_rank, 1'b0, p_rank_second, 2'd0};
+  assign slot_before = {p_before, 1'b0, p_before_second, 2'd0};
 
   // Grants of each slot position
   logic [S-1:0]      slot_granted;
@@ -465,26 +470,35 @@ module slot_allocator
   logic [S-1:0] header_at;
   logic [31:0]  header_word;
 
+  // Position 0's index is always 0, since no earlier position shares it
+  logic [S-1:0][2:0] select_source;
+  logic [S-1:1][1:0] select_index;
+
+  assign select[0] = '{source: select_source[0], index: 2'd0};
+  for (genvar j = 1; j < S; j++) begin : g_select
+    assign select[j] = '{source: select_source[j], index: select_index[j]};
+  end
+
   always_ff @(posedge clk) begin
     if (datapath_reset) begin
       valid       <= 1'b0;
       header_at   <= '0;
       stream_take <= '0;
       packet_take <= '0;
+      select_source <= {S{SOURCE_CONTROL}};
+      select_index  <= '0;
       for (int j = 0; j < S; j++) begin
-        select[j] <= '{source: SOURCE_CONTROL, index: 2'd0};
-        tag[j]    <= '{kind: KIND_FRAME, flag: 1'b0};
+        tag[j] <= '{kind: KIND_FRAME, flag: 1'b0};
       end
     end else begin
       valid     <= 1'b1;
       header_at <= p_header;
       for (int j = 0; j < S; j++) begin
-        if (slot_data[j]) begin
-          select[j] <= '{source: p_source[j], index: slot_index[j]};
-        end else begin
-          select[j] <= '{source: SOURCE_CONTROL, index: 2'd0};
-        end
-        tag[j] <= '{kind: p_kind[j], flag: slot_data[j]};
+        select_source[j] <= slot_data[j] ? p_source[j] : SOURCE_CONTROL;
+        tag[j]           <= '{kind: p_kind[j], flag: slot_data[j]};
+      end
+      for (int j = 1; j < S; j++) begin
+        select_index[j] <= slot_data[j] ? slot_index[j] : 2'd0;
       end
       for (int stream = 0; stream < STREAMS; stream++) begin
         stream_take[stream] <= source_take[stream];
