@@ -129,6 +129,12 @@ export SHIFT_HOLD_MARGIN     ?= 0
 
 # Shift-mode hold margin of the repair on the routed, extracted block
 export ECO_HOLD_MARGIN        = 5
+
+# A hold pad leaves the routed block only where its path keeps this much
+# beyond the margin without it, which covers the rerouting of its nets.
+export ECO_RECOVER_GUARD     ?= 5
+export ECO_RECOVER_ROUNDS    ?= 4
+
 export SETUP_SLACK_MARGIN     = 0
 
 # ----------------------------------------------------------------------

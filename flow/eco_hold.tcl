@@ -59,6 +59,64 @@ eco::read_mode shift
 eco::report "shift before"
 
 # ----------------------------------------------------------------------
+# Hold pads that routing left without a need
+# ----------------------------------------------------------------------
+
+# The repairs before routing pad hold paths on estimated wires, and the
+# routed wires then add delay to many of them. A pad is taken out when,
+# in both modes and at both corners, its path keeps the repair's margin
+# plus ECO_RECOVER_GUARD without the pad's own delay. The delays of pads
+# in one chain add up, so a pad's neighbours on its input and output
+# nets wait for the next round, which times the block again. The repair
+# below pads again any end that the removals leave short.
+proc eco::pad_spare {} {
+  set spare {}
+  foreach mode {shift func} {
+    eco::read_mode $mode
+    foreach pad [get_cells -quiet hold*] {
+      set name  [get_full_name $pad]
+      set out   [get_pins $name/Y]
+      set delay [expr {[get_property $out arrival_min] - [get_property [get_pins $name/A] arrival_min]}]
+      set left  [expr {[get_property $out slack_min] - $delay}]
+      if {![dict exists $spare $name] || $left < [dict get $spare $name]} {
+        dict set spare $name $left
+      }
+    }
+  }
+  return $spare
+}
+
+set threshold [expr {$::env(ECO_HOLD_MARGIN) + $::env(ECO_RECOVER_GUARD)}]
+set rejoined  {}
+for {set round 1} {$round <= $::env(ECO_RECOVER_ROUNDS)} {incr round} {
+  set spare   [eco::pad_spare]
+  set kept    {}
+  set removed {}
+  foreach {name left} [lsort -stride 2 -index 1 -real -decreasing $spare] {
+    if {$left < $threshold} {
+      break
+    }
+    if {[dict exists $kept $name]} {
+      continue
+    }
+    set pad [$block findInst $name]
+    foreach pin {A Y} {
+      set net [[$pad findITerm $pin] getNet]
+      lappend rejoined [$net getName]
+      foreach iterm [$net getITerms] {
+        dict set kept [[$iterm getInst] getName] 1
+      }
+    }
+    lappend removed $name
+  }
+  utl::report [format "ECO round %d: %d hold pads, %d taken out" $round [dict size $spare] [llength $removed]]
+  if {[llength $removed] == 0} {
+    break
+  }
+  remove_buffers $removed
+}
+
+# ----------------------------------------------------------------------
 # Hold repair, shift mode and then functional
 # ----------------------------------------------------------------------
 
@@ -78,6 +136,11 @@ foreach mode {shift func} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_size_down -match_cell_footprint \
     {*}[env_var_or_empty HOLD_REPAIR_ARGS] {*}[env_var_or_empty ROUTED_REPAIR_ARGS] -verbose
 }
+
+# The repairs give every tied macro pin a tie cell of its own, so the
+# write masks are joined to one tie cell for each macro once no repair
+# follows, and their nets are routed again.
+source $::env(PROJECT_DIR)/flow/macro_ties.tcl
 
 set new_insts {}
 foreach inst [$block getInsts] {
@@ -109,6 +172,12 @@ global_connect
 # ----------------------------------------------------------------------
 
 set changed {}
+foreach name [concat $rejoined $::macro_tie_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set changed $name $net
+  }
+}
 foreach inst $new_insts {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

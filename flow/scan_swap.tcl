@@ -63,8 +63,10 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------
 
 # Synthesis ties the test enable of the clock gates it infers; in shift
-# mode those gates must be open too, so their SE joins scan_en.
+# mode those gates must be open too, so their SE joins scan_en. The tie
+# cell that drove it alone is removed with its net.
 set gates 0
+set dead  {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -77,9 +79,25 @@ foreach inst [$block getInsts] {
   $pin disconnect
   $pin connect $scan_en
   incr gates
+  if {$net eq "NULL"} {
+    continue
+  }
+  set left [$net getITerms]
+  if {[llength $left] != 1 || [llength [$net getBTerms]] != 0} {
+    continue
+  }
+  set tie [[lindex $left 0] getInst]
+  if {[string match TIE* [[$tie getMaster] getName]]} {
+    lappend dead $tie $net
+  }
 }
+foreach {tie net} $dead {
+  odb::dbInst_destroy $tie
+  odb::dbNet_destroy $net
+}
+set ties [expr {[llength $dead] / 2}]
 
-utl::report "Scan swap: $swapped flops swapped, $gates clock gates joined to scan_en"
+utl::report "Scan swap: $swapped flops swapped, $gates clock gates joined to scan_en, $ties tie cells removed"
 dict for {name count} $kept {
   utl::warn FLW 922 "$count instances of $name have no scan twin and stay plain."
 }
