@@ -58,7 +58,7 @@ FLOW_LEFS      = $(call cached_setting,FLOW_LEFS,$(foreach name,TECH_LEF SC_LEF 
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: check-pins check-pins-faults synth place cts grt route eco final layout-image clock-report cell-report check-layout signoff flow-all check-constraints check-constraints-func check-constraints-shift check-floorplan check-floorplan-faults check-constraints-faults check-place-faults early equiv ci-flow clean-flow
+.PHONY: check-pins check-pins-faults compare-lef compare-lef-faults synth place cts grt route eco final layout-image clock-report cell-report check-layout signoff flow-all check-constraints check-constraints-func check-constraints-shift check-floorplan check-floorplan-faults check-constraints-faults check-place-faults early equiv ci-flow clean-flow
 
 synth: $(SYNTH_NETLIST)
 	@grep " cells$$" $(SYNTH_DIR)/cell_usage.rpt
@@ -296,6 +296,24 @@ check-pins-faults:
 	if python3 $(PROJECT_DIR)/scripts/pin_list.py $(PIN_DEF) --compare $(CHECK_DIR)/pins_moved.txt; then \
 	  echo "the pin check passed a moved pin"; exit 1; fi
 	@echo "the pin check reported the moved pin"
+
+# Hand-off abstract against a reference, such as the last release's:
+# equal header and pins, and no area open that the reference obstructs
+LEF_NEW ?= $(PROJECT_DIR)/build/views/$(DESIGN_NAME).lef
+compare-lef:
+	test -n "$(LEF_REFERENCE)" || { echo "set LEF_REFERENCE to the abstract to compare with"; exit 1; }
+	python3 $(PROJECT_DIR)/scripts/lef_compare.py $(LEF_REFERENCE) $(LEF_NEW)
+
+# The comparison must fail on a copy of the abstract with a pin moved and
+# an obstruction narrowed
+compare-lef-faults:
+	mkdir -p $(CHECK_DIR)
+	awk -f $(PROJECT_DIR)/tests/cases/lef_faults.awk $(LEF_NEW) > $(CHECK_DIR)/lef_faulty.lef
+	if python3 $(PROJECT_DIR)/scripts/lef_compare.py $(LEF_NEW) $(CHECK_DIR)/lef_faulty.lef > $(CHECK_DIR)/lef_faulty.log; then \
+	  echo "the abstract comparison passed a faulty abstract"; exit 1; fi
+	grep -q "pin csr_req: shapes not equal" $(CHECK_DIR)/lef_faulty.log || { echo "moved pin not reported"; exit 1; }
+	grep -q "FAIL obstructions M7" $(CHECK_DIR)/lef_faulty.log || { echo "opened M7 area not reported"; exit 1; }
+	@echo "the abstract comparison reported the moved pin and the opened area"
 
 # The constraint check must fail on constraints with known gaps
 CONSTRAINT_CASE := $(PROJECT_DIR)/tests/cases/constraints_faults

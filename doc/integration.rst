@@ -57,7 +57,12 @@ vertical routing. The band is laid as an M7 routing blockage before the
 power grid, and no signal, clock or power shape of the block enters it. The
 layout checks of runs clock-closure and signoff-1.1 found no block shape
 on M7, V6 or V7 inside the band, and the LEF abstract has no M7
-obstruction there.
+obstruction there. From release 1.2 on, the abstract obstructs every other
+layer the block uses over the whole die, and M8 and M9 along the grid's
+straps, so that it stays the same while the block's own wiring changes.
+``make compare-lef LEF_REFERENCE=FILE`` holds a new abstract against an
+earlier one: the pins must be equal, and no area that the earlier one
+obstructs may be open.
 
 2 Clocks and resets
 ===================
@@ -190,7 +195,7 @@ over.
 File                                      Contents
 ========================================  ===============================================
 ``dptx.gds``                              layout
-``dptx.lef``                              abstract with the M7 bands open
+``dptx.lef``                              abstract with fixed obstructions, M7 band open
 ``dptx.v``                                netlist without taps, fillers and decaps
 ``dptx_ss.spef``, ``_tt``, ``_ff``        parasitics of each corner
 ``dptx_ss_func.lib`` and five more        timing view of each corner and mode

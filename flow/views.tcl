@@ -69,7 +69,68 @@ if {$step eq "layout"} {
   }
   verdict bands [expr {[llength $bands] > 0}] "[llength $bands] M7 band(s) in the routed database"
 
-  write_abstract_lef $views_dir/$design.lef
+  # The abstract obstructs each layer in use over the whole die, so that
+  # it stays the same while the block's own wiring changes from one
+  # release to the next. M7 stays open in the bands, and M8 and M9 keep
+  # the shapes of the frozen grid, between which the top may run its own
+  # straps.
+  write_abstract_lef $views_dir/work/shapes.lef
+  write_abstract_lef -bloat_occupied_layers $views_dir/work/cover.lef
+
+  set die    [$block getDieArea]
+  set die_x0 [expr {double([$die xMin]) / $dbu}]
+  set die_y0 [expr {double([$die yMin]) / $dbu}]
+  set die_x1 [expr {double([$die xMax]) / $dbu}]
+  set die_y1 [expr {double([$die yMax]) / $dbu}]
+  set m7_open {}
+  set left $die_x0
+  foreach band [lsort -real -index 0 $bands] {
+    lassign $band x0 x1
+    if {$x0 > $left} {
+      lappend m7_open [list $left $die_y0 $x0 $die_y1]
+    }
+    set left $x1
+  }
+  if {$left < $die_x1} {
+    lappend m7_open [list $left $die_y0 $die_x1 $die_y1]
+  }
+
+  set input  [open $views_dir/work/cover.lef r]
+  set output [open $views_dir/$design.lef w]
+  set inside 0
+  set layer  ""
+  set layers {}
+  while {[gets $input line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] eq "OBS"} {
+      set inside 1
+    } elseif {$inside && [lindex $words 0] eq "END"} {
+      foreach name {M7 M8 M9} {
+        set rects [expr {$name eq "M7" ? $m7_open : [lef_obstructions $views_dir/work/shapes.lef $name]}]
+        if {[llength $rects]} {
+          puts $output "    LAYER $name ;"
+          foreach rect $rects {
+            puts $output [format "     RECT  %s ;" [join $rect " "]]
+          }
+          lappend layers $name
+        }
+      }
+      set inside 0
+    } elseif {$inside && [lindex $words 0] eq "LAYER"} {
+      set layer [lindex $words 1]
+      if {$layer ni {M7 M8 M9}} {
+        lappend layers $layer
+      }
+    }
+    if {$inside && [lindex $words 0] ne "OBS" && $layer in {M7 M8 M9}} {
+      continue
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  verdict "abstract cover" [expr {"M7" in $layers && "M1" in $layers}] \
+    "obstructions over the die on [llength $layers] layers, M7 open in [llength $bands] band(s)"
 
   # No M7 obstruction may reach into a band
   set m7_rects [lef_obstructions $views_dir/$design.lef M7]
