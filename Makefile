@@ -234,6 +234,10 @@ signoff:
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) ir-map || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) views || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) check-views-faults || status=1; \
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) compare-lef-faults || status=1; \
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) census || status=1; \
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) census-faults || status=1; \
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) hold-floor || status=1; \
 	exit $$status
 
 # Both modes' constraints on the placed design, in fresh sessions
@@ -404,3 +408,4 @@ clean-flow:
 
 include $(PROJECT_DIR)/tools/sim.mk
 include $(PROJECT_DIR)/flow/views.mk
+include $(PROJECT_DIR)/scripts/census.mk
