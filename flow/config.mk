@@ -135,7 +135,10 @@ export ECO_HOLD_MARGIN        = 5
 export ECO_RECOVER_GUARD     ?= 5
 export ECO_RECOVER_ROUNDS    ?= 4
 
-export SETUP_SLACK_MARGIN     = 0
+# Setup repair keeps 20 ps in hand (ps, like the SDC). Aiming at 0 ps,
+# the repairs of release 1.1 gave the LVT cells of its worst path away to
+# RVT, for 77 ps of its slack (record setup-path).
+export SETUP_SLACK_MARGIN    ?= 20
 
 # ----------------------------------------------------------------------
 # Routing
