@@ -292,3 +292,88 @@ listed below.
      - low
      - Section 5.3 rewritten with the new structure and budget.
      - this document
+
+5 Review of the release 1.2 changes
+===================================
+
+Release 1.2 removes five flip-flops whose data never changes, the gate that
+their removal left always open, 690 tie cells and the hold pads that
+routing made unneeded, and places the pins from the released list. The
+changes were reviewed against the specification and the changes alone
+before the release run. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RC-1
+     - With its enable register gone, the gear gate of lane 0 has its
+       enable tied high. In shift mode, where the test enable is held at
+       1 as well, the flow's timer passes no clock through such a gate:
+       the first placement of run r12a left 76
+       endpoints of the lane 0 gearbox unconstrained, and no repair
+       would have seen them.
+     - high
+     - The gate is removed. Lane 0's gearbox and PHY output register
+       hang on the free-running ls_clk branch, which the balance matches
+       to the gated regions.
+     - constraint check after placement, both modes; sign-off slack and
+       clocks
+   * - RC-2
+     - The lane 0 gearbox adds 56 flip-flops to the free-running ones,
+       which section 5.3 of the specification holds under 15% of the
+       ls_clk flip-flops.
+     - low
+     - None needed. The gated share stays over 85% (clock report).
+     - clock report; sign-off clocks
+   * - RC-3
+     - The rank and count of slot position 1 keep one bit. A value of 2
+       would give position 1 a wrong crossbar index.
+     - medium
+     - None needed. Only position 0 precedes position 1 in an advance,
+       so both values are 0 or 1. The index of position 0 is always 0
+       for the same reason.
+     - bench on RTL and netlist; sign-off equivalence of the placed
+       netlist with the RTL
+   * - RC-4
+     - One tie-high cell holds all 64 write-mask pins of a macro (320 fF
+       of pin load over 9.1 um of its pin edge). A fault on that net
+       would disable every write to the macro.
+     - medium
+     - None needed. The cell has no capacitance or fanout limit, the net
+       stays on the macro's own pin edge, and the mask pins are static.
+       The join is made on the routed block, since the flow's repairs
+       give each tied macro pin a cell of its own.
+     - sign-off DRC, LVS and electrical; bench on the netlist
+   * - RC-5
+     - A port missing from the released pin list, or a list line that
+       names no port, would leave a pin to the pin placer or place a pin
+       that the netlist lacks.
+     - high
+     - The floorplan stops with an error in either case.
+     - pin check after placement and on the final layout
+   * - RC-6
+     - A hold pad is judged removable on routed wires, but the nets it
+       joined are routed again, and another pad of its path may go in
+       the same round.
+     - medium
+     - A pad goes only with 5 ps beyond the repair's margin, its
+       neighbours wait for the next round, and the repair that follows
+       pads again any end that falls short.
+     - ECO slack after routing; sign-off hold in both modes at every
+       corner
+   * - RC-7
+     - The abstract now obstructs every layer in use over the whole die,
+       but M7 in the band and M8 and M9 between the grid's straps. A top
+       that had routed through gaps of release 1.1's abstract would
+       collide with the block.
+     - low
+     - None needed. The integration notes leave the top only the band,
+       and every obstruction of release 1.1 lies inside the new ones
+       (abstract comparison).
+     - ``make compare-lef`` against release 1.1
