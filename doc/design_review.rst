@@ -314,10 +314,9 @@ before the release run. The findings are listed below.
    * - RC-1
      - With its enable register gone, the gear gate of lane 0 has its
        enable tied high. In shift mode, where the test enable is held at
-       1 as well, the flow's timer passes no clock through such a gate:
-       the first placement of run r12a left 76
-       endpoints of the lane 0 gearbox unconstrained, and no repair
-       would have seen them.
+       1 as well, OpenROAD's timer passes no clock through such a gate:
+       the constraint check after the first placement of run r12a found
+       76 endpoints of the lane 0 gearbox unconstrained.
      - high
      - The gate is removed. Lane 0's gearbox and PHY output register
        hang on the free-running ls_clk branch, which the balance matches

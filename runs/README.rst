@@ -217,3 +217,30 @@ area in um2.
      - n/a
      - n/a
      - `bench-split <bench-split.rst>`_
+   * - census-1.1
+     - census of release 1.1's build
+     - as signoff-1.1
+     - as signoff-1.1
+     - as signoff-1.1
+     - as signoff-1.1
+     - as signoff-1.1
+     - 5,104
+     - `census-1.1 <census-1.1.rst>`_
+   * - setup-path
+     - timing of releases 1.0 and 1.1's final layouts
+     - +0.071 (1.0), +0.038 (1.1)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `setup-path <setup-path.rst>`_
+   * - r12-trials
+     - GDS, flow slack (r12a to r12d, exp11)
+     - +0.023 (r12a) to +0.080 (r12b)
+     - 0
+     - +0.004 (r12a), +0.005 (r12d)
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - `r12-trials <r12-trials.rst>`_
