@@ -55,7 +55,7 @@ is a third of the core width rounded down to M7 tracks, and it lies over
 the macro columns and their channel, where the block needs the least
 vertical routing. The band is laid as an M7 routing blockage before the
 power grid, and no signal, clock or power shape of the block enters it. The
-layout checks of runs clock-closure and signoff-1.1 found no block shape
+layout checks of runs clock-closure, signoff-1.1 and signoff-1.2 found no block shape
 on M7, V6 or V7 inside the band, and the LEF abstract has no M7
 obstruction there. From release 1.2 on, the abstract obstructs every other
 layer the block uses over the whole die, and M8 and M9 along the grid's
@@ -104,25 +104,27 @@ block's pin one mean insertion delay ahead of the clock at the top's
 registers, as section 5.2 describes for the views.
 
 The mean arrivals at the port registers, in ps, are given below. Sign-off's
-clock check measured them on the routed layout of run signoff-1.1 with
-extracted parasitics, and held each port register within the skew that
-its port allows.
+clock check measured them on the routed layout of release 1.2 (run
+signoff-1.2) with extracted parasitics, and held each port register within
+the skew that its port allows. The means of release 1.1 (run signoff-1.1)
+are given beside them, since a top balanced to release 1.1 must move its
+clocks by the difference.
 
-=========  ==============  =======  =======  =======  ============
-Clock      Port registers  SS mean  TT mean  FF mean  SS port skew
-=========  ==============  =======  =======  =======  ============
-ls_clk     110             232.0    173.6    141.2    16.4
-disp_clk   628             227.9    170.0    137.2    5.0
-reg_clk    329             244.1    182.7    148.0    4.2
-=========  ==============  =======  =======  =======  ============
+=========  ==============  =======  =======  =======  ============  =====================
+Clock      Port registers  SS mean  TT mean  FF mean  SS port skew  SS / FF mean of 1.1
+=========  ==============  =======  =======  =======  ============  =====================
+ls_clk     110             242.1    183.1    149.9    10.9          232.0 / 141.2
+disp_clk   628             231.0    174.3    142.2    7.2           227.9 / 137.2
+reg_clk    329             242.0    180.0    144.7    13.7          244.1 / 148.0
+=========  ==============  =======  =======  =======  ============  =====================
 
 The disp_clk and reg_clk trees are delayed to the mean ls_clk insertion,
-and the three means lie within 16.2 ps of each other at SS and 10.8 ps at
-FF. The clock report of run signoff-1.1 takes the latest ls_clk arrival at
+and the three means lie within 11.1 ps of each other at SS and 7.7 ps at
+FF. The clock report of run signoff-1.2 takes the latest ls_clk arrival at
 each flip-flop and macro clock pin, late derate included. It runs from
-223.5 ps to 268.9 ps at SS (u_gate_stream1 to u_gate_stream0) and from
-131.9 ps to 159.8 ps at FF. Both corners meet the specification's 350 ps
-of insertion and 80 ps of skew, with 45.4 ps of skew at SS and 27.9 ps at
+235.0 ps to 267.8 ps at SS (u_gate_stream1 to u_gate_stream3) and from
+140.7 ps to 166.9 ps at FF. Both corners meet the specification's 350 ps
+of insertion and 80 ps of skew, with 32.8 ps of skew at SS and 26.3 ps at
 FF.
 
 4 Power
@@ -164,12 +166,12 @@ rest of the block outside the band.
 The specification, section 5.4, defines the block's static drop as the drop
 from its M9 supply pins to the cells, with 5 mW for each macro added to the
 power of the workload, and holds it to 3% of the supply on each rail. Run
-signoff-1.1 analysed it at TT with every M9 strap of the net as an ideal
-source and the bench workload's power, 90.09 mW in all, of which 80.30 mW
-lie in the nine macros. The worst drop is 1.91% of the 0.70 V supply on
-VDD (13.4 mV), at the rails of u_stream_fifo0.u_ram_high, and 1.60% on VSS
-(11.2 mV), at a clock leaf buffer in the channel between the macro
-columns. Release 1.0 had 2.89% and 2.49%.
+signoff-1.2 analysed it at TT with every M9 strap of the net as an ideal
+source and the bench workload's power, 90.09 mW in all. The worst drop is
+1.91% of the 0.70 V supply on VDD (13.4 mV), at the rails of
+u_stream_fifo0.u_ram_high, and 1.65% on VSS (11.5 mV), at a clock leaf
+buffer in the channel between the macro columns. Release 1.1 had 1.91%
+and 1.60%, release 1.0 2.89% and 2.49%.
 
 The drop peaks at the macros under the M7 band because they draw most of
 the current and no stack joins M8 to M6 inside the band. Their current
@@ -229,11 +231,13 @@ hold check and a bound of its own on the wires to the pins.
 In shift mode one clock stands on all three clock pins, and the writer
 relates every arc of the shift views to ls_clk. The top must therefore bring
 the scan clock to the three pins together, as the specification assumes in
-section 5.3. On the routed layout of run layout-base the hold checks of the
-disp_clk and reg_clk ports and the latest clock-to-output of their outputs
-came out 48 to 49 ps above the block's own at SS and 25 to 26 ps above at
-FF, which errs on the safe side. This comparison was not repeated on the
-final layout. The ls_clk ports and the early figures agreed within 1 ps.
+section 5.3. On the routed layout of release 1.2 (``make views-compare
+COMPARE_MODES="func shift"`` after run signoff-1.2) the hold checks of the
+disp_clk and reg_clk ports (618 inputs) and the latest clock-to-output of
+their outputs (41) came out 48.2 to 48.8 ps above the block's own at SS and
+25.3 to 25.6 ps above at FF, which errs on the safe side. Run layout-base
+had given 48 to 49 ps and 25 to 26 ps. The ls_clk ports and the setup and
+earliest figures agreed within 0.5 ps.
 
 No port path of the block starts or ends at a register file macro, so no
 port arc rests on the macros' typical Liberty. Where the minimum periods of
@@ -274,14 +278,14 @@ its latest and earliest arrival. A figure fails when the two sides differ by
 more than 2 ps or when only one side has it. The setup figures of the resets
 are listed but not compared, for the reason given in section 5.1.
 
-The table below gives the worst differences of run signoff-1.1, view minus
+The table below gives the worst differences of run signoff-1.2, view minus
 block, in ps. The counts are the ports compared.
 
 ======  =============  ============  ===================  =====================
 Corner  Setup (631)    Hold (631)    Latest output (138)  Earliest output (138)
 ======  =============  ============  ===================  =====================
-SS      -0.10          +0.01         +0.58                -0.51
-FF      -0.02          0.00          +0.30                -0.22
+SS      -0.08          0.00          +0.59                -0.53
+FF      -0.05          +0.01         +0.29                -0.21
 ======  =============  ============  ===================  =====================
 
 What remains is the view's interpolation over load and slew.
@@ -301,24 +305,26 @@ routed layout. It prints every PASS and FAIL line of both reports. A FAIL
 line fails ``make views``, once every view is written and checked. On the
 layout of run layout-base the slow report failed on an ls_clk insertion of
 398.6 ps against the specification's limit of 350 ps, and ``make views``
-failed with it. In run signoff-1.1 both reports passed, with an insertion
-of 268.9 ps at SS and 159.8 ps at FF.
+failed with it. In run signoff-1.2 both reports passed, with an insertion
+of 267.8 ps at SS and 166.9 ps at FF.
 
 6 Scan
 ======
 
-All flip-flops of the block are scan flip-flops, 6,084 in run
-clock-closure, stitched after placement into 16 chains from
-``scan_in[i]`` to ``scan_out[i]``. A chain holds the flip-flops of one
-clock only. The table below gives the chains of run clock-closure as
-traced from its netlist, and the floorplan check found the same lengths
-in it and in run signoff-1.1.
+All flip-flops of the block are scan flip-flops, 6,079 in release 1.2,
+stitched after placement into 16 chains from ``scan_in[i]`` to
+``scan_out[i]``. A chain holds the flip-flops of one clock only. The
+chains are stitched by location, so their order and lengths follow each
+release's placement, and the tester's patterns must be made for the
+release at hand. The table below gives the chains of release 1.2 (run
+signoff-1.2, flow report scan_chains.rpt). In release 1.1 the even ls_clk
+chains held 375 flip-flops and the odd ones 374.
 
 =====================  ========  =====  ========
 Chains                 Clock     Flops  Inverted
 =====================  ========  =====  ========
-0, 2, 4, 6, 8, 10, 12  ls_clk    375    yes
-1, 3, 5, 7, 9, 11      ls_clk    374    no
+3, 9                   ls_clk    375    yes
+0 to 12 but 3 and 9    ls_clk    374    no
 13                     disp_clk  424    no
 14                     disp_clk  423    yes
 15                     reg_clk   368    no
@@ -342,12 +348,13 @@ constant, and no change of it is timed.
 7 Open items
 ============
 
-The clean run of ``make signoff`` for release 1.1 (run signoff-1.1) met
+The clean run of ``make signoff`` for release 1.2 (run signoff-1.2) met
 every check of the layout in both modes and at all three corners, among
-them timing, IR drop, DRC and LVS, with a worst setup slack of +37.7 ps
-(func, SS) and a worst hold slack of +3.6 ps (shift, FF), and ``make
-views`` passed in it. Its ``--release`` run (run release-1.1) passed too,
-and no item of sign-off is open. The block keeps 704 tie cells and five
-flip-flops with constant data that a later release can remove (record
-signoff-1.0-final). Removing the 123 tie cells without a load moved the
-pins in run signoff-1.1-rc1, so release 1.1 keeps them.
+them timing, IR drop, DRC and LVS, with a worst setup slack of +78.0 ps
+(func, SS) and a worst hold slack of +3.7 ps (shift, FF), and ``make
+views`` passed in it. Release 1.2 has the pins, outline, band, grid and
+macro places of release 1.1. Its abstract obstructs every layer in use
+over the die but M7 in the band and M8 and M9 between the grid's straps,
+and covers every obstruction of release 1.1's abstract. Its scan chains
+and mean clock arrivals at the port registers differ from release 1.1,
+as sections 3 and 6 give.

@@ -10,7 +10,7 @@ Runs
 Every run that decided something is listed below, failed ones too, with a
 record of its own. runs/signoff.csv holds the main figures of the last
 whole sign-off run, written by ``signoff run signoff/dptx.toml --record``
-inside ``make signoff`` in run signoff-1.1, against which the release run
+inside ``make signoff`` in run signoff-1.2, against which the release run
 on the same build held every figure within 2%. Slack is setup at SS in ns (ideal clocks before the tree),
 hold is the worst hold slack at FF, overflow is the global-route overflow
 (gcell edges over their adjusted capacity) and area is the standard-cell
@@ -244,3 +244,21 @@ area in um2.
      - 0 (router)
      - not recorded
      - `r12-trials <r12-trials.rst>`_
+   * - repair-need
+     - timing of r12d's layout without repair buffers
+     - +0.071 (extracted, all in place)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `repair-need <repair-need.rst>`_
+   * - signoff-1.2
+     - GDS, make signoff
+     - +0.078
+     - 0
+     - +0.004 (shift), +0.005 (func)
+     - not recorded
+     - 0
+     - 4,965
+     - `signoff-1.2 <signoff-1.2.rst>`_
