@@ -262,3 +262,12 @@ area in um2.
      - 0
      - 4,965
      - `signoff-1.2 <signoff-1.2.rst>`_
+   * - release-1.2
+     - sign-off, --release
+     - +0.078
+     - 0
+     - +0.004 (shift), +0.005 (func)
+     - as signoff-1.2
+     - 0
+     - 4,965
+     - `release-1.2 <release-1.2.rst>`_
