@@ -106,11 +106,16 @@ route:
 
 # Hold repair on the routed database. The routed database is kept as
 # 5_2_route_pre_eco.odb, and each run starts again from it.
+# ECO_REPAIR_LIST names repair buffers to take out first, for trials: a
+# file such as the repair-need measurement writes, or "slack" to take
+# those whose output keeps its setup and hold margins without them.
+ECO_REPAIR_LIST ?=
 eco:
 	$(call restart,5_3 5_4 5_route 6_)
 	cd $(RESULTS_DIR) && { [ -f 5_2_route_pre_eco.odb ] || cp 5_2_route.odb 5_2_route_pre_eco.odb; } && rm -f 5_2_route.odb
 	$(ORFS_TARGET) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_INPUT=5_2_route_pre_eco.odb ECO_OUTPUT=$(RESULTS_DIR)/5_2_route.odb \
+	  ECO_REPAIR_LIST=$(if $(filter-out slack,$(ECO_REPAIR_LIST)),$(abspath $(ECO_REPAIR_LIST)),$(ECO_REPAIR_LIST)) \
 	  > $(FLOW_DIR)/eco_$(FLOW_VARIANT).log 2>&1
 	test -f $(RESULTS_DIR)/5_2_route.odb || { tail -30 $(FLOW_DIR)/eco_$(FLOW_VARIANT).log; exit 1; }
 	grep -h -E "^ECO" $(LOG_DIR)/5_4_eco.log

@@ -134,6 +134,7 @@ export ECO_HOLD_MARGIN        = 5
 # beyond the margin without it, which covers the rerouting of its nets.
 export ECO_RECOVER_GUARD     ?= 5
 export ECO_RECOVER_ROUNDS    ?= 4
+export ECO_REPAIR_SETUP_GUARD ?= 30
 
 # Setup repair keeps 20 ps in hand (ps, like the SDC). Aiming at 0 ps,
 # the repairs of release 1.1 gave the LVT cells of its worst path away to

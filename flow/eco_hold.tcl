@@ -116,6 +116,11 @@ for {set round 1} {$round <= $::env(ECO_RECOVER_ROUNDS)} {incr round} {
   remove_buffers $removed
 }
 
+# Trials of listed repair buffers
+if {[info exists ::env(ECO_REPAIR_LIST)] && $::env(ECO_REPAIR_LIST) ne ""} {
+  source $::env(PROJECT_DIR)/flow/eco_repair.tcl
+}
+
 # ----------------------------------------------------------------------
 # Hold repair, shift mode and then functional
 # ----------------------------------------------------------------------
