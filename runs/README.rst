@@ -271,3 +271,12 @@ area in um2.
      - 0
      - 4,965
      - `release-1.2 <release-1.2.rst>`_
+   * - repair-trials
+     - ECO on r12d's routed block (variant r12e)
+     - +0.043 (attempt 1, sign-off)
+     - not recorded
+     - -0.010 (shift, attempt 1)
+     - n/a
+     - 0 (router)
+     - not recorded
+     - `repair-trials <repair-trials.rst>`_

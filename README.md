@@ -125,8 +125,9 @@ The leakage of the standard cells rose by 1.4 uW at TT, because the
 repairs now give more gates LVT to hold the setup margin; the macros add
 1,160 uW in both releases. The workload power did not change within
 0.01 mW. Repair buffers that no violation needs were measured on the
-release 1.2 layout but not removed: 193 could go on placement estimates
-(record repair-need).
+release 1.2 layout, where 193 could go on placement estimates (record
+repair-need), but three attempts to take them out of the routed block
+broke setup, hold or slew (record repair-trials).
 
 Release 1.2 keeps the grid of release 1.1 unchanged. The static drop of
 release 1.1 is 1.91% on VDD and 1.60% on VSS, against 2.89% and 2.49% in
@@ -163,7 +164,7 @@ release-1.0-final). No item is pending.
 | Census of the cells, hold floor (records census-1.1, signoff-1.2) | closed |
 | Ties without a need, constant flip-flops | closed (9 ties left, one a macro; 0 constant flip-flops) |
 | Hold pads above the floor | 509 taken out by the ECO stage; 116 of 3,710 still reach only endpoints that meet hold without pads |
-| Repair buffers above the floor | open: 193 found unneeded on estimates (record repair-need), none removed |
+| Repair buffers above the floor | open: 193 found unneeded on estimates (record repair-need); three attempts to take them out of the routed block failed on setup, hold or slew (record repair-trials), so release 1.2 keeps its 1,647 |
 | Register commit meeting ls_rst_n, ready after a lane-count restart | specified (interface description, section 3.3) and checked in every bench run |
 
 Weaknesses that were found and are listed rather than fixed:
@@ -184,10 +185,13 @@ Weaknesses that were found and are listed rather than fixed:
   SS and 25.3 to 25.6 ps at FF (integration notes, section 5.1, measured
   again on the layout of run signoff-1.2).
 - The repair buffers were not brought to their floor. The repair-need run
-  found 193 of them unneeded on placement estimates, but no layout without
-  them was built, and 355 inverters named as repair cells were not
-  measured. The 20 ps setup margin adds 174 setup buffers over release
-  1.1, which the margin justifies.
+  found 193 of them unneeded on placement estimates, and 355 inverters
+  named as repair cells were not measured. Three attempts to take repair
+  buffers out of the routed block (record repair-trials) failed, since a
+  removed buffer hands its load to the driver and the ECO stage repairs no
+  setup. The best figure is release 1.2's 1,647 (740 at the ports). The
+  20 ps setup margin adds 174 setup buffers over release 1.1, which the
+  margin justifies.
 - The hold floor rests on placement estimates corrected per endpoint; the
   need of 1,593 endpoints in release 1.1 lay within one spread of that
   correction's error (record census-1.1).
@@ -264,8 +268,10 @@ description and bench for a commit that meets ls_rst_n. Release 1.0's
 layout equals that of run signoff-1.0 on commit 1f5c049, whose
 `--release` run (run release-1.0) failed on the locked die-area goal
 alone, since the lock then allowed at most 15,734 um2 for an outline of
-15,734.007 um2. Commits after f7cfa48 change only documents, records and
-checks that do not enter the layout.
+15,734.007 um2. Commits after f7cfa48 change only documents, records,
+checks that do not enter the layout, and a trial option of the ECO stage
+(`ECO_REPAIR_LIST`) that is off by default; with it off the ECO stage gave
+a final DEF equal to release 1.2's.
 
 ## Tools
 
