@@ -79,6 +79,10 @@ The project's checks in the same run::
     the abstract comparison reported the moved pin and the opened area
     the census reported the unknown instance
 
+The macro placements and the supply stripes on M5 to M9 in the final DEF
+equal those of run signoff-1.1, compared line by line, and the floorplan
+check found the outline and the band as frozen.
+
 Abstract
 ========
 

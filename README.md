@@ -121,6 +121,13 @@ table below compares the two releases, each figure from the named run.
 | pins | 786 pins, 802 shapes | as release 1.1, placed from the list |
 | abstract (`make compare-lef`) | block shapes as obstructions | fixed obstructions covering all of 1.1's; pins equal |
 
+The worst setup path of release 1.2 at SS is the carry of the 32-bit
+frame counter in the slot allocator (+78.0 ps, record signoff-1.2), a
+ripple of 22 LVT gates whose capture clock arrives 38 ps before the launch
+clock. Release 1.1's worst path, the carry of stream 3's underrun counter,
+had lost 77 ps against release 1.0 when the repairs traded eight of its
+LVT gates for RVT (record setup-path).
+
 The leakage of the standard cells rose by 1.4 uW at TT, because the
 repairs now give more gates LVT to hold the setup margin; the macros add
 1,160 uW in both releases. The workload power did not change within
