@@ -352,7 +352,8 @@ The clean run of ``make signoff`` for release 1.2 (run signoff-1.2) met
 every check of the layout in both modes and at all three corners, among
 them timing, IR drop, DRC and LVS, with a worst setup slack of +78.0 ps
 (func, SS) and a worst hold slack of +3.7 ps (shift, FF), and ``make
-views`` passed in it. Release 1.2 has the pins, outline, band, grid and
+views`` passed in it. Its ``--release`` run (run release-1.2) passed too,
+and no item of sign-off is open. Release 1.2 has the pins, outline, band, grid and
 macro places of release 1.1. Its abstract obstructs every layer in use
 over the die but M7 in the band and M8 and M9 between the grid's straps,
 and covers every obstruction of release 1.1's abstract. Its scan chains
