@@ -15,7 +15,8 @@ CENSUS_STAGES      = 1_synth 2_1_floorplan 2_3_floorplan_tapcell 3_3_place_gp 3_
 CENSUS_THREADS     = 2
 HOLD_FLOOR_MARGIN  = 5
 
-CENSUS_ARGS = --def $(CENSUS_DEF) --lef $(FLOW_LEFS) --reset-ports $(CENSUS_RESET_PORTS)
+CENSUS_ARGS = --def $(CENSUS_DEF) --lef $(FLOW_LEFS) --reset-ports $(CENSUS_RESET_PORTS) \
+              --log-counts $(PROJECT_DIR)/tools/log_counts.json
 
 .PHONY: census census-faults hold-floor
 

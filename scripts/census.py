@@ -6,6 +6,7 @@
 
 import argparse
 import collections
+import json
 import os
 import re
 import sys
@@ -43,22 +44,6 @@ DESIGN_CAUSES = [
 HOLD_CLASSES = ["scan-in (SI)", "functional data (D)", "macro pins", "reset", "clock gate enable",
                 "output ports", "mixed"]
 
-# Log messages counted for each stage
-LOG_COUNTS = {
-    "hold":        r"RSZ-0032\] Inserted (\d+) hold buffers",
-    "setup":       r"RSZ-0040\] Inserted (\d+) buffers",
-    "design":      r"RSZ-0038\] Inserted (\d+) buffers",
-    "slew":        r"RSZ-0034\] Found (\d+) slew violations",
-    "capacitance": r"RSZ-0035\] Found (\d+) cap violations",
-    "fanout":      r"RSZ-0036\] Found (\d+) fanout violations",
-    "long wire":   r"RSZ-0037\] Found (\d+) long wires",
-    "near limit":  r"RSZ-9914\] (\d+) nets meet their limits too narrowly",
-    "placement":   r"GPL-0107\] Timing-driven: repair_design",
-    "rebuilt":     r"RSZ-9903\] Rebuilt (\d+) cones",
-    "inputs":      r"RSZ-0027\] Inserted (\d+) \S+ input buffers",
-    "outputs":     r"RSZ-0028\] Inserted (\d+) \S+ output buffers",
-    "ties":        r"RSZ-0042\] Inserted (\d+) tie",
-}
 
 
 def fail(message):
@@ -107,7 +92,7 @@ def read_stages(folder):
     return first
 
 
-def read_logs(folder):
+def read_logs(folder, patterns):
     counts = {}
     for stem, log, _ in STAGES:
         path = os.path.join(folder, f"{log}.log")
@@ -115,7 +100,7 @@ def read_logs(folder):
             fail(f"no log of stage {stem} at {path}")
         text = open(path, errors="replace").read()
         found = {}
-        for key, pattern in LOG_COUNTS.items():
+        for key, pattern in patterns.items():
             values = re.findall(pattern, text)
             if values:
                 found[key] = sum(int(value) for value in values) if re.compile(pattern).groups else len(values)
@@ -362,6 +347,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--stages", required=True, help="folder of the stage instance lists")
     parser.add_argument("--logs", required=True)
+    parser.add_argument("--log-counts", required=True, help="log message patterns counted for each stage")
     parser.add_argument("--tt-power", required=True, help="per-instance power of the sign-off workload")
     parser.add_argument("--ss-leakage", required=True)
     parser.add_argument("--reset-ports", nargs="+", required=True)
@@ -373,7 +359,9 @@ def main():
     if not netlist.masters:
         fail(f"no components read from {args.def_file}")
     first = read_stages(args.stages)
-    logs = read_logs(args.logs)
+    with open(args.log_counts) as stream:
+        patterns = json.load(stream)
+    logs = read_logs(args.logs, patterns)
     tt = read_power(args.tt_power, "total_w")
     tt_leakage = read_power(args.tt_power, "leakage_w")
     ss_leakage = read_power(args.ss_leakage, "leakage_w")
