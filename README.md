@@ -144,8 +144,8 @@ stack can join the M6 straps to M8. Release 1.1 widened the M6 straps from
 0.288 to 0.416 um and set a pair of M7 straps beside each band edge, which
 feed every M6 strap there from M8 (record ir-grid). With 7.5 mW for each
 macro in place of the specification's 5 mW, the project's own analysis
-(`make ir-map IR_MACRO_MW=7.5`, not a sign-off figure) gives 2.43% on VDD
-and 2.01% on VSS.
+(`make ir-map IR_MACRO_MW=7.5`, not a sign-off figure) gave 2.43% on VDD
+and 2.01% on VSS on the layout of release 1.1.
 
 <img src="doc/ir_drop_1.0.png" width="260" alt="Static drop of VDD on M5, release 1.0"> <img src="doc/ir_drop.png" width="260" alt="Static drop of VDD on M5, release 1.1">
 
