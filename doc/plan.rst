@@ -639,6 +639,93 @@ just outside each band edge over the M5 straps of its own net and joins
 every M6 strap there to the M8 straps above, so that the current no longer
 runs along M5 from the nearest stack to each M6 strap.
 
+5.5 Spare cells
+---------------
+
+The block carries spare cells in its base layers, so that a late
+functional fix can be made by a change of the metal and via layers only.
+The rule below holds for every release from 1.3 on; flow/spare_cells.tcl
+carries it out and scripts/spare_plan.py gives its sites.
+
+Mix. Each cluster holds one set of the cells below, chosen from the kinds
+that the design's own logic uses most. The counts are those of release
+1.2's routed netlist (run signoff-1.2), in the RVT flavour that its logic
+mostly uses.
+
+======================  =====  ===========  ==================================================
+Cell                    Set    Uses in 1.2  Reason
+======================  =====  ===========  ==================================================
+SDFHx1_ASAP7_75t_R      1      5,765        the functional flip-flop: every register is this
+                                            scan flip-flop, so a spare one times and scans like
+                                            the rest
+INVx1_ASAP7_75t_R       2      5,040        the most used cell; turns the flip-flop's QN into
+                                            Q and sets the polarity of any other gate
+AO32x1_ASAP7_75t_R      1      2,924        the most used gate: the select and merge form of
+                                            the crossbar, allocator and framer
+XOR2x2_ASAP7_75t_R      1      940          the XOR of the scramblers, the RS encoders and
+                                            every compare
+NOR2x1_ASAP7_75t_R      1      646          two-input NOR; with NAND2 and the inverters it
+                                            makes any function
+NAND2x1_ASAP7_75t_R     1      223          two-input NAND
+AOI22x1_ASAP7_75t_R     1      19           the and-or-invert: with an inverter a 2:1 mux or
+                                            an AO22, the design's enable and hold form
+BUFx2_ASAP7_75t_R       1      145          a buffer to drive a long repair net or to delay a
+                                            hold path
+TIELOx1_ASAP7_75t_R     1      none         ties the cluster's inputs
+======================  =====  ===========  ==================================================
+
+The spare flip-flop stays out of the scan chains: its scan enable and scan
+input are tied low. To join a chain, a fix connects SI to the QN of the
+flip-flop before it, its own QN to the SI of the one after, and SE to the
+nearest scan_en buffer's output, all in metal; the chain then inverts at
+one more place, which the scan-shift simulation counts from the chain
+list.
+
+Size and count. A cluster is one set, nine spare cells and its tie cell,
+about 2 um across. There are 46 clusters: 414 spare cells and 46 tie
+cells, 460 in all, 1.6% of the 28,491 logic and flip-flop cells of
+release 1.2's global placement.
+
+Sites. The sites follow the logic's density. scripts/spare_plan.py reads
+a placed layout (release 1.2's global placement, run signoff-1.2) and
+takes as the next site, on a grid of 0.5 um, the point that brings the
+most cells not yet served within 12 um of a site, until every cell is
+served; a site whose cells all lie within reach of the others is then
+dropped. Dense regions thus get their sites first and closest together,
+and regions without logic (the north-east and south-east corners) get
+none. Sites lie west of the M7 band (the west strip), under the band in
+the channel between the macro columns, and east of it, and never on a
+macro or within 3 um of one, so never inside a macro column; none is
+within 3.5 um of the die edge. The sites are a generated file,
+flow/spare_sites.txt, committed with their generator; they stay fixed
+from release to release unless the plan changes, so that the spare
+layout of each release is the same. Each cell of a cluster takes the
+free, site-aligned place nearest its site, within twelve rows.
+
+Reach. The aim is that no cell outside the macros is more than 15 um from
+the nearest spare cluster (12 um to its site and about 2 um across the
+cluster). The reach of each release is measured on its routed layout by
+unit, with the mix found within the distance, and stated in its record.
+
+Ties. One TIELOx1 in each cluster ties all 22 inputs of its cluster,
+the spare flip-flop's clock, data, scan enable and scan input included.
+The tie cell has no capacitance or fanout limit, its net is static and
+about 2 um long. Outputs are left unconnected.
+
+Clock. The spare flip-flop's clock pin is tied low. It is not an ls_clk
+flip-flop, is not a sink of any tree and does not count in the gated
+share. A fix that uses it connects its clock pin to the nearest leaf net
+of the regional gate that the fixed logic belongs to, so that it joins
+that gate's branch; the fix is then timed with the tree as it stands.
+
+Protection. The spare cells are placed FIXED before global placement, so
+that placement, the clock tree and the repairs work around them and
+detailed placement cannot move them. Cells and tie nets are marked
+do-not-touch, so that no repair sizes, buffers or removes them and no
+hold pad lands on them. The scan stitch skips the ``spare_`` prefix, and the
+clock scripts see no spare flip-flop, as none is on a clock net. The
+spare cells and their ties form a class of their own in the cell census.
+
 6 Scan
 ======
 
