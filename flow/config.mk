@@ -67,7 +67,11 @@ export MACRO_ROWS_HALO_Y   = 2
 export TAPCELL_TCL         = $(PROJECT_DIR)/flow/tapcell.tcl
 export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
 export PRE_PDN_TCL         = $(PROJECT_DIR)/flow/m7_bands.tcl
-export POST_PDN_TCL        = $(PROJECT_DIR)/flow/floorplan_def.tcl
+export POST_PDN_TCL        = $(PROJECT_DIR)/flow/post_pdn.tcl
+
+# Spare cell clusters, FIXED before global placement at the sites that
+# scripts/spare_plan.py derived from release 1.2's placed logic
+export SPARE_SITES         = $(PROJECT_DIR)/flow/spare_sites.txt
 
 # Buffers from synthesis go before the core is sized, as the placer
 # would take them out anyway.

@@ -116,6 +116,7 @@ foreach inst [$block getInsts] {
 }
 set gaps       {}
 set unstitched 0
+set spare_clocks 0
 set kind       ""
 foreach line $lines {
   if {[regexp {^Warning: (.*)} $line -> kind]} {
@@ -130,9 +131,14 @@ foreach line $lines {
     incr unstitched
     continue
   }
+  # Spare flops have their clock tied low (flow/spare_cells.tcl)
+  if {[string match "*unclocked register*" $kind] && [string match spare_*/CLK $pin]} {
+    incr spare_clocks
+    continue
+  }
   dict lappend gaps $kind $pin
 }
-set detail "$unstitched scan inputs open"
+set detail "$unstitched scan inputs open, $spare_clocks spare flop clocks tied low"
 dict for {kind pins} $gaps {
   append detail "; $kind: [lrange $pins 0 4]"
 }

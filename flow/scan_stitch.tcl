@@ -79,7 +79,8 @@ proc scan_stitch::port_buffer {block master name x y} {
 set flops {}
 set by_name {}
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
+  # Spare flops stay out of the chains (flow/spare_cells.tcl)
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set domain [scan_stitch::clock_root [[$inst findITerm CLK] getNet]]

@@ -86,6 +86,7 @@ close $stream
 
 set gaps       {}
 set unstitched 0
+set spare_clocks 0
 set kind       ""
 foreach line $lines {
   if {[regexp {^Warning: (.*)} $line -> kind]} {
@@ -100,9 +101,14 @@ foreach line $lines {
     incr unstitched
     continue
   }
+  # Spare flops have their clock tied low (flow/spare_cells.tcl)
+  if {[string match "*unclocked register*" $kind] && [string match spare_*/CLK $pin]} {
+    incr spare_clocks
+    continue
+  }
   dict lappend gaps $kind $pin
 }
-set detail "$unstitched scan inputs open"
+set detail "$unstitched scan inputs open, $spare_clocks spare flop clocks tied low"
 dict for {kind pins} $gaps {
   append detail "; $kind: [llength $pins] such as [lrange $pins 0 3]"
 }
