@@ -58,7 +58,7 @@ FLOW_LEFS      = $(call cached_setting,FLOW_LEFS,$(foreach name,TECH_LEF SC_LEF 
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: check-pins check-pins-faults compare-lef compare-lef-faults synth place cts grt route eco final layout-image clock-report cell-report check-layout signoff flow-all check-constraints check-constraints-func check-constraints-shift check-floorplan check-floorplan-faults check-constraints-faults check-place-faults early equiv ci-flow clean-flow
+.PHONY: spare-reach spare-reach-faults check-pins check-pins-faults compare-lef compare-lef-faults synth place cts grt route eco final layout-image clock-report cell-report check-layout signoff flow-all check-constraints check-constraints-func check-constraints-shift check-floorplan check-floorplan-faults check-constraints-faults check-place-faults early equiv ci-flow clean-flow
 
 synth: $(SYNTH_NETLIST)
 	@grep " cells$$" $(SYNTH_DIR)/cell_usage.rpt
@@ -228,6 +228,8 @@ signoff:
 	$(MAKE) --no-print-directory clean-flow
 	$(MAKE) --no-print-directory flow-all
 	status=0; \
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) views || status=1; \
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) handoff || status=1; \
 	cd $(PROJECT_DIR) && signoff run signoff/dptx.toml --record || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) clock-report || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) check-floorplan || status=1; \
@@ -237,8 +239,9 @@ signoff:
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) scan-shift || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) cell-report || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) ir-map || status=1; \
-	$(MAKE) --no-print-directory -C $(PROJECT_DIR) views || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) check-views-faults || status=1; \
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) spare-reach || status=1; \
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) spare-reach-faults || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) compare-lef-faults || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) census || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) census-faults || status=1; \
@@ -305,6 +308,26 @@ check-pins-faults:
 	if python3 $(PROJECT_DIR)/scripts/pin_list.py $(PIN_DEF) --compare $(CHECK_DIR)/pins_moved.txt; then \
 	  echo "the pin check passed a moved pin"; exit 1; fi
 	@echo "the pin check reported the moved pin"
+
+# Reach of the spare cell clusters by unit (specification 5.5)
+SPARE_DEF ?= $(RESULTS_DIR)/6_final.def
+spare-reach:
+	mkdir -p $(CHECK_DIR)
+	python3 $(PROJECT_DIR)/scripts/spare_reach.py --def $(SPARE_DEF) --lef $(FLOW_LEFS) > $(CHECK_DIR)/spare_reach.rpt; \
+	  status=$$?; cat $(CHECK_DIR)/spare_reach.rpt; exit $$status
+
+# The reach check must fail with an aim that the layout misses, and on a
+# layout without spare cells
+spare-reach-faults:
+	mkdir -p $(CHECK_DIR)
+	if python3 $(PROJECT_DIR)/scripts/spare_reach.py --def $(SPARE_DEF) --lef $(FLOW_LEFS) --aim 5 > $(CHECK_DIR)/spare_reach_aim.log; then \
+	  echo "the reach check passed an aim of 5 um"; exit 1; fi
+	grep "^FAIL reach" $(CHECK_DIR)/spare_reach_aim.log
+	grep -v "^    - spare_" $(SPARE_DEF) > $(CHECK_DIR)/no_spares.def
+	if python3 $(PROJECT_DIR)/scripts/spare_reach.py --def $(CHECK_DIR)/no_spares.def --lef $(FLOW_LEFS) > $(CHECK_DIR)/spare_reach_none.log 2>&1; then \
+	  echo "the reach check passed a layout without spare cells"; exit 1; fi
+	grep "^FAIL reach: no spare cells" $(CHECK_DIR)/spare_reach_none.log
+	@echo "the reach check failed on both bad inputs"
 
 # Hand-off abstract against a reference, such as the last release's:
 # equal header and pins, and no area open that the reference obstructs
@@ -414,3 +437,4 @@ clean-flow:
 include $(PROJECT_DIR)/tools/sim.mk
 include $(PROJECT_DIR)/flow/views.mk
 include $(PROJECT_DIR)/scripts/census.mk
+include $(PROJECT_DIR)/flow/eco.mk
