@@ -10,6 +10,7 @@ import sys
 # First match wins: (class, instance name pattern, master pattern)
 RULES = [
     ("fill and decap",      r"",                                   r"^(FILLER|DECAP)"),
+    ("spare cells",         r"^spare_",                            r""),
     ("taps and end caps",   r"",                                   r"^TAPCELL"),
     ("antenna diodes",      r"",                                   r"^ANTENNA"),
     ("ties",                r"",                                   r"^TIE"),
@@ -73,7 +74,9 @@ def tie_loads(path, masters):
     # Each tie cell by the pins that it drives
     classes = {}
     for _, pins in net_pins(path):
-        ties = [inst for inst, _ in pins if masters.get(inst, "").startswith("TIE")]
+        # Spare cell clusters' own ties are counted with the spare cells
+        ties = [inst for inst, _ in pins
+                if masters.get(inst, "").startswith("TIE") and not inst.startswith("spare_")]
         if not ties:
             continue
         kinds = set()

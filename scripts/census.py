@@ -278,11 +278,25 @@ def design_cause(name, stage, logs):
     return "repair_design, cause not recorded", f"{stage}: repeater name gives no limit"
 
 
+def netlist_untouched(netlist, name):
+    # A spare cell is unused while every net on its pins is its cluster's
+    # tie net (spare_sNN_low); a metal-only change connects it elsewhere
+    if not hasattr(netlist, "inst_nets"):
+        netlist.inst_nets = collections.defaultdict(set)
+        for (inst, pin), net in netlist.pin_net.items():
+            netlist.inst_nets[inst].add(net)
+    return all(net.startswith("spare_") for net in netlist.inst_nets.get(name, ()))
+
+
 def classify(netlist, name, master, first, logs, synchronizers, reset_sources):
     # (group, row, cell_classes class, note)
     stage = first.get(name, "?")
     if re.match(r"^(FILLER|DECAP)", master):
         return "excluded", "fill and decap", "fill and decap", ""
+    if name.startswith("spare_"):
+        kind = re.sub(r"_ASAP7_75t_\w+$", "", master)
+        used = "" if netlist_untouched(netlist, name) else ", used"
+        return "spare", f"{kind}{used}", "spare cells", ""
     if master.startswith("TAPCELL"):
         row = "end caps" if name.startswith("PHY_EDGE_ROW") else "taps"
         return "physical", row, "taps and end caps", ""
@@ -333,10 +347,11 @@ def classify(netlist, name, master, first, logs, synchronizers, reset_sources):
 # Report
 # ----------------------------------------------------------------------
 
-GROUPS = ["logic", "clock", "hold", "repair", "ties", "physical", "macros"]
+GROUPS = ["logic", "clock", "hold", "repair", "ties", "spare", "physical", "macros"]
 GROUP_TITLES = {
     "logic": "Logic and flip-flops", "clock": "Clock", "hold": "Hold buffers by endpoint class",
-    "repair": "Repair buffers by cause", "ties": "Ties by load", "physical": "Taps and end caps",
+    "repair": "Repair buffers by cause", "ties": "Ties by load",
+    "spare": "Spare cells by kind, ties included (specification 5.5)", "physical": "Taps and end caps",
     "macros": "Macros (no standard-cell area)",
 }
 
