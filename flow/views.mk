@@ -213,3 +213,40 @@ for corner in $(CLOCK_CORNERS); do \
   fi; \
 done;
 endef
+
+# ----------------------------------------------------------------------
+# Hand-off folder
+# ----------------------------------------------------------------------
+
+# The files that the top takes, written to build/handoff from the views:
+# the abstract, the netlist, Liberty for each corner and mode, the SDC
+# of each mode, the clock reports (slow is SS, fast is FF) and the
+# block's GDS, gzipped, from make views' files. The writer's stamp line goes, as it names the
+# tool and not the design. handoff/ in the repository holds the
+# release's copy, and sign-off's rebuilt check compares the two; make
+# handoff-update copies a new build over it.
+HANDOFF_BUILD := $(PROJECT_DIR)/build/handoff
+HANDOFF_DIR   := $(PROJECT_DIR)/handoff
+HANDOFF_TEXT  := $(DESIGN_NAME).lef $(DESIGN_NAME).v \
+                 $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(DESIGN_NAME)_$(corner)_$(mode).lib)) \
+                 $(foreach mode,$(VIEW_MODES),$(DESIGN_NAME)_$(mode).sdc) \
+                 $(notdir $(CLOCK_REPORTS))
+HANDOFF_FILES := $(HANDOFF_TEXT) $(DESIGN_NAME).gds.gz
+
+.PHONY: handoff handoff-update
+handoff:
+	cd $(VIEWS_DIR) && ls $(HANDOFF_TEXT) $(DESIGN_NAME).gds > /dev/null || { echo "run make views first"; exit 1; }
+	rm -rf $(HANDOFF_BUILD)
+	mkdir -p $(HANDOFF_BUILD)
+	for file in $(HANDOFF_TEXT); do \
+	  sed '/generated-by: /d' $(VIEWS_DIR)/$$file > $(HANDOFF_BUILD)/$$file || exit 1; \
+	done
+	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/gds_block.py $(VIEWS_DIR)/$(DESIGN_NAME).gds \
+	  $(HANDOFF_BUILD)/$(DESIGN_NAME).gds $(HANDOFF_BUILD)/gds_checksums.txt
+	gzip -n -9 $(HANDOFF_BUILD)/$(DESIGN_NAME).gds
+	cd $(HANDOFF_BUILD) && ls -l $(HANDOFF_FILES)
+
+handoff-update:
+	test -f $(HANDOFF_BUILD)/$(DESIGN_NAME).gds.gz || { echo "run make handoff first"; exit 1; }
+	mkdir -p $(HANDOFF_DIR)
+	cd $(HANDOFF_BUILD) && cp $(HANDOFF_FILES) $(HANDOFF_DIR)/

@@ -4,17 +4,21 @@
 # ======================================================================
 
 include = "signoff/dptx.limits.toml"
-design  = "design.json"
+design  = "$design"
 
 # The final stage of the base flow by default; -D stage=3_3_place_gp
 # reads the placed design while the later stages are built, and
-# -D variant=NAME another flow variant's results.
+# -D variant=NAME another flow variant's results. The metal-only ECO
+# rehearsal (signoff/dptx_eco.toml) also sets design and synth to the
+# changed RTL's description and netlist.
 [vars]
 stage   = "6_final"
 variant = "base"
+design  = "design.json"
+synth   = "build/flow/synth/dptx.v"
 
 [files]
-synth = "build/flow/synth/dptx.v"
+synth = "$synth"
 def   = "build/flow/results/asap7/dptx/$variant/$stage.def"
 gds   = "build/flow/results/asap7/dptx/$variant/6_final.gds"
 
@@ -126,3 +130,100 @@ output_ns = [0.0, 3.0]
 name           = "scan_clk"
 modes          = ["shift"]
 uncertainty_ns = [0.025, 0.1]
+
+# ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+# The spare cells (specification 5.5) gave the structure check no
+# finding on the first layout that carried them (run sp1-signoff: 7 of 7
+# items passed), so no [[allow]] entry names them.
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# handoff/ holds the release's views; make views and make handoff write
+# them again from the routed block into build/handoff (flow/views.mk).
+
+[[rebuilt]]
+committed = "handoff/dptx.lef"
+built     = "build/handoff/dptx.lef"
+
+[[rebuilt]]
+committed = "handoff/dptx.v"
+built     = "build/handoff/dptx.v"
+
+[[rebuilt]]
+committed = "handoff/dptx_ss_func.lib"
+built     = "build/handoff/dptx_ss_func.lib"
+
+[[rebuilt]]
+committed = "handoff/dptx_tt_func.lib"
+built     = "build/handoff/dptx_tt_func.lib"
+
+[[rebuilt]]
+committed = "handoff/dptx_ff_func.lib"
+built     = "build/handoff/dptx_ff_func.lib"
+
+[[rebuilt]]
+committed = "handoff/dptx_ss_shift.lib"
+built     = "build/handoff/dptx_ss_shift.lib"
+
+[[rebuilt]]
+committed = "handoff/dptx_tt_shift.lib"
+built     = "build/handoff/dptx_tt_shift.lib"
+
+[[rebuilt]]
+committed = "handoff/dptx_ff_shift.lib"
+built     = "build/handoff/dptx_ff_shift.lib"
+
+[[rebuilt]]
+committed = "handoff/dptx_func.sdc"
+built     = "build/handoff/dptx_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/dptx_shift.sdc"
+built     = "build/handoff/dptx_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/clock_report_slow.rpt"
+built     = "build/handoff/clock_report_slow.rpt"
+
+[[rebuilt]]
+committed = "handoff/clock_report_fast.rpt"
+built     = "build/handoff/clock_report_fast.rpt"
+
+[[rebuilt]]
+committed = "handoff/dptx.gds.gz"
+built     = "build/handoff/dptx.gds.gz"
+
+# ----------------------------------------------------------------------
+# The project's checks that guard the hand-off
+# ----------------------------------------------------------------------
+
+# Each is planted in a copy of the project and its build, and the check
+# must fail on it: the pin check against the released list, the
+# abstract comparison and the views' port comparison.
+
+[[fault]]
+name    = "released_pin_list_one_pin_moved"
+build   = "awk -f tests/cases/pins_faults.awk doc/pins.txt > build/pins_moved.txt && mv build/pins_moved.txt doc/pins.txt"
+command = "make check-pins PIN_DEF=build/flow/results/asap7/dptx/base/6_final.def"
+says    = "FAIL pins"
+needs   = ["build/flow/results/asap7/dptx/base/6_final.def"]
+
+[[fault]]
+name    = "abstract_pin_moved_and_band_opened"
+build   = "awk -f tests/cases/lef_faults.awk build/views/dptx.lef > build/lef_faulty.lef && mv build/lef_faulty.lef build/views/dptx.lef"
+command = "make compare-lef LEF_REFERENCE=handoff/dptx.lef"
+says    = "FAIL"
+needs   = ["build/views/dptx.lef"]
+
+[[fault]]
+name    = "timing_view_four_arcs_shifted"
+build   = "tclsh tests/cases/views_faults.tcl build/views/dptx_ss_func.lib build/views/faulty.lib && mv build/views/faulty.lib build/views/dptx_ss_func.lib"
+command = "make views-compare"
+says    = "FAIL ss func"
+needs   = ["build/flow/results/asap7/dptx/base/6_final.odb", "build/views/dptx_ss.spef", "build/views/dptx_ff.spef",
+           "build/views/dptx_ss_func.lib", "build/views/dptx_ff_func.lib", "build/views/dptx.v"]
