@@ -725,18 +725,23 @@ proc scan_hop {net port} {
 # Every flop is a scan flop after the swap. Chains are stitched after
 # global placement: with no scan input connected the design is not yet
 # stitched, which is noted; partly stitched fails; stitched is traced.
+# Spare flops (flow/spare_cells.tcl) stay out of the chains, with their
+# scan enable and scan input tied low, and are counted apart.
 set plain {}
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {[regexp {^DFF} $name]} {
     lappend plain [$inst getName]
+  } elseif {[regexp {^SDF} $name] && [string match spare_* [$inst getName]]} {
+    incr spare_flops
   } elseif {[regexp {^SDF} $name]} {
     lappend scan_flops $inst
   }
 }
 verdict scan_flops [expr {[llength $plain] == 0 && [llength $scan_flops] > 0}] \
-  "[llength $scan_flops] scan flops, [llength $plain] plain flops [lrange $plain 0 4]"
+  "[llength $scan_flops] scan flops, [llength $plain] plain flops [lrange $plain 0 4]; $spare_flops spare flops out of the chains"
 
 # Synchronizer stages by instance path: X.first[k] and X.second[k]
 set stage_of {}
