@@ -68,8 +68,15 @@ class Netlist:
             self.aliases[source].append(target)
             self.driver.setdefault(target, ("assign", source))
 
+    # Spare flops (the specification's section 5.5) stay out of the chains,
+    # with scan enable and scan input on their cluster's tie net
     def scan_flops(self):
-        return sorted(name for name, master in self.cell.items() if SCAN_FLOP.match(master))
+        return sorted(name for name, master in self.cell.items()
+                      if SCAN_FLOP.match(master) and not name.startswith("spare_"))
+
+    def spare_flops(self):
+        return sorted(name for name, master in self.cell.items()
+                      if SCAN_FLOP.match(master) and name.startswith("spare_"))
 
     def plain_flops(self):
         return sorted(name for name, master in self.cell.items()
@@ -176,6 +183,13 @@ def trace(netlist, chains, check_enable=True):
         enable = netlist.pins[name].get("SE")
         if check_enable and (enable is None or not reaches_port(netlist, enable, "scan_en")):
             errors.append(f"scan flop {name} has its SE pin on {enable}, not on scan_en")
+    for name in netlist.spare_flops():
+        if name in on_chain:
+            errors.append(f"spare flop {name} is on chain {on_chain[name]}")
+        for pin in ("SE", "SI"):
+            net = netlist.pins[name].get(pin) or ""
+            if not re.match(r"^spare_s\d+_low$", net):
+                errors.append(f"spare flop {name} has its {pin} pin on {net or 'no net'}, not on its tie")
     for name in netlist.plain_flops():
         errors.append(f"flop {name} ({netlist.cell[name]}) is not a scan flop")
     for chain in result:
@@ -284,7 +298,8 @@ def main():
         write_include(chains, options.include, options.netlist)
     flops = sum(len(chain["members"]) for chain in chains)
     lengths = [len(chain["members"]) for chain in chains]
-    print(f"TRACE PASS: {len(chains)} chains, {flops} scan flops, lengths {min(lengths)} to {max(lengths)}")
+    print(f"TRACE PASS: {len(chains)} chains, {flops} scan flops, lengths {min(lengths)} to {max(lengths)}; "
+          f"{len(netlist.spare_flops())} spare flops tied out of the chains")
     return 0
 
 
