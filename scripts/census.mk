@@ -15,8 +15,10 @@ CENSUS_STAGES      = 1_synth 2_1_floorplan 2_3_floorplan_tapcell 3_3_place_gp 3_
 CENSUS_THREADS     = 2
 HOLD_FLOOR_MARGIN  = 5
 
-CENSUS_ARGS = --def $(CENSUS_DEF) --lef $(FLOW_LEFS) --reset-ports $(CENSUS_RESET_PORTS) \
-              --log-counts $(PROJECT_DIR)/tools/log_counts.json
+# The hold floor takes the layout arguments alone; the census also reads
+# the log message patterns that it counts for each stage
+LAYOUT_ARGS = --def $(CENSUS_DEF) --lef $(FLOW_LEFS) --reset-ports $(CENSUS_RESET_PORTS)
+CENSUS_ARGS = $(LAYOUT_ARGS) --log-counts $(PROJECT_DIR)/tools/log_counts.json
 
 .PHONY: census census-faults hold-floor
 
@@ -92,7 +94,7 @@ hold-floor:
 	for job in $$jobs; do wait $$job || status=1; done; \
 	grep -h "Hold floor:" $(HOLD_FLOOR_DIR)/func.log $(HOLD_FLOOR_DIR)/shift.log; \
 	if [ $$status -ne 0 ]; then tail -5 $(HOLD_FLOOR_DIR)/func.log $(HOLD_FLOOR_DIR)/shift.log; exit 1; fi
-	python3 $(PROJECT_DIR)/scripts/hold_floor.py $(CENSUS_ARGS) --work $(HOLD_FLOOR_DIR) \
+	python3 $(PROJECT_DIR)/scripts/hold_floor.py $(LAYOUT_ARGS) --work $(HOLD_FLOOR_DIR) \
 	  --margin $(HOLD_FLOOR_MARGIN) --signoff-timing $(CENSUS_SIGNOFF)/timing \
 	  --missing $(HOLD_FLOOR_DIR)/missing.tsv --removable $(HOLD_FLOOR_DIR)/removable_hold_buffers.txt \
 	  > $(HOLD_FLOOR_DIR)/hold_floor.rpt || { cat $(HOLD_FLOOR_DIR)/hold_floor.rpt; exit 1; }
