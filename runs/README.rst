@@ -10,7 +10,7 @@ Runs
 Every run that decided something is listed below, failed ones too, with a
 record of its own. runs/signoff.csv holds the main figures of the last
 whole sign-off run, written by ``signoff run signoff/dptx.toml --record``
-inside ``make signoff`` in run signoff-1.2, against which the release run
+inside ``make signoff`` in run signoff-1.3, against which the release run
 on the same build held every figure within 2%. Slack is setup at SS in ns (ideal clocks before the tree),
 hold is the worst hold slack at FF, overflow is the global-route overflow
 (gcell edges over their adjusted capacity) and area is the standard-cell
@@ -280,3 +280,48 @@ area in um2.
      - 0 (router)
      - not recorded
      - `repair-trials <repair-trials.rst>`_
+   * - spare-cells
+     - GDS, flow with spare cells (sp1); sign-off slack, power, rebuilt and faults
+     - +0.059
+     - 0
+     - +0.003 (shift and func)
+     - not recorded
+     - 0 (router)
+     - 5,013
+     - `spare-cells <spare-cells.rst>`_
+   * - signoff-1.3-first
+     - GDS, make signoff of a1dd2d5, and its --release run
+     - +0.059
+     - 0
+     - +0.003 (shift and func)
+     - not recorded
+     - 0
+     - 5,013
+     - `signoff-1.3 <signoff-1.3.rst>`_
+   * - signoff-1.3
+     - GDS, make signoff of ac2a47c
+     - +0.059
+     - 0
+     - +0.003 (shift and func)
+     - not recorded
+     - 0
+     - 5,013
+     - `signoff-1.3 <signoff-1.3.rst>`_
+   * - release-1.3
+     - sign-off, --release
+     - +0.059
+     - 0
+     - +0.003 (shift and func)
+     - as signoff-1.3
+     - 0
+     - 5,013
+     - `signoff-1.3 <signoff-1.3.rst>`_
+   * - eco-rehearsal
+     - metal-only ECO on sp1 (sp1eco) and on the release build (eco13), with sign-off
+     - +0.059
+     - 0
+     - +0.003
+     - n/a
+     - 0
+     - 5,013
+     - `eco-rehearsal <eco-rehearsal.rst>`_
