@@ -55,7 +55,7 @@ is a third of the core width rounded down to M7 tracks, and it lies over
 the macro columns and their channel, where the block needs the least
 vertical routing. The band is laid as an M7 routing blockage before the
 power grid, and no signal, clock or power shape of the block enters it. The
-layout checks of runs clock-closure, signoff-1.1 and signoff-1.2 found no block shape
+layout checks of runs clock-closure, signoff-1.1, signoff-1.2 and signoff-1.3 found no block shape
 on M7, V6 or V7 inside the band, and the LEF abstract has no M7
 obstruction there. From release 1.2 on, the abstract obstructs every other
 layer the block uses over the whole die, and M8 and M9 along the grid's
@@ -104,28 +104,29 @@ block's pin one mean insertion delay ahead of the clock at the top's
 registers, as section 5.2 describes for the views.
 
 The mean arrivals at the port registers, in ps, are given below. Sign-off's
-clock check measured them on the routed layout of release 1.2 (run
-signoff-1.2) with extracted parasitics, and held each port register within
-the skew that its port allows. The means of release 1.1 (run signoff-1.1)
-are given beside them, since a top balanced to release 1.1 must move its
+clock check measured them on the routed layout of release 1.3 (run
+signoff-1.3) with extracted parasitics, and held each port register within
+the skew that its port allows. The means of release 1.2 (run signoff-1.2)
+are given beside them, since a top balanced to release 1.2 must move its
 clocks by the difference.
 
 =========  ==============  =======  =======  =======  ============  =====================
-Clock      Port registers  SS mean  TT mean  FF mean  SS port skew  SS / FF mean of 1.1
+Clock      Port registers  SS mean  TT mean  FF mean  SS port skew  SS / FF mean of 1.2
 =========  ==============  =======  =======  =======  ============  =====================
-ls_clk     110             242.1    183.1    149.9    10.9          232.0 / 141.2
-disp_clk   628             231.0    174.3    142.2    7.2           227.9 / 137.2
-reg_clk    329             242.0    180.0    144.7    13.7          244.1 / 148.0
+ls_clk     110             246.4    186.9    153.7    17.2          242.1 / 149.9
+disp_clk   628             252.3    188.5    152.3    7.2           231.0 / 142.2
+reg_clk    329             245.8    184.4    150.2    6.7           242.0 / 144.7
 =========  ==============  =======  =======  =======  ============  =====================
 
 The disp_clk and reg_clk trees are delayed to the mean ls_clk insertion,
-and the three means lie within 11.1 ps of each other at SS and 7.7 ps at
-FF. The clock report of run signoff-1.2 takes the latest ls_clk arrival at
-each flip-flop and macro clock pin, late derate included. It runs from
-235.0 ps to 267.8 ps at SS (u_gate_stream1 to u_gate_stream3) and from
-140.7 ps to 166.9 ps at FF. Both corners meet the specification's 350 ps
-of insertion and 80 ps of skew, with 32.8 ps of skew at SS and 26.3 ps at
-FF.
+and the three means lie within 6.5 ps of each other at SS and 3.5 ps at
+FF. Against release 1.2 the disp_clk mean came 21.3 ps later at SS and
+10.1 ps later at FF, the largest move of the three. The clock report of
+run signoff-1.3 takes the latest ls_clk arrival at each flip-flop and
+macro clock pin, late derate included. It runs from 237.2 ps to 271.2 ps
+at SS (u_gate_stream1 to u_gate_stream3) and from 144.2 ps to 168.3 ps at
+FF. Both corners meet the specification's 350 ps of insertion and 80 ps
+of skew, with 34.0 ps of skew at SS and 24.1 ps at FF.
 
 4 Power
 =======
@@ -166,12 +167,12 @@ rest of the block outside the band.
 The specification, section 5.4, defines the block's static drop as the drop
 from its M9 supply pins to the cells, with 5 mW for each macro added to the
 power of the workload, and holds it to 3% of the supply on each rail. Run
-signoff-1.2 analysed it at TT with every M9 strap of the net as an ideal
-source and the bench workload's power, 90.09 mW in all. The worst drop is
+signoff-1.3 analysed it at TT with every M9 strap of the net as an ideal
+source and the bench workload's power, 89.97 mW in all. The worst drop is
 1.91% of the 0.70 V supply on VDD (13.4 mV), at the rails of
-u_stream_fifo0.u_ram_high, and 1.65% on VSS (11.5 mV), at a clock leaf
-buffer in the channel between the macro columns. Release 1.1 had 1.91%
-and 1.60%, release 1.0 2.89% and 2.49%.
+u_stream_fifo0.u_ram_high, and 1.61% on VSS (11.3 mV), at a clock leaf
+buffer in the channel between the macro columns. Release 1.2 had 1.91%
+and 1.65%, release 1.1 1.91% and 1.60%, release 1.0 2.89% and 2.49%.
 
 The drop peaks at the macros under the M7 band because they draw most of
 the current and no stack joins M8 to M6 inside the band. Their current
@@ -187,23 +188,39 @@ the top's own budget.
 5 Views
 =======
 
-The hand-off views are built by the Makefile under build/ and are not
-committed. ``make views`` writes them from the routed database, checks each
-one in a fresh session, compares the functional timing views with the routed
-block and copies the clock reports. The table below lists what it hands
-over.
+From release 1.3 on, the hand-off views of the current release are
+committed in the folder handoff/, and sign-off's rebuilt check holds each
+file there against the one that a clean build writes. ``make views``
+writes the views from the routed database, checks each one in a fresh
+session, compares the functional timing views with the routed block and
+copies the clock reports; ``make handoff`` then writes the hand-off folder
+from them into build/handoff. The table below lists what the top takes
+from handoff/.
 
 ========================================  ===============================================
-File                                      Contents
+File in handoff/                          Contents
 ========================================  ===============================================
-``dptx.gds``                              layout
+``dptx.gds.gz``                           the block's GDS, gzipped, with the kit's
+                                          standard cells as empty cells of their names
 ``dptx.lef``                              abstract with fixed obstructions, M7 band open
 ``dptx.v``                                netlist without taps, fillers and decaps
-``dptx_ss.spef``, ``_tt``, ``_ff``        parasitics of each corner
-``dptx_ss_func.lib`` and five more        timing view of each corner and mode
+``dptx_ss_func.lib`` and five more        timing view of each corner (SS, TT, FF) and
+                                          mode (func, shift)
 ``dptx_func.sdc``, ``dptx_shift.sdc``     port constraints of each mode for the top
-``clock_report_slow.rpt``, ``_fast``      ls_clk insertion and skew by regional gate
+``clock_report_slow.rpt``, ``_fast``      ls_clk insertion and skew by regional gate at
+                                          SS (slow) and FF (fast)
 ========================================  ===============================================
+
+The GDS holds the block's own shapes: its wiring, vias, pins and the
+placements of its cells. The kit's standard cells stand in it as empty
+cells of their own names, so that the top fills them from its own copy of
+the kit when it streams out, as the block's own merge does; the hand-off
+thus copies none of the kit's cell layouts. It is written without time
+stamps, so that a rebuild of the same layout gives the same bytes. The
+release record gives the MD5 of the merged GDS, kit cells included, as
+the block's flow writes it and likewise without time stamps. The
+parasitics of each corner (``dptx_ss.spef`` and the others, 36 MB each)
+are not committed; ``make views`` writes them into build/views.
 
 5.1 Timing views
 ----------------
@@ -231,13 +248,13 @@ hold check and a bound of its own on the wires to the pins.
 In shift mode one clock stands on all three clock pins, and the writer
 relates every arc of the shift views to ls_clk. The top must therefore bring
 the scan clock to the three pins together, as the specification assumes in
-section 5.3. On the routed layout of release 1.2 (``make views-compare
-COMPARE_MODES="func shift"`` after run signoff-1.2) the hold checks of the
+section 5.3. On the routed layout of release 1.3 (``make views-compare
+COMPARE_MODES="func shift"`` after run signoff-1.3) the hold checks of the
 disp_clk and reg_clk ports (618 inputs) and the latest clock-to-output of
-their outputs (41) came out 48.2 to 48.8 ps above the block's own at SS and
-25.3 to 25.6 ps above at FF, which errs on the safe side. Run layout-base
-had given 48 to 49 ps and 25 to 26 ps. The ls_clk ports and the setup and
-earliest figures agreed within 0.5 ps.
+their outputs (41) came out 48.1 to 48.7 ps above the block's own at SS and
+25.3 to 25.6 ps above at FF, which errs on the safe side. Release 1.2's
+layout had given 48.2 to 48.8 ps and 25.3 to 25.6 ps. The ls_clk ports and
+the setup and earliest figures agreed within 0.5 ps.
 
 No port path of the block starts or ends at a register file macro, so no
 port arc rests on the macros' typical Liberty. Where the minimum periods of
@@ -278,14 +295,14 @@ its latest and earliest arrival. A figure fails when the two sides differ by
 more than 2 ps or when only one side has it. The setup figures of the resets
 are listed but not compared, for the reason given in section 5.1.
 
-The table below gives the worst differences of run signoff-1.2, view minus
+The table below gives the worst differences of run signoff-1.3, view minus
 block, in ps. The counts are the ports compared.
 
 ======  =============  ============  ===================  =====================
 Corner  Setup (631)    Hold (631)    Latest output (138)  Earliest output (138)
 ======  =============  ============  ===================  =====================
-SS      -0.08          0.00          +0.59                -0.53
-FF      -0.05          +0.01         +0.29                -0.21
+SS      -0.04          0.00          +0.62                -0.55
+FF      -0.05          0.00          +0.30                -0.22
 ======  =============  ============  ===================  =====================
 
 What remains is the view's interpolation over load and slew.
@@ -305,20 +322,21 @@ routed layout. It prints every PASS and FAIL line of both reports. A FAIL
 line fails ``make views``, once every view is written and checked. On the
 layout of run layout-base the slow report failed on an ls_clk insertion of
 398.6 ps against the specification's limit of 350 ps, and ``make views``
-failed with it. In run signoff-1.2 both reports passed, with an insertion
-of 267.8 ps at SS and 166.9 ps at FF.
+failed with it. In run signoff-1.3 both reports passed, with an insertion
+of 271.2 ps at SS and 168.3 ps at FF; handoff/ holds them.
 
 6 Scan
 ======
 
-All flip-flops of the block are scan flip-flops, 6,079 in release 1.2,
+All flip-flops of the block are scan flip-flops, 6,079 in release 1.3,
 stitched after placement into 16 chains from ``scan_in[i]`` to
 ``scan_out[i]``. A chain holds the flip-flops of one clock only. The
 chains are stitched by location, so their order and lengths follow each
 release's placement, and the tester's patterns must be made for the
-release at hand. The table below gives the chains of release 1.2 (run
-signoff-1.2, flow report scan_chains.rpt). In release 1.1 the even ls_clk
-chains held 375 flip-flops and the odd ones 374.
+release at hand. The table below gives the chains of release 1.3 (run
+signoff-1.3, flow report scan_chains.rpt); their lengths are those of
+release 1.2, their members follow the new placement. The 46 spare
+flip-flops are on no chain (section 7).
 
 =====================  ========  =====  ========
 Chains                 Clock     Flops  Inverted
@@ -345,17 +363,39 @@ clock trees as one clock, any skew between the three clock pins adds to
 the hold of the paths between the domains. Both modes hold scan_en
 constant, and no change of it is timed.
 
-7 Open items
+7 Spare cells and metal-only changes
+====================================
+
+From release 1.3 on the block carries 460 spare cells in 46 clusters, by
+the rule of the specification, section 5.5: in each cluster a scan
+flip-flop, two inverters, a buffer, NAND2, NOR2, AOI22, AO32 and XOR2 of
+the RVT flavour, and the TIELO that ties all their inputs. They sit FIXED
+in the standard-cell rows west of the M7 band, in the channel under it and
+east of it, never on a macro. Every cell of the block has a spare within
+15 um; the release record gives the reach by unit.
+
+A late functional fix is made on them by ``make eco-metal``, from the
+routed database of the release and the changed RTL (flow/eco.mk,
+flow/eco_metal.tcl). The base layers, the pins and the outline stay as
+released, so the top's floorplan, abstract and power connection stay
+valid; the wiring of the touched nets changes, and with it the timing
+views, which the top takes again with the changed release. A spare
+flip-flop that a fix uses joins the clock branch of the logic it serves
+and stays out of the scan chains unless the fix also stitches it, and
+the tester's patterns must then be made for the changed chains. Release
+1.3's rehearsal of such a change is in the record eco-rehearsal.
+
+8 Open items
 ============
 
-The clean run of ``make signoff`` for release 1.2 (run signoff-1.2) met
+The clean run of ``make signoff`` for release 1.3 (run signoff-1.3) met
 every check of the layout in both modes and at all three corners, among
-them timing, IR drop, DRC and LVS, with a worst setup slack of +78.0 ps
-(func, SS) and a worst hold slack of +3.7 ps (shift, FF), and ``make
-views`` passed in it. Its ``--release`` run (run release-1.2) passed too,
-and no item of sign-off is open. Release 1.2 has the pins, outline, band, grid and
-macro places of release 1.1. Its abstract obstructs every layer in use
-over the die but M7 in the band and M8 and M9 between the grid's straps,
-and covers every obstruction of release 1.1's abstract. Its scan chains
-and mean clock arrivals at the port registers differ from release 1.1,
-as sections 3 and 6 give.
+them timing, IR drop, DRC and LVS, with a worst setup slack of +59.1 ps
+(func, SS) and a worst hold slack of +3.1 ps (func and shift, FF), and
+``make views`` and ``make handoff`` passed in it; sign-off found every
+file of handoff/ equal to the clean build's. Its ``--release`` run (run
+release-1.3) passed too, and no item of sign-off is open. Release 1.3 has
+the pins, outline, band, grid and macro places of release 1.2, and its
+abstract equals release 1.2's. Its scan chains and mean clock arrivals at
+the port registers differ from release 1.2, as sections 3 and 6 give: the
+disp_clk mean moved 21.3 ps later at SS.

@@ -1,0 +1,196 @@
+.. ======================================================================
+.. eco-rehearsal.rst
+.. Metal-only ECO rehearsed on the spare cells: runs sp1eco and eco13
+.. ======================================================================
+
+=============
+eco-rehearsal
+=============
+
+Release 1.3's spare cells are there so that a late fix can be made in the
+metal layers alone. This record rehearses such a fix once on the release
+candidate (run sp1eco, on run sp1) and once on the release build itself
+(run eco13, on run signoff-1.3's build), with ``make eco-metal`` and the
+sign-off configuration signoff/dptx_eco.toml, whose [frozen] check keeps
+the base layers, the pins and the outline of the start.
+
+The trial change
+================
+
+tests/eco/trial.patch is a deliberate trial change, not a fix, of the size
+of a typical late one: each lane framer gets a register ``header_sent``,
+set by a valid block start and cleared by the data path reset, and the
+framer marks a block's sync header only once it is set, so that the first
+block after reset goes without the mark. That is four flip-flops and
+sixteen gates in the east half, where the lanes lie. The released RTL
+stays as it is; ``make eco-rtl`` patches a copy of rtl/ in
+build/flow/eco/VARIANT, writes a design description that lists it, and
+``make eco-synth`` synthesizes it there.
+
+tests/eco/trial.eco is the gate-level form of the change, written by hand
+from the RTL (no tool here computes a functional patch). With h the old
+next state of framed_header, S the new register and R the data path
+reset: S' = NOR2(R, AOI22(h, h, S, S)) and framed_header' = AO32(h, S, S,
+0, 0), with S from the spare flip-flop's QN through an inverter. The
+equivalence of the changed layout with the changed RTL's netlist is what
+proves the patch.
+
+The script
+==========
+
+flow/eco_metal.tcl runs the six steps of the specification's rule:
+
+1. It reads the routed database and the changed RTL's netlist, and stops
+   unless the patch brings exactly the registers that the changed netlist
+   adds and the changed netlist keeps every register of the start
+   (FLW-0972, FLW-0973).
+2. It maps each gate, in the patch's order, onto the free spare of its
+   kind nearest the mean place of the registers and spares it connects.
+3. It disconnects the spares' inputs from their tie cells and the changed
+   register pins from their nets, and joins the new nets.
+4. It takes up the wires of the touched nets only and routes them again
+   (incremental global route, detailed route), then stops if any instance
+   was added, removed, moved, turned or swapped (FLW-0983).
+5. It extracts the parasitics.
+6. It times func and shift at the flow's slow and fast corners.
+
+The final report and GDS of the changed layout are then written as the
+ECO variant's, with no fill step. ``make eco-metal-faults`` runs the
+script on tests/cases/eco_missing_register.eco, the patch without lane 3,
+and passes only if it stops with FLW-0972; it did on run sp1eco. The base
+layer guard (FLW-0983) has not been seen to fail, as no patch here moves
+an instance.
+
+Run sp1eco: rehearsal on the candidate
+======================================
+
+``make eco-metal FLOW_VARIANT=sp1eco ECO_START=sp1`` took 55 s after the
+synthesis of the changed RTL (25,765 cells, 6,083 registers). Its first
+try stopped at step 1 and is not a run: the register names of the netlist
+and the database were not brought to one form (the database escapes the
+brackets), so every register looked new; the script now drops the
+escapes. The mapping took the four gates and the flip-flop of each lane
+from one cluster, sites 08, 11, 20 and 34, at x = 88 to 95 um by the
+lanes, 0.3 to 7.5 um from the places each gate connects to.
+
+===========================================  =======================
+Figure                                       sp1eco
+===========================================  =======================
+spares used                                  20 (4 SDFHx1, 4 INVx1,
+                                             4 AOI22, 4 NOR2, 4 AO32)
+inputs connected, register pins moved        48, 4
+nets touched: new / with wires rerouted      20 / 14
+wire length, before and after                229,715 / 229,809 um
+vias, before and after                       326,121 / 326,283
+detailed route violations                    0
+instances as at the start                    76,249 of 76,249
+===========================================  =======================
+
+The script's own timing after extraction, against the start's ECO stage:
+
+=============  ===========================  ===========================
+Mode, corner   sp1eco setup / hold (ps)     sp1 setup / hold (ps)
+=============  ===========================  ===========================
+func, slow     +43.6 / +44.5                +43.8 / +44.4
+func, fast     +312.4 / +5.1                +312.5 / +5.1
+shift, slow    +905.3 / +28.4               +905.6 / +28.1
+shift, fast    +957.1 / +3.9                +957.2 / +3.9
+=============  ===========================  ===========================
+
+Run sp1eco-signoff was::
+
+    signoff run signoff/dptx_eco.toml -D variant=sp1eco -D start=sp1 \
+      -D design=build/flow/eco/sp1eco/design.json \
+      -D synth=build/flow/eco/sp1eco/synth/dptx.v \
+      --only lock,frozen,equiv,rtl,structure,crossings,placement,routing,antenna,slack,electrical,drc,lvs
+
+and took 9 min 11 s. Every check it ran passed (antenna is N/A: the kit
+has no antenna rules)::
+
+    PASS  lock         3 of 3 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  crossings    7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  frozen       3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    figures: ... cell_area_um2=5012.6 wire_length_um=2.2981e+05 setup_slack_ns=0.0591 hold_slack_ns=0.00313
+
+Frozen found 0 changes to the base layers, pins and outline, with 0 cells
+added, removed, resized or moved and 34 nets rerouted. Equiv proved all
+6,088 registers' next states, 122 outputs and 1,312 macro inputs equal to
+the changed RTL's netlist, with scan_en = 0. Rtl proved 5,978 of 6,088
+next states against the changed RTL and found no difference in 64 random
+runs of 20,000 cycles on the other 110 (RS encoder parity bits). Setup at
+SS stayed +59.1 ps and hold +3.1 ps, as on the start (run sp1-signoff).
+
+Run eco13: rehearsal on the release build
+=========================================
+
+In the clone of run signoff-1.3, after its ``make signoff``, ``make
+eco-metal FLOW_VARIANT=eco13 ECO_START=base`` took 49 s with the
+synthesis of the changed RTL and mapped every gate onto the same spares
+as run sp1eco; its final DEF has the MD5 of sp1eco's (6fe6612c...), since
+the start's equals run sp1's. ``make eco-metal-faults FLOW_VARIANT=eco13``
+stopped on the patch without lane 3 with FLW-0972 and passed.
+
+Run eco13-signoff was the configuration of sp1eco-signoff with every
+check of the layout and timing groups that a changed layout can be judged
+by::
+
+    signoff run signoff/dptx_eco.toml -D variant=eco13 -D start=base \
+      -D design=build/flow/eco/eco13/design.json \
+      -D synth=build/flow/eco/eco13/synth/dptx.v \
+      --only lock,frozen,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+
+It took 12 min 57 s. 21 checks passed: lock, placement, grid, size,
+structure, macros, crossings, equiv, frozen, parasitics, electrical,
+slack, corners, lvs, rtl, routing, drc, clocks, constrained, exceptions
+and sdc (antenna N/A). Frozen found 0 changes to the base layers, pins and
+outline of run signoff-1.3's final DEF. Setup at SS stayed +59.1 ps and
+hold +3.1 ps, wire length 229,809 um.
+
+Power and ir ended in error, and the verdict is therefore SIGNOFF FAIL::
+
+    ERROR power        0 of 1 items passed
+    ERROR ir           0 of 1 items passed
+    the workload test=workload fails on the final netlist: BENCH FAIL 6 errors,
+    after: ERROR at 59.637 ns: link start near cycle 46: 0 consistent block
+    starts for lane counts '{'h4}
+
+Both take their activity from the locked bench's workload run on the
+final netlist, and the bench describes the released function: it expects
+the sync header mark on the first block after reset, which the trial
+change takes away. The failure is the bench seeing the changed function
+on the changed layout, as intended, and not a fault of the layout; the
+power and drop of the changed layout were therefore not measured. The
+drop of a layout whose only change is 94 um of wire on 34 nets was not
+estimated otherwise.
+
+Not run, and why
+================
+
+- design, bench, coverage, mutants, gatesim: the locked bench describes
+  the released function, and the trial change alters it (the bench fails
+  on it, as power and ir show). The bench is not changed for a trial.
+- power, ir: run, but the workload is that bench (above).
+- rebuilt, faults, record, goals, levels: they judge the release's own
+  hand-off, fault cases, recorded figures and bench goals, not a trial
+  change; levels has no hardened block to judge.
+- The scan-shift run: the used spare flip-flops stay out of the chains,
+  and the chains are those of the release (the scan trace passed on the
+  changed netlist of run signoff-1.3-first's build, 46 spares tied out).
+
+Verdict
+=======
+
+The rehearsal passed sign-off's frozen check with the base layers, pins
+and outline kept, on the first attempt and again on the release build,
+and the changed layout is proved equal to the changed RTL. No second or
+third attempt was needed. The power and drop of the changed layout stay
+unmeasured for the reason above.
