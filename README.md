@@ -323,8 +323,8 @@ the early sign-off run on the placed DEF, the floorplan check and the
 four-state runs and the pin check against release 1.0, each own check with
 a fault case that it must reject. The pins are placed from the released
 list (doc/pins.txt), and the pin check holds the placed design to it. A
-clean clone of commit 8ccd4d4 passed it in 6 min 0 s on this machine,
-with an empty HOME. Commit 6471f53 had taken 23 min 12 s, most of it in
+clean clone of commit 316d1d2, the layout of release 1.3 with its spare
+cells, passed it in 5 min 49 s on this machine, with an empty HOME. Commit 6471f53 had taken 23 min 12 s, most of it in
 compiling the testbench for coverage, until the testbench ran each test
 in a process of its own (run bench-split).
 
