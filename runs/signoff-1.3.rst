@@ -10,7 +10,7 @@ signoff-1.3
 Release 1.3 is the layout of run sp1 (record spare-cells): release 1.2's
 RTL and netlist with 46 spare cell clusters, and the hand-off views
 committed in handoff/. It was signed off from clean clones, each with
-build/ empty, ../shared beside it and no pending row. This record holds
+build/ empty and no pending row. This record holds
 three runs: signoff-1.3-first and its ``--release`` run on commit
 a1dd2d5, and signoff-1.3 and release-1.3 on commit ac2a47c, which mends
 the two project checks that failed in the first.
