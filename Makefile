@@ -245,6 +245,8 @@ signoff:
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) compare-lef-faults || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) census || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) census-faults || status=1; \
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) power-breakdown || status=1; \
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) power-breakdown-faults || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) hold-floor || status=1; \
 	exit $$status
 

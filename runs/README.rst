@@ -325,3 +325,12 @@ area in um2.
      - 0
      - 5,013
      - `eco-rehearsal <eco-rehearsal.rst>`_
+   * - power-1.3
+     - power breakdown of run signoff-1.3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `power-1.3 <power-1.3.rst>`_

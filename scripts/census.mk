@@ -99,3 +99,21 @@ hold-floor:
 	  --missing $(HOLD_FLOOR_DIR)/missing.tsv --removable $(HOLD_FLOOR_DIR)/removable_hold_buffers.txt \
 	  > $(HOLD_FLOOR_DIR)/hold_floor.rpt || { cat $(HOLD_FLOOR_DIR)/hold_floor.rpt; exit 1; }
 	cat $(HOLD_FLOOR_DIR)/hold_floor.rpt
+
+# ----------------------------------------------------------------------
+# Power breakdown
+# ----------------------------------------------------------------------
+
+# Sign-off's workload power by part, census class, macro clock pin and
+# clock domain; it needs the census classes of the same layout
+POWER_LIMITS := $(PROJECT_DIR)/signoff/dptx.limits.toml
+.PHONY: power-breakdown power-breakdown-faults
+power-breakdown:
+	test -s $(CENSUS_OUT)/census/classes.tsv || { echo "run make census first"; exit 1; }
+	python3 $(PROJECT_DIR)/scripts/power_breakdown.py --signoff $(CENSUS_SIGNOFF) \
+	  --classes $(CENSUS_OUT)/census/classes.tsv --limits $(POWER_LIMITS) > $(CENSUS_OUT)/power_breakdown.rpt; \
+	  status=$$?; cat $(CENSUS_OUT)/power_breakdown.rpt; exit $$status
+
+power-breakdown-faults:
+	bash $(PROJECT_DIR)/tests/cases/power_breakdown_faults.sh $(CENSUS_SIGNOFF) \
+	  $(CENSUS_OUT)/census/classes.tsv $(POWER_LIMITS)
