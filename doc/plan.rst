@@ -425,7 +425,8 @@ packet FIFO holds 64 words of 8 bytes in one 64x64 macro. The write side
 registers each accepted word and writes it to the macro on the next
 disp_clk edge. The pointers cross in Gray code through two-flop
 synchronizers. The read side is clocked by the source's regional gate, so it
-reads the macro only on advance edges.
+reads the macro only on advance edges. Each macro clock passes a gate that
+opens only on an edge with an access (section 5.6).
 
 Each reader keeps three words ahead of its pointer, so a stream that owns
 every slot of an advance (16 bytes) is never short while its FIFO holds
@@ -570,9 +571,10 @@ The regional gates are listed below with their enables.
 =================================  ==========================  ================================
 Gate                               Enable                      Contents
 =================================  ==========================  ================================
-u_gate_stream0 to 3                advance                     stream reader, read clock of
-                                                               its two macros
-u_gate_packet                      advance                     packet reader, packet macro read
+u_gate_stream0 to 3                advance                     stream reader, read gate of its
+                                                               two macros
+u_gate_packet                      advance                     packet reader, read gate of the
+                                                               packet macro
 u_gate_alloc                       advance                     allocator, active configuration
 u_gate_xbar_north, _south, _merge  advance                     crossbar stages
 u_gate_rs                          advance                     both RS encoders
@@ -597,24 +599,30 @@ copy stands among its own flip-flops. The inferred gates' clock pins are
 sinks of the regional tree, and flip-flops directly on that tree are
 delayed by the balance to match the gate delay.
 
-The ls_clk budget at SS is given below, against the limit of 350 ps at
-every flip-flop and macro clock pin.
+The macros' read clocks pass one more gate below the regional one
+(section 5.6). The ls_clk budget at SS is given below, against the limit of
+350 ps at every flip-flop and macro clock pin.
 
-===========================================  =========
-Stage                                        Delay (ps)
-===========================================  =========
-trunk, from the port to a tap output         100
-balance delay ahead of a regional gate       60
-regional gate (ICGx4)                        30
+===========================================  ==========  ===========
+Stage                                        Flip-flop   Macro clock
+                                             (ps)        pin (ps)
+===========================================  ==========  ===========
+trunk, from the port to a tap output         100         100
+balance delay ahead of a regional gate       60          60
+regional gate (ICGx4)                        30          30
 regional tree, two buffer levels             75
+wire from the regional gate to a macro gate              25
 inferred gate (ICGx8DC) and its leaf wire    40
-total                                        305
-===========================================  =========
+macro gate (ICGx4) and its leaf wire                     40
+total                                        305         255
+===========================================  ==========  ===========
 
 Skew is budgeted as 15 ps between taps, 35 ps inside a region and a 30 ps
-lead for the SRAM clock pins, 80 ps in all, at SS and at FF. The balance
-works on global routes, so the extracted spread inside a region can exceed
-its 35 ps window by the difference between the two estimates.
+lead for the SRAM clock pins, 80 ps in all, at SS and at FF. The lead comes
+from hanging each macro gate on the top of its regional tree, and the
+balance delays the macro pins behind it to within the region's window. The
+balance works on global routes, so the extracted spread inside a region can
+exceed its 35 ps window by the difference between the two estimates.
 
 5.4 Power
 ---------
@@ -725,6 +733,52 @@ do-not-touch, so that no repair sizes, buffers or removes them and no
 hold pad lands on them. The scan stitch skips the ``spare_`` prefix, and the
 clock scripts see no spare flip-flop, as none is on a clock net. The
 spare cells and their ties form a class of their own in the cell census.
+
+5.6 Macro clock gates
+---------------------
+
+The macros' Liberty views charge the same energy on every edge of a clock
+pin, whatever its enable. Ungated, the nine write clocks ran on every
+disp_clk edge and the read clocks on every advance, and the macros' own
+power was 35.30 mW of the 89.97 mW of the sign-off workload (run
+signoff-1.3, record power-1.3), against at most one read and one write for
+each word of payload. Each macro clock therefore passes a clock gate that
+opens only on an edge that accesses the macro. The gates are listed below.
+
+=================================  ==========  ================  =======================
+Gate                               Clock       Enable            Macros
+=================================  ==========  ================  =======================
+u_stream_fifo0 to 3, u_write_gate  disp_clk    ``staged_valid``  u_ram_low, u_ram_high
+u_packet_fifo, u_write_gate        disp_clk    ``staged_valid``  u_ram
+u_stream_fifo0 to 3, u_read_gate   clk_stream  ``pop``           u_ram_low, u_ram_high
+u_packet_fifo, u_read_gate         clk_packet  ``pop``           u_ram
+=================================  ==========  ================  =======================
+
+Each gate is an instance of ``clock_gate`` in the FIFO, like the regional
+gates, and its test enable is scan_en, so it is open in shift mode. A read
+gate takes the output of its source's regional gate, so it can open only on
+an advance edge.
+
+Enables. Each enable is the macro's own enable pin, a flip-flop of the
+gate's clock set one edge ahead: ``staged_valid`` is set on the edge that
+accepts a word, which the macro writes on the next edge, and ``pop`` is
+decided by the reader one advance edge ahead of the read (section 4.5). The
+enable thus has the whole period less the gate's setup, and no reader
+decision moves earlier. The macros keep ``wen_in`` and ``ren_in`` tied to
+the same enables, so every edge that passes a gate does what it did
+ungated, and an edge without an access never reaches the macro. The read
+data stays as it was on edges without a read, as it did ungated, so the
+bench and the gate-level simulation see the same words.
+
+Clocking. Each gate stands at its macros' clock pins and drives them with
+no tree, like an inferred gate. A read gate's clock pin hangs on the top of
+its regional tree, the regional gate's output, and a write gate's on the
+disp_clk port net ahead of the tree, so that the macro pins lead the
+flip-flops that write their inputs, which covers most of the macros' 50 ps
+hold requirement. The ls_clk balance then brings the macro pins to within
+the region's window of the latest sink. The ls_clk insertion to every macro
+pin must stay within 350 ps and the skew within 80 ps, at SS and at FF, and
+hold at the macro pins must be met in both modes.
 
 6 Scan
 ======
