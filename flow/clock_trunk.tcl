@@ -257,6 +257,49 @@ foreach iterm $loads {
 }
 
 # ----------------------------------------------------------------------
+# Macro clock gates
+# ----------------------------------------------------------------------
+
+# Each gate stands among its macros' clock pins, out of the macros' halo,
+# and leaves the tree nets, so that the builder does not balance it like
+# a register. The stage after the tree hangs it on the top of its tree,
+# which gives the macro pins their lead on the registers.
+namespace eval clock_trunk {
+  variable macro_gates {}
+}
+set halo [plan::to_dbu 3.0]
+foreach inst [$block getInsts] {
+  if {![regexp {\.u_(read|write)_gate\.} [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pins [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isBlock]} continue
+    set iterm
+  }]
+  if {[llength $pins] == 0} {
+    utl::error FLW 955 "Macro clock gate [$inst getName] drives no macro."
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $pins {
+    set box [$iterm getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set x [expr {$sum_x / [llength $pins]}]
+  set y [expr {$sum_y / [llength $pins]}]
+  if {[llength $pins] == 1} {
+    set macro [[[lindex $pins 0] getInst] getBBox]
+    set x [expr {abs($x - [$macro xMax]) < abs($x - [$macro xMin]) ? [$macro xMax] + $halo : [$macro xMin] - $halo}]
+  }
+  clock_trunk::move $inst $x $y
+  set clock [[$inst findITerm CLK] getNet]
+  dict set clock_trunk::macro_gates [$inst getName] [$clock getName]
+  [$inst findITerm CLK] disconnect
+}
+utl::report "Clock trunk: [dict size $clock_trunk::macro_gates] macro clock gates"
+
+# ----------------------------------------------------------------------
 # Inferred gates
 # ----------------------------------------------------------------------
 
@@ -301,7 +344,8 @@ proc clock_trunk::place_at_sinks {inst pins} {
 set clones 0
 set inferred 0
 foreach inst [$block getInsts] {
-  if {[regexp {^u_gate_\w+\.} [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} {
+  if {[regexp {^u_gate_\w+\.} [$inst getName]] || [dict exists $clock_trunk::macro_gates [$inst getName]]
+      || ![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
   if {![string match ICGx8DC* [[$inst getMaster] getName]]} {

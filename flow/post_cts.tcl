@@ -12,6 +12,18 @@ set ::clock_tree_built 1
 set ::env(SCAN_EN_FREE) 0
 read_sdc $::env(FLOW_SDC_FILE)
 
+# Macro clock gates back on the top of their trees: a read gate on its
+# regional gate's output, a write gate on the disp_clk port net
+set block [ord::get_db_block]
+dict for {name clock} $clock_trunk::macro_gates {
+  set net [$block findNet $clock]
+  if {$net eq "NULL"} {
+    utl::error FLW 956 "Clock net $clock of macro gate $name is gone after the tree."
+  }
+  [[$block findInst $name] findITerm CLK] connect $net
+}
+utl::report "Post CTS: [dict size $clock_trunk::macro_gates] macro clock gates on the top of their trees"
+
 estimate_parasitics -placement
 
 # Placement estimates leave out the detours of the long leaf wires, so

@@ -11,6 +11,7 @@ module packet_fifo (
   input  logic [63:0]  data,
   input  logic         read_clk,
   input  logic         free_clk,
+  input  logic         test_enable,
   input  logic         datapath_reset,
   output logic         source_reset,
   input  logic         pop,
@@ -146,12 +147,31 @@ module packet_fifo (
   // Macros
   // ======================================================================
 
+  // Each macro clock is gated by the macro's own enable, a flip-flop set
+  // one edge ahead, so that the macros see an edge only with an access.
+  logic ram_write_clk;
+  logic ram_read_clk;
+
+  clock_gate u_write_gate (
+    .clk         (write_clk),
+    .enable      (staged_valid),
+    .test_enable (test_enable),
+    .gated_clk   (ram_write_clk)
+  );
+
+  clock_gate u_read_gate (
+    .clk         (read_clk),
+    .enable      (pop),
+    .test_enable (test_enable),
+    .gated_clk   (ram_read_clk)
+  );
+
   fifo_ram_64x64 u_ram (
-    .write_clk     (write_clk),
+    .write_clk     (ram_write_clk),
     .write_enable  (staged_valid),
     .write_address (write_pointer[ADDRESS_BITS-1:0]),
     .write_data    (staged_data),
-    .read_clk      (read_clk),
+    .read_clk      (ram_read_clk),
     .read_enable   (pop),
     .read_address  (read_pointer[ADDRESS_BITS-1:0]),
     .read_data     (read_data)

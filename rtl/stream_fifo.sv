@@ -11,6 +11,7 @@ module stream_fifo (
   input  logic [127:0] data,
   input  logic         read_clk,
   input  logic         free_clk,
+  input  logic         test_enable,
   input  logic         datapath_reset,
   output logic         source_reset,
   input  logic         pop,
@@ -146,23 +147,42 @@ module stream_fifo (
   // Macros
   // ======================================================================
 
+  // Each macro clock is gated by the macro's own enable, a flip-flop set
+  // one edge ahead, so that the macros see an edge only with an access.
+  logic ram_write_clk;
+  logic ram_read_clk;
+
+  clock_gate u_write_gate (
+    .clk         (write_clk),
+    .enable      (staged_valid),
+    .test_enable (test_enable),
+    .gated_clk   (ram_write_clk)
+  );
+
+  clock_gate u_read_gate (
+    .clk         (read_clk),
+    .enable      (pop),
+    .test_enable (test_enable),
+    .gated_clk   (ram_read_clk)
+  );
+
   fifo_ram_128x64 u_ram_low (
-    .write_clk     (write_clk),
+    .write_clk     (ram_write_clk),
     .write_enable  (staged_valid),
     .write_address (write_pointer[ADDRESS_BITS-1:0]),
     .write_data    (staged_data[63:0]),
-    .read_clk      (read_clk),
+    .read_clk      (ram_read_clk),
     .read_enable   (pop),
     .read_address  (read_pointer[ADDRESS_BITS-1:0]),
     .read_data     (read_data[63:0])
   );
 
   fifo_ram_128x64 u_ram_high (
-    .write_clk     (write_clk),
+    .write_clk     (ram_write_clk),
     .write_enable  (staged_valid),
     .write_address (write_pointer[ADDRESS_BITS-1:0]),
     .write_data    (staged_data[127:64]),
-    .read_clk      (read_clk),
+    .read_clk      (ram_read_clk),
     .read_enable   (pop),
     .read_address  (read_pointer[ADDRESS_BITS-1:0]),
     .read_data     (read_data[127:64])

@@ -309,6 +309,8 @@ def classify(netlist, name, master, first, logs, synchronizers, reset_sources):
     if master.startswith("ICG"):
         if re.match(r"^u_gate_\w+\.", name):
             return "clock", "regional clock gates", "clock gates", "placed by the trunk script"
+        if re.match(r"^u_(stream|packet)_fifo\d*\.u_(read|write)_gate\.", name):
+            return "clock", "macro clock gates", "clock gates", "at the macros' clock pins"
         if re.match(r"^(clockgate\$|clock_gate_clone_)", name):
             return "clock", "inferred clock gates", "clock gates", "synthesis, clones from the trunk script"
         return None

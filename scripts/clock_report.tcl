@@ -202,6 +202,42 @@ foreach gate [lsort [dict keys $branches]] {
   set late  [expr {max($late, $high)}]
 }
 line ""
+
+# Macro clock pins against the registers of their clock
+proc pin_range {pins} {
+  set low   1e9
+  set high -1e9
+  foreach name $pins {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    set low  [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+  }
+  return [list [llength $pins] $low $high]
+}
+
+line [format "%-20s %6s %10s %10s" "macro pins" pins min_ps max_ps]
+foreach port {ls_clk disp_clk} {
+  set macro_pins {}
+  set register_pins {}
+  foreach name [sinks_below [[$block findBTerm $port] getNet]] {
+    set inst [$block findInst [lindex [split $name /] 0]]
+    if {[[$inst getMaster] isBlock]} {
+      lappend macro_pins $name
+    } else {
+      lappend register_pins $name
+    }
+  }
+  if {[llength $macro_pins] == 0 || [llength $register_pins] == 0} {
+    verdict macro_pins_$port 0 "no macro or register clock pins below $port"
+    continue
+  }
+  lassign [pin_range $macro_pins] count low high
+  line [format "%-20s %6d %10.1f %10.1f" "$port macros" $count $low $high]
+  lassign [pin_range $register_pins] count low high
+  line [format "%-20s %6d %10.1f %10.1f" "$port registers" $count $low $high]
+}
+line ""
+
 if {[llength $missing]} {
   verdict timed_sinks 0 "[llength $missing] sink pins without a clock arrival: [lrange $missing 0 4]"
 }

@@ -227,3 +227,11 @@ command = "make views-compare"
 says    = "FAIL ss func"
 needs   = ["build/flow/results/asap7/dptx/base/6_final.odb", "build/views/dptx_ss.spef", "build/views/dptx_ff.spef",
            "build/views/dptx_ss_func.lib", "build/views/dptx_ff_func.lib", "build/views/dptx.v"]
+
+# The macro clock gates must pass every access: with one write dropped
+# from the stream FIFOs' write gate, the bench must fail.
+
+[[fault]]
+name  = "macro_write_gate_drops_one_write"
+patch = "tests/cases/macro_write_gate_fault.patch"
+fails = "bench"
