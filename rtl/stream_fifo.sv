@@ -135,10 +135,8 @@ module stream_fifo (
     end
   end
 
-  // Loaded whenever ready, so that valid drives no wide enable. A word
-  // not taken is never written, since staged_valid stays low.
   always_ff @(posedge write_clk) begin
-    if (ready) begin
+    if (accept) begin
       staged_data <= data;
     end
   end
