@@ -690,14 +690,15 @@ one more place, which the scan-shift simulation counts from the chain
 list.
 
 Size and count. A cluster is one set, nine spare cells and its tie cell,
-about 2 um across. There are 46 clusters: 414 spare cells and 46 tie
-cells, 460 in all, 1.6% of the 28,491 logic and flip-flop cells of
-release 1.2's global placement.
+about 2 um across. From release 1.4 there are 56 clusters: 504 spare
+cells and 56 tie cells, 560 in all, 2.0% of the 27,991 logic and
+flip-flop cells of the reference placement below.
 
 Sites. The sites follow the logic's density. scripts/spare_plan.py reads
-a placed layout (release 1.2's global placement, run signoff-1.2) and
+a placed layout, from release 1.4 the global placement of run g14a (the
+macro clock gates' first layout, with release 1.3's spares left out), and
 takes as the next site, on a grid of 0.5 um, the point that brings the
-most cells not yet served within 12 um of a site, until every cell is
+most cells not yet served within 11.5 um of a site, until every cell is
 served; a site whose cells all lie within reach of the others is then
 dropped. Dense regions thus get their sites first and closest together,
 and regions without logic (the north-east and south-east corners) get
@@ -710,10 +711,14 @@ from release to release unless the plan changes, so that the spare
 layout of each release is the same. Each cell of a cluster takes the
 free, site-aligned place nearest its site, within twelve rows.
 
-Reach. The aim is that no cell outside the macros is more than 15 um from
-the nearest spare cluster (12 um to its site and about 2 um across the
-cluster). The reach of each release is measured on its routed layout by
-unit, with the mix found within the distance, and stated in its record.
+Reach. The aim is that a whole set of the mix lies within 15 um of every
+cell outside the macros. A set spreads up to about 3.5 um from its site
+in crowded rows, and the logic moves by up to a micrometre when the sites
+change, so the cover takes 11.5 um. Release 1.3's sites, planned at 12 um
+on release 1.2's placement, left a whole set 15.30 um from some stream
+reader cells (run signoff-1.3). The reach of each release is measured on
+its routed layout by unit, with the mix found within the distance, and
+stated in its record.
 
 Ties. One TIELOx1 in each cluster ties all 22 inputs of its cluster,
 the spare flip-flop's clock, data, scan enable and scan input included.

@@ -5,21 +5,20 @@
 # ======================================================================
 """Writes the cluster sites that flow/spare_cells.tcl reads.
 
-The sites follow the logic: a weighted k-means over the placed logic and
-flip-flop cells of a reference layout (every cell but taps, fill, decap
-and macros) puts the clusters where the cells are, so that dense regions
-get more of them. Clusters are then added at the cell farthest from any
-site until every cell lies within --reach of one. A site that falls on a
-macro or its halo moves to the nearest point clear of it; a site near
-the core edge moves inside by --edge.
+The sites follow the logic of a reference layout (every placed cell but
+taps, fill, decap, macros and earlier spare cells). A greedy cover on a
+0.5 um grid takes as the next site the point that brings the most cells
+not yet served within --reach of a site, until every cell is served, and
+a site whose cells the others also reach is then dropped. Sites keep
+--halo from every macro and --edge from the die edge.
 
     spare_plan.py --def LAYOUT.def --macro-lef A.lef [B.lef ...]
-                  --clusters 29 --reach 12 --out flow/spare_sites.txt
+                  --cells-per-set 100000 --reach 11.5 --source RUN
+                  --out flow/spare_sites.txt
 
 The reference run is named in the output's header with --source. The
 output is a generated file: it is committed, and this script is its
-generator. The run is deterministic: the first sites are the cells that
-k-means++ picks with a fixed seed.
+generator. The run is deterministic.
 """
 
 import argparse
@@ -74,7 +73,7 @@ def read_def(path, macro_sizes):
                     if found.group(4) in ("E", "W", "FE", "FW"):
                         w, h = h, w
                     macros.append((x, y, x + w, y + h))
-                elif not SKIP.match(master):
+                elif not SKIP.match(master) and not words[1].startswith("spare_"):
                     cells.append((x, y))
     if die is None or not cells:
         sys.exit("spare_plan: no die area or no placed cells in %s" % path)
