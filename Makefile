@@ -58,7 +58,7 @@ FLOW_LEFS      = $(call cached_setting,FLOW_LEFS,$(foreach name,TECH_LEF SC_LEF 
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: spare-reach spare-reach-faults check-pins check-pins-faults compare-lef compare-lef-faults synth place cts grt route eco final layout-image clock-report cell-report check-layout signoff flow-all check-constraints check-constraints-func check-constraints-shift check-floorplan check-floorplan-faults check-constraints-faults check-place-faults early equiv ci-flow clean-flow
+.PHONY: clock-report-faults spare-reach spare-reach-faults check-pins check-pins-faults compare-lef compare-lef-faults synth place cts grt route eco final layout-image clock-report cell-report check-layout signoff flow-all check-constraints check-constraints-func check-constraints-shift check-floorplan check-floorplan-faults check-constraints-faults check-place-faults early equiv ci-flow clean-flow
 
 synth: $(SYNTH_NETLIST)
 	@grep " cells$$" $(SYNTH_DIR)/cell_usage.rpt
@@ -209,6 +209,18 @@ clock-report:
 	  cat $(CHECK_DIR)/clock_report_$$corner.rpt 2>/dev/null || tail -5 $(CHECK_DIR)/clock_report_$$corner.log; \
 	done; exit $$status
 
+# The clock report must fail on the final layout with the macros' read
+# clock pins cut off
+clock-report-faults:
+	mkdir -p $(CHECK_DIR)/faults
+	awk -f $(PROJECT_DIR)/tests/cases/clock_report_faults.awk $(STAGE_DEF) > $(CHECK_DIR)/faults/clock_report.def
+	if env LEF_FILES="$(FLOW_LEFS)" LIB_FILES="$(SLOW_LIB_FILES)" CORNER=slow DEF_FILE=$(CHECK_DIR)/faults/clock_report.def \
+	     SDC_FILE=$(SDC_FUNC) REPORT_FILE=$(CHECK_DIR)/faults/clock_report_slow.rpt \
+	     openroad -exit -no_splash $(PROJECT_DIR)/scripts/clock_report.tcl > $(CHECK_DIR)/faults/clock_report.log 2>&1; then \
+	  echo "the clock report passed a layout without macro read clocks"; exit 1; fi
+	grep -h "^FAIL macro_pins_ls_clk" $(CHECK_DIR)/faults/clock_report_slow.rpt
+	@echo "the clock report failed on the layout without macro read clocks"
+
 # Placed instances of the final layout by class
 cell-report:
 	mkdir -p $(CHECK_DIR)
@@ -237,6 +249,7 @@ signoff:
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) check-pins PIN_DEF=$(RESULTS_DIR)/6_final.def || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) four-state || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) scan-shift || status=1; \
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) clock-report-faults || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) cell-report || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) ir-map || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) check-views-faults || status=1; \
