@@ -19,7 +19,7 @@ RULES = [
     ("clock buffers",       r"^(clkbuf_|clock_trunk_|clock_free_|clock_delay_)", r""),
     ("hold buffers",        r"^hold",                              r""),
     ("scan enable buffers", r"^scan_en_buffer",                    r""),
-    ("repair buffers",      r"^(input|output|rebuffer|split|wire|max_|load_slew|fanout)", r"^(BUF|INV|HB)"),
+    ("repair buffers",      r"^(input|output|rebuffer|split|wire|max_|load_slew|fanout)", r"^(BUF|INV|HB|CKINV)"),
     ("flip-flops",          r"",                                   r"^(SDF|DFF|DHL|DLL)"),
     ("logic",               r"",                                   r""),
 ]

@@ -29,7 +29,7 @@ STAGES = [
     ("6_final",               "6_report",              "final"),
 ]
 
-BUFFER_MASTER = r"^(BUF|HB|INV)"
+BUFFER_MASTER = r"^(BUF|HB|INV|CKINV)"
 FLOP_MASTER = r"^(SDF|DFF|DHL|DLL)"
 STOP_MASTER = r"^(SDF|DFF|DHL|DLL|ICG|fake|TIE)"
 

@@ -15,6 +15,9 @@ import tomllib
 
 TOLERANCE_MW = 0.1
 
+# Relative rounding of the activity file's six significant digits
+ROUNDING = 1e-5
+
 FIGURES = [
     "power_mw",
     "internal_power_mw",
@@ -670,12 +673,15 @@ class Breakdown:
                 if not 0.4 <= ratio <= 0.6:
                     self.fail(f"{name}.{address}: bit 1 toggles {ratio:.3f} times as often as bit 0, "
                               "so the address does not step by one per access")
+                # A gated pin has an edge for each access alone, so the two
+                # counts agree but for the activity file's rounding
+                if accesses > edges * (1 + ROUNDING):
+                    self.fail(f"{name}.{pin}: {accesses:.1f} accesses but {edges:.1f} edges per us")
+                accesses = min(accesses, edges)
                 idle = edges - accesses
                 pin_mw = transitions * (rise + fall) / 2 * 1e3
                 idle_mw = idle * 1e6 * (rise + fall) * 1e3
                 gated_mw = accesses * 1e6 * (rise + fall) * 1e3
-                if idle < 0:
-                    self.fail(f"{name}.{pin}: {accesses:.1f} accesses but {edges:.1f} edges per us")
                 clock = "+".join(sorted(clock_of.get((name, pin), []))) or "-"
                 rows.append([f"{name}.{pin}", clock, f"{edges:.1f}", f"{accesses:.1f}", f"{ratio:.3f}", f"{idle:.1f}",
                              f"{100 * accesses / edges:.1f}" if edges else "-",

@@ -50,9 +50,12 @@ run_case() {
   fi
 }
 
+cp "$copy/activity/activity.tcl" "$work/activity.tcl"
+
 restore() {
   cp "$work/instances.tsv" "$copy/power/instances.tsv"
   cp "$work/report.json" "$copy/report.json"
+  cp "$work/activity.tcl" "$copy/activity/activity.tcl"
 }
 
 # Unchanged copy
@@ -77,6 +80,18 @@ report["figures"]["clock_power_mw"] += 0.5
 json.dump(report, open(sys.argv[2], "w"), indent=1)
 PYTHON
 run_case clock_figure_changed "clock_power_mw"
+restore
+
+# The packet macro's read address toggling twice as often as its clock
+python3 - "$work/activity.tcl" "$copy/activity/activity.tcl" <<'PYTHON'
+import re, sys
+pin = r'"::so::activity\(u_packet_fifo\.u_ram\.u_macro\.'
+text = open(sys.argv[1]).read()
+clock = float(re.search(pin + r'rclk\)" \{(\S+) ', text).group(1))
+text = re.sub(r'(' + pin + r'raddr_in\\\[0\\\]\)" \{)\S+', lambda m: m.group(1) + "%g" % clock, text)
+open(sys.argv[2], "w").write(text)
+PYTHON
+run_case accesses_over_edges "u_packet_fifo.u_ram.u_macro.rclk: "
 restore
 
 exit $status
