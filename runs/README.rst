@@ -10,7 +10,7 @@ Runs
 Every run that decided something is listed below, failed ones too, with a
 record of its own. runs/signoff.csv holds the main figures of the last
 whole sign-off run, written by ``signoff run signoff/dptx.toml --record``
-inside ``make signoff`` in run signoff-1.3, against which the release run
+inside ``make signoff`` in run signoff-1.4, against which the release run
 on the same build held every figure within 2%. Slack is setup at SS in ns (ideal clocks before the tree),
 hold is the worst hold slack at FF, overflow is the global-route overflow
 (gcell edges over their adjusted capacity) and area is the standard-cell
@@ -334,3 +334,66 @@ area in um2.
      - n/a
      - n/a
      - `power-1.3 <power-1.3.rst>`_
+   * - g14a
+     - GDS, sign-off power, slack and clocks; macro clock gates
+     - +0.056
+     - 0
+     - +0.004 (shift)
+     - not recorded
+     - not run
+     - not recorded
+     - `power-1.4 <power-1.4.rst>`_
+   * - g14b
+     - GDS, sign-off power, drop, slack and clocks; new spare sites
+     - +0.064
+     - 0
+     - +0.004 (shift)
+     - not recorded
+     - not run
+     - 4,975
+     - `power-1.4 <power-1.4.rst>`_
+   * - signoff-1.4-first
+     - GDS, make signoff of 8cffad0
+     - +0.064
+     - 0
+     - +0.004 (shift)
+     - not recorded
+     - 0
+     - 4,975
+     - `signoff-1.4 <signoff-1.4.rst>`_
+   * - signoff-1.4
+     - GDS, make signoff of 890e6c4
+     - +0.064
+     - 0
+     - +0.004 (shift)
+     - not recorded
+     - 0
+     - 4,975
+     - `signoff-1.4 <signoff-1.4.rst>`_
+   * - release-1.4
+     - sign-off, --release
+     - +0.064
+     - 0
+     - +0.004 (shift)
+     - as signoff-1.4
+     - 0
+     - 4,975
+     - `signoff-1.4 <signoff-1.4.rst>`_
+   * - power-1.4
+     - power breakdown of run signoff-1.4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `power-1.4 <power-1.4.rst>`_
+   * - eco14
+     - metal-only ECO on the release 1.4 build, with sign-off
+     - +0.064
+     - 0
+     - +0.004
+     - n/a
+     - 0
+     - 4,975
+     - `eco-rehearsal <eco-rehearsal.rst>`_

@@ -1,6 +1,6 @@
 .. ======================================================================
 .. eco-rehearsal.rst
-.. Metal-only ECO rehearsed on the spare cells: runs sp1eco and eco13
+.. Metal-only ECO rehearsed on the spare cells: sp1eco, eco13, eco14
 .. ======================================================================
 
 =============
@@ -10,7 +10,8 @@ eco-rehearsal
 Release 1.3's spare cells are there so that a late fix can be made in the
 metal layers alone. This record rehearses such a fix once on the release
 candidate (run sp1eco, on run sp1) and once on the release build itself
-(run eco13, on run signoff-1.3's build), with ``make eco-metal`` and the
+(run eco13, on run signoff-1.3's build), and again on release 1.4's build
+(run eco14, on run signoff-1.4's build), with ``make eco-metal`` and the
 sign-off configuration signoff/dptx_eco.toml, whose [frozen] check keeps
 the base layers, the pins and the outline of the start.
 
@@ -172,13 +173,90 @@ power and drop of the changed layout were therefore not measured. The
 drop of a layout whose only change is 94 um of wire on 34 nets was not
 estimated otherwise.
 
+Run eco14: rehearsal on release 1.4
+===================================
+
+Release 1.4 has 56 spare clusters at new sites and every guard of the
+ECO script that a patch can trip now has a fault case (tools/README.rst,
+Guards of the metal-only ECO). In the clone of run signoff-1.4, after its
+``make signoff`` and ``--release`` runs, ``make eco-metal FLOW_VARIANT=eco14
+ECO_START=base`` took 1 min 16 s with the synthesis of the changed RTL
+(25,894 cells). It mapped the four gates and the flip-flop of each lane
+onto one cluster, sites 10, 13, 27 and 42 by the lanes, 0.3 to 5.3 um
+from the places each gate connects to. The same run on the work tree's
+build of the same layout (its final DEF has the MD5 of the clone's,
+a7137fbf...) gave a final DEF of the same MD5 (29c9adc5...).
+
+===========================================  =======================
+Figure                                       eco14
+===========================================  =======================
+spares used                                  20 (4 SDFHx1, 4 INVx1,
+                                             4 AOI22, 4 NOR2, 4 AO32)
+inputs connected, register pins moved        48, 4
+nets touched                                 35, 15 of them with wires
+                                             taken up and routed again
+wire length, before and after                227,426 / 227,516 um
+vias, before and after                       315,847 / 315,981
+antenna violations                           0
+instances as at the start                    76,191 of 76,191
+===========================================  =======================
+
+The script's own timing after extraction, against the start's ECO stage:
+
+=============  ===========================  ===========================
+Mode, corner   eco14 setup / hold (ps)      release setup / hold (ps)
+=============  ===========================  ===========================
+func, slow     +59.4 / +43.0                +59.4 / +43.0
+func, fast     +315.2 / +5.0                +315.2 / +5.0
+shift, slow    +908.7 / +36.1               +908.7 / +35.2
+shift, fast    +958.6 / +4.9                +958.7 / +4.9
+=============  ===========================  ===========================
+
+``make eco-metal-faults FLOW_VARIANT=eco14`` then ran its twelve cases in
+1 min 5 s, and each stopped with its own code and wrote no database::
+
+    eco_spares_exhausted.eco     FLW-0981  pass  stopped, no 6_1_fill.odb
+    eco_unknown_pin.eco          FLW-0982  pass  stopped, no 6_1_fill.odb
+    the ECO stopped with the expected error on all 12 fault cases
+
+Run eco14-signoff left power and ir out, since their workload is the
+locked bench, which fails on the changed function (run eco13-signoff)::
+
+    signoff run signoff/dptx_eco.toml -D variant=eco14 -D start=base \
+      -D design=build/flow/eco/eco14/design.json \
+      -D synth=build/flow/eco/eco14/synth/dptx.v \
+      --only lock,frozen,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions \
+      --out build/signoff/eco14
+
+It took 11 min 4 s, and every check it ran passed::
+
+    PASS  frozen       3 of 3 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    figures: synth_cells=25894 ... cell_area_um2=4975 wire_length_um=2.2752e+05 ... setup_slack_ns=0.06439 hold_slack_ns=0.003995
+    SIGNOFF PARTIAL dptx (not signed off): 21 passed; not applicable: antenna; not run: design, bench, coverage, mutants, gatesim, power, ir, rebuilt, levels, goals, faults, record
+
+The excerpt leaves out lock, placement, grid, size, structure, macros,
+crossings, parasitics, electrical, corners, routing, clocks, constrained,
+exceptions and sdc, which passed too. Frozen found 0 changes to the base
+layers, pins and outline of run signoff-1.4's final DEF. Equiv proved all
+6,098 registers' next states, 122 outputs and 1,312 macro inputs equal to
+the changed RTL's netlist, with scan_en = 0. Rtl proved 5,993 of 6,098
+next states against the changed RTL and found no difference in 64 random
+runs of 20,000 cycles. Setup at SS stayed +64.4 ps and hold +4.0 ps, as
+on the release.
+
 Not run, and why
 ================
 
 - design, bench, coverage, mutants, gatesim: the locked bench describes
   the released function, and the trial change alters it (the bench fails
   on it, as power and ir show). The bench is not changed for a trial.
-- power, ir: run, but the workload is that bench (above).
+- power, ir: run in eco13-signoff, where they failed on that bench
+  (above), and left out of eco14-signoff for the same reason.
 - rebuilt, faults, record, goals, levels: they judge the release's own
   hand-off, fault cases, recorded figures and bench goals, not a trial
   change; levels has no hardened block to judge.
@@ -190,7 +268,7 @@ Verdict
 =======
 
 The rehearsal passed sign-off's frozen check with the base layers, pins
-and outline kept, on the first attempt and again on the release build,
-and the changed layout is proved equal to the changed RTL. No second or
-third attempt was needed. The power and drop of the changed layout stay
-unmeasured for the reason above.
+and outline kept, on the first attempt and again on the release builds
+of 1.3 and 1.4, and the changed layout is proved equal to the changed
+RTL. No second or third attempt was needed. The power and drop of the
+changed layout stay unmeasured for the reason above.
