@@ -55,11 +55,12 @@ is a third of the core width rounded down to M7 tracks, and it lies over
 the macro columns and their channel, where the block needs the least
 vertical routing. The band is laid as an M7 routing blockage before the
 power grid, and no signal, clock or power shape of the block enters it. The
-layout checks of runs clock-closure, signoff-1.1, signoff-1.2 and signoff-1.3 found no block shape
-on M7, V6 or V7 inside the band, and the LEF abstract has no M7
-obstruction there. From release 1.2 on, the abstract obstructs every other
-layer the block uses over the whole die, and M8 and M9 along the grid's
-straps, so that it stays the same while the block's own wiring changes.
+layout checks of runs clock-closure, signoff-1.1, signoff-1.2, signoff-1.3
+and signoff-1.4 found no block shape on M7, V6 or V7 inside the band, and
+the LEF abstract has no M7 obstruction there. From release 1.2 on, the
+abstract obstructs every other layer the block uses over the whole die,
+and M8 and M9 along the grid's straps, so that it stays the same while the
+block's own wiring changes.
 ``make compare-lef LEF_REFERENCE=FILE`` holds a new abstract against an
 earlier one: the pins must be equal, and no area that the earlier one
 obstructs may be open.
@@ -81,6 +82,31 @@ reset may be pulsed alone for at least three reg_clk cycles, with the
 effects listed in the specification, section 3.3. The block needs no reset
 sequencing between the domains. The resets are timed as asynchronous
 inputs, as section 5.1 describes.
+
+From release 1.4 each macro clock passes a gate of its own, which opens
+only on an edge that accesses the macro (the specification, section 5.6).
+Each stream FIFO and the packet FIFO have a write gate on disp_clk,
+enabled by ``staged_valid``, and a read gate below the regional gate of
+their reader, enabled by ``pop``. These are ten ICGx4 cells,
+``u_stream_fifo0.u_write_gate`` to ``u_packet_fifo.u_read_gate``, and
+scan_en opens them in shift mode as it does every clock gate of the block.
+The write side of each FIFO also loads its staging register only on an
+accepted word. Both changes lie inside the block, so the top sees no change
+at the ports from them: the clock pins, the port registers and the budgets
+of section 3 are those of release 1.3. Each gate hangs on the top of its
+tree, so the macro clock pins lead the registers of their clock, and the
+write pins lead by the most, as their gates take disp_clk ahead of its
+tree. The table below gives the range of the latest clock arrival at each
+group of sinks, from the clock reports of run signoff-1.4.
+
+============================  =====  ==============  ==============
+Sinks                         Pins   SS (ps)         FF (ps)
+============================  =====  ==============  ==============
+ls_clk macro pins (read)      9      231.2 to 245.9  126.2 to 140.1
+ls_clk registers              4,864  231.9 to 257.8  136.5 to 156.3
+disp_clk macro pins (write)   9      191.0 to 224.1  113.9 to 127.6
+disp_clk registers            847    238.5 to 248.8  135.6 to 143.7
+============================  =====  ==============  ==============
 
 3 Timing
 ========
@@ -104,29 +130,31 @@ block's pin one mean insertion delay ahead of the clock at the top's
 registers, as section 5.2 describes for the views.
 
 The mean arrivals at the port registers, in ps, are given below. Sign-off's
-clock check measured them on the routed layout of release 1.3 (run
-signoff-1.3) with extracted parasitics, and held each port register within
-the skew that its port allows. The means of release 1.2 (run signoff-1.2)
-are given beside them, since a top balanced to release 1.2 must move its
+clock check measured them on the routed layout of release 1.4 (run
+signoff-1.4) with extracted parasitics, and held each port register within
+the skew that its port allows. The means of release 1.3 (run signoff-1.3)
+are given beside them, since a top balanced to release 1.3 must move its
 clocks by the difference.
 
 =========  ==============  =======  =======  =======  ============  =====================
-Clock      Port registers  SS mean  TT mean  FF mean  SS port skew  SS / FF mean of 1.2
+Clock      Port registers  SS mean  TT mean  FF mean  SS port skew  SS / FF mean of 1.3
 =========  ==============  =======  =======  =======  ============  =====================
-ls_clk     110             246.4    186.9    153.7    17.2          242.1 / 149.9
-disp_clk   628             252.3    188.5    152.3    7.2           231.0 / 142.2
-reg_clk    329             245.8    184.4    150.2    6.7           242.0 / 144.7
+ls_clk     110             231.8    173.4    140.8    10.1          246.4 / 153.7
+disp_clk   628             230.8    168.9    134.8    4.7           252.3 / 152.3
+reg_clk    329             243.2    181.8    147.1    4.7           245.8 / 150.2
 =========  ==============  =======  =======  =======  ============  =====================
 
 The disp_clk and reg_clk trees are delayed to the mean ls_clk insertion,
-and the three means lie within 6.5 ps of each other at SS and 3.5 ps at
-FF. Against release 1.2 the disp_clk mean came 21.3 ps later at SS and
-10.1 ps later at FF, the largest move of the three. The clock report of
-run signoff-1.3 takes the latest ls_clk arrival at each flip-flop and
-macro clock pin, late derate included. It runs from 237.2 ps to 271.2 ps
-at SS (u_gate_stream1 to u_gate_stream3) and from 144.2 ps to 168.3 ps at
-FF. Both corners meet the specification's 350 ps of insertion and 80 ps
-of skew, with 34.0 ps of skew at SS and 24.1 ps at FF.
+and the three means lie within 12.4 ps of each other at SS and 12.3 ps at
+FF. Against release 1.3 every mean came earlier. The disp_clk mean moved
+the most, 21.5 ps at SS and 17.5 ps at FF, the ls_clk mean 14.6 ps and
+12.9 ps, and the reg_clk mean 2.6 ps and 3.1 ps. The clock report of run
+signoff-1.4 takes the latest ls_clk arrival at each flip-flop and macro
+clock pin, late derate included. It runs from 231.2 ps to 257.8 ps at SS
+(a macro read pin of stream 1 to u_gate_alloc) and from 126.2 ps to
+156.3 ps at FF, with the same ends. Both corners meet the specification's
+350 ps of insertion and 80 ps of skew, with 26.7 ps of skew at SS and
+30.2 ps at FF.
 
 4 Power
 =======
@@ -166,13 +194,31 @@ rest of the block outside the band.
 
 The specification, section 5.4, defines the block's static drop as the drop
 from its M9 supply pins to the cells, with 5 mW for each macro added to the
-power of the workload, and holds it to 3% of the supply on each rail. Run
-signoff-1.3 analysed it at TT with every M9 strap of the net as an ideal
-source and the bench workload's power, 89.97 mW in all. The worst drop is
-1.91% of the 0.70 V supply on VDD (13.4 mV), at the rails of
-u_stream_fifo0.u_ram_high, and 1.61% on VSS (11.3 mV), at a clock leaf
-buffer in the channel between the macro columns. Release 1.2 had 1.91%
-and 1.65%, release 1.1 1.91% and 1.60%, release 1.0 2.89% and 2.49%.
+power of the workload, and holds it to 3% of the supply on each rail. The
+sign-off power of run signoff-1.4 over the bench workload at TT is split
+below by part.
+
+===============================================  ==========
+Part                                             Power (mW)
+===============================================  ==========
+assumed macro power, 5 mW for each of 9 macros   45.00
+the macros' own Liberty power                    4.70
+standard cells                                   8.99
+total                                            58.69
+===============================================  ==========
+
+Release 1.3 took 89.97 mW (run signoff-1.3), of which 35.30 mW was the
+macros' own power (the specification, section 5.6). Their views charge
+every edge of a clock pin, and from release 1.4 the macro clock pins see
+1,293.6 edges per microsecond of the workload, each with an access, which
+take 3.48 mW.
+
+Run signoff-1.4 analysed the drop at TT with every M9 strap of the net as
+an ideal source and the power above. The worst drop is 1.18% of the
+0.70 V supply on VDD (8.29 mV) and 0.98% on VSS (6.87 mV), both at the
+rails of u_stream_fifo0.u_ram_high. Release 1.3 had 1.91% and 1.61%,
+release 1.2 1.91% and 1.65%, release 1.1 1.91% and 1.60%, release 1.0
+2.89% and 2.49%.
 
 The drop peaks at the macros under the M7 band because they draw most of
 the current and no stack joins M8 to M6 inside the band. Their current
@@ -207,8 +253,9 @@ File in handoff/                          Contents
 ``dptx_ss_func.lib`` and five more        timing view of each corner (SS, TT, FF) and
                                           mode (func, shift)
 ``dptx_func.sdc``, ``dptx_shift.sdc``     port constraints of each mode for the top
-``clock_report_slow.rpt``, ``_fast``      ls_clk insertion and skew by regional gate at
-                                          SS (slow) and FF (fast)
+``clock_report_slow.rpt``, ``_fast``      ls_clk insertion and skew by regional gate,
+                                          and the macro clock pins against the
+                                          registers, at SS (slow) and FF (fast)
 ========================================  ===============================================
 
 The GDS holds the block's own shapes: its wiring, vias, pins and the
@@ -248,13 +295,14 @@ hold check and a bound of its own on the wires to the pins.
 In shift mode one clock stands on all three clock pins, and the writer
 relates every arc of the shift views to ls_clk. The top must therefore bring
 the scan clock to the three pins together, as the specification assumes in
-section 5.3. On the routed layout of release 1.3 (``make views-compare
-COMPARE_MODES="func shift"`` after run signoff-1.3) the hold checks of the
+section 5.3. On the routed layout of release 1.4 (``make views-compare
+COMPARE_MODES="func shift"`` after run signoff-1.4) the hold checks of the
 disp_clk and reg_clk ports (618 inputs) and the latest clock-to-output of
-their outputs (41) came out 48.1 to 48.7 ps above the block's own at SS and
-25.3 to 25.6 ps above at FF, which errs on the safe side. Release 1.2's
-layout had given 48.2 to 48.8 ps and 25.3 to 25.6 ps. The ls_clk ports and
-the setup and earliest figures agreed within 0.5 ps.
+their outputs (41) came out 48.2 to 48.7 ps above the block's own at SS and
+25.3 to 25.5 ps above at FF, which errs on the safe side. Release 1.3's
+layout had given 48.1 to 48.7 ps and 25.3 to 25.6 ps, release 1.2's 48.2
+to 48.8 ps and 25.3 to 25.6 ps. The ls_clk ports and the setup and
+earliest figures agreed within 0.5 ps.
 
 No port path of the block starts or ends at a register file macro, so no
 port arc rests on the macros' typical Liberty. Where the minimum periods of
@@ -295,14 +343,14 @@ its latest and earliest arrival. A figure fails when the two sides differ by
 more than 2 ps or when only one side has it. The setup figures of the resets
 are listed but not compared, for the reason given in section 5.1.
 
-The table below gives the worst differences of run signoff-1.3, view minus
+The table below gives the worst differences of run signoff-1.4, view minus
 block, in ps. The counts are the ports compared.
 
 ======  =============  ============  ===================  =====================
 Corner  Setup (631)    Hold (631)    Latest output (138)  Earliest output (138)
 ======  =============  ============  ===================  =====================
-SS      -0.04          0.00          +0.62                -0.55
-FF      -0.05          0.00          +0.30                -0.22
+SS      -0.06          -0.01         +0.60                -0.49
+FF      -0.04          0.00          +0.27                -0.20
 ======  =============  ============  ===================  =====================
 
 What remains is the view's interpolation over load and slew.
@@ -322,29 +370,33 @@ routed layout. It prints every PASS and FAIL line of both reports. A FAIL
 line fails ``make views``, once every view is written and checked. On the
 layout of run layout-base the slow report failed on an ls_clk insertion of
 398.6 ps against the specification's limit of 350 ps, and ``make views``
-failed with it. In run signoff-1.3 both reports passed, with an insertion
-of 271.2 ps at SS and 168.3 ps at FF; handoff/ holds them.
+failed with it. From release 1.4 the reports also list the macro clock
+pins of ls_clk and disp_clk against the registers of the same clock
+(section 2). In run signoff-1.4 both reports passed, with an insertion of
+257.8 ps at SS and 156.3 ps at FF, and handoff/ holds them.
 
 6 Scan
 ======
 
-All flip-flops of the block are scan flip-flops, 6,079 in release 1.3,
-stitched after placement into 16 chains from ``scan_in[i]`` to
-``scan_out[i]``. A chain holds the flip-flops of one clock only. The
-chains are stitched by location, so their order and lengths follow each
-release's placement, and the tester's patterns must be made for the
-release at hand. The table below gives the chains of release 1.3 (run
-signoff-1.3, flow report scan_chains.rpt); their lengths are those of
-release 1.2, their members follow the new placement. The 46 spare
-flip-flops are on no chain (section 7).
+All flip-flops of the block are scan flip-flops, 6,079 in release 1.4 as
+in release 1.3, stitched after placement into 16 chains from
+``scan_in[i]`` to ``scan_out[i]``. A chain holds the flip-flops of one
+clock only. The chains are stitched by location, so their order and
+lengths follow each release's placement, and the tester's patterns must be
+made for the release at hand. The table below gives the chains of release
+1.4 (run signoff-1.4, flow report scan_chains.rpt). The ls_clk and reg_clk
+chains have the lengths of release 1.3, while the disp_clk chains 13 and 14
+changed from 424 and 423 to 425 and 422 flip-flops, so that chain 13 now
+inverts and chain 14 does not. The 56 spare flip-flops are on no chain
+(section 7).
 
 =====================  ========  =====  ========
 Chains                 Clock     Flops  Inverted
 =====================  ========  =====  ========
 3, 9                   ls_clk    375    yes
 0 to 12 but 3 and 9    ls_clk    374    no
-13                     disp_clk  424    no
-14                     disp_clk  423    yes
+13                     disp_clk  425    yes
+14                     disp_clk  422    no
 15                     reg_clk   368    no
 =====================  ========  =====  ========
 
@@ -366,13 +418,18 @@ constant, and no change of it is timed.
 7 Spare cells and metal-only changes
 ====================================
 
-From release 1.3 on the block carries 460 spare cells in 46 clusters, by
-the rule of the specification, section 5.5: in each cluster a scan
-flip-flop, two inverters, a buffer, NAND2, NOR2, AOI22, AO32 and XOR2 of
-the RVT flavour, and the TIELO that ties all their inputs. They sit FIXED
-in the standard-cell rows west of the M7 band, in the channel under it and
-east of it, never on a macro. Every cell of the block has a spare within
-15 um; the release record gives the reach by unit.
+From release 1.3 on the block carries spare cells by the rule of the
+specification, section 5.5: in each cluster a scan flip-flop, two
+inverters, a buffer, NAND2, NOR2, AOI22, AO32 and XOR2 of the RVT flavour,
+and the TIELO that ties all their inputs. Release 1.4 has 56 clusters, 560
+cells in all (504 spares and 56 ties), against 46 clusters and 460 cells in
+release 1.3. Its sites were planned again with a cover of 11.5 um on the
+global placement of run g14a, an early layout of the release. They sit
+FIXED in the standard-cell rows west of the M7 band, in the channel under
+it and east of it, never on a macro. On the routed layout of run
+signoff-1.4 (``make spare-reach``) a whole set of the mix lies within
+12.48 um of every cell and the nearest spare within 11.72 um, against the
+specification's aim of 15 um. The release record gives the reach by unit.
 
 A late functional fix is made on them by ``make eco-metal``, from the
 routed database of the release and the changed RTL (flow/eco.mk,
@@ -382,20 +439,28 @@ valid; the wiring of the touched nets changes, and with it the timing
 views, which the top takes again with the changed release. A spare
 flip-flop that a fix uses joins the clock branch of the logic it serves
 and stays out of the scan chains unless the fix also stitches it, and
-the tester's patterns must then be made for the changed chains. Release
-1.3's rehearsal of such a change is in the record eco-rehearsal.
+the tester's patterns must then be made for the changed chains.
+
+Every guard of ``make eco-metal`` that a patch can trip has a fault case,
+twelve in all, and ``make eco-metal-faults`` passes only if each case stops
+the change with its own code and writes no database. The guards FLW-0976
+and FLW-0983 have no case, as no patch can reach them (Tools, section
+Guards of the metal-only ECO). Release 1.4's rehearsal of such a change is
+in the record eco-rehearsal.
 
 8 Open items
 ============
 
-The clean run of ``make signoff`` for release 1.3 (run signoff-1.3) met
+The clean run of ``make signoff`` for release 1.4 (run signoff-1.4) met
 every check of the layout in both modes and at all three corners, among
-them timing, IR drop, DRC and LVS, with a worst setup slack of +59.1 ps
-(func, SS) and a worst hold slack of +3.1 ps (func and shift, FF), and
-``make views`` and ``make handoff`` passed in it; sign-off found every
-file of handoff/ equal to the clean build's. Its ``--release`` run (run
-release-1.3) passed too, and no item of sign-off is open. Release 1.3 has
-the pins, outline, band, grid and macro places of release 1.2, and its
-abstract equals release 1.2's. Its scan chains and mean clock arrivals at
-the port registers differ from release 1.2, as sections 3 and 6 give: the
-disp_clk mean moved 21.3 ps later at SS.
+them timing, IR drop, DRC and LVS, with a worst setup slack of +64.4 ps
+(func, SS) and a worst hold slack of +4.0 ps (shift, FF, and +4.7 ps in
+func), and ``make views`` and ``make handoff`` passed in it. Sign-off found
+every file of handoff/ equal to the clean build's, and its ``--release``
+run (run release-1.4) passed too. Release 1.4 has the
+pins, outline, band, grid and macro places of release 1.3, and its
+abstract equals release 1.3's (``make compare-lef``). Its scan chains and
+mean clock arrivals at the port registers differ from release 1.3, as
+sections 3 and 6 give, and the disp_clk mean moved most, 21.5 ps earlier
+at SS. The macro clock gates change nothing at the ports (section 2). No
+item of sign-off is open.
