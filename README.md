@@ -10,19 +10,19 @@ gears its bytes down to one 20-bit PHY word per cycle on the east edge.
 
 <img src="doc/placement.png" width="300" alt="Placement of dptx by unit"> <img src="doc/layout.png" width="300" alt="Routed layout of dptx">
 
-The block of release 1.3 (run signoff-1.3, 103.1 x 152.6 um). On the left
+The block of release 1.4 (run signoff-1.4, 103.1 x 152.6 um). On the left
 the placement by unit, drawn by scripts/placement_image.tcl: the two macro
 columns under the grey M7 band with the stream readers in the channel
 between them, the register port and slot allocator west of the band, the
 crossbar, RS encoders and lanes to the east, and the ls_clk trunk in white;
-the picture does not mark the 46 spare cell clusters, whose sites
+the picture does not mark the 56 spare cell clusters, whose sites
 flow/spare_sites.txt lists. On the right the
 routed layout without the supply grid, drawn by scripts/layout_image.tcl.
 
 ## Targets and results
 
-Every measured figure below comes from run signoff-1.3: one `make signoff`
-from a clean checkout of commit ac2a47c, which rebuilt the block to GDS
+Every measured figure below comes from run signoff-1.4: one `make signoff`
+from a clean checkout of commit 890e6c4, which rebuilt the block to GDS
 with its ECO stage, wrote the views and the hand-off folder, and ran
 `signoff run signoff/dptx.toml --record` and the project's own checks
 (records in [runs/](runs/)). The SRAM views are typical only, so figures
@@ -30,155 +30,188 @@ on paths through the macros are estimates.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| ls_clk setup at SS, func | slack >= 0 at 1.0 GHz (release 1.3: >= +30 ps) | +59.1 ps, TNS 0 | sign-off slack | met |
-| Hold, every mode and corner | slack >= 0 | +3.1 ps (shift, FF) | sign-off slack | met |
-| Hold, func, FF | slack >= 0 | +3.1 ps | sign-off slack | met |
+| ls_clk setup at SS, func | slack >= 0 at 1.0 GHz (release 1.4: >= +30 ps) | +64.4 ps, TNS 0 | sign-off slack | met |
+| Hold, every mode and corner | slack >= 0 | +4.0 ps (shift, FF) | sign-off slack | met |
+| Hold, func, FF | slack >= 0 | +4.7 ps | sign-off slack | met |
+| Power, workload at TT | <= 70.0 mW (release 1.4) | 58.69 mW: 45.00 assumed for the macros, 4.70 the macros' own views, 8.99 standard cells | sign-off power, `make power-breakdown` | met |
 | Coded rate at UHBR20 | >= 77.57 Gb/s | 77.576 Gb/s | bench, `+test=workload` | met |
 | Grant-to-PHY latency | <= 24 cycles | 12 cycles | bench, every run | met |
-| ls_clk insertion, SS / FF | <= 350 ps | 271.2 / 168.3 ps | clock report | met |
-| ls_clk skew, SS / FF | <= 80 ps | 34.0 / 24.1 ps | clock report | met |
+| ls_clk insertion, SS / FF, flip-flops and macro pins | <= 350 ps | 257.8 / 156.3 ps | clock report | met |
+| ls_clk skew, SS / FF, flip-flops and macro pins | <= 80 ps | 26.7 / 30.2 ps | clock report | met |
 | ls_clk flops behind a regional gate | >= 85% | 94.2% | clock report | met |
+| Macro clock edges with an access | every edge | 1,293.6 of 1,293.6 per us (release 1.3: 1,293.6 of 12,669) | `make power-breakdown` | met |
 | SLVT cells | <= 25% | 0% | layout check | met |
-| Starting utilization | 48% | 48.09% with the spare cells | floorplan check | met |
+| Starting utilization | 48% | 47.91% | floorplan check | met |
 | Outline | die 103.140 x 152.550 um, height 1.5 x width | as frozen, 1.500 | floorplan check | met |
 | Die area goal | 15,733 to 15,735 um2 (locked) | 15,734.007 um2 | sign-off goals | met |
 | Pins | as released in 1.0, placed from the list | 786 pins, 802 shapes as in release 1.0 | pin check | met |
-| Abstract against release 1.2 | pins equal (`make compare-lef`) | equal but for the writer's stamp line | compare-lef, diff | met |
-| Static IR drop per rail | <= 3% (aim: 2.4%) | 1.91% (VDD), 1.61% (VSS) | sign-off ir | met |
-| Power, workload at TT | none | 89.97 mW | sign-off power | recorded |
+| Abstract against release 1.3 | pins equal (`make compare-lef`) | equal but for the writer's stamp line | compare-lef, diff | met |
+| Static IR drop per rail | <= 3% (aim: 2.4%) | 1.18% (VDD), 0.98% (VSS) | sign-off ir | met |
 | Routing layers | signals M2 to M7, power M8 and M9 | as limited | sign-off and layout check | met |
 | DRC, LVS | clean | 0 violations, clean | sign-off | met |
-| Cells (ceiling 100,000; estimate 50,000 placed) | <= 100,000 | 26,132 synthesized, 36,105 placed (460 of them spares) | synthesis, cell report | met, under the estimate |
-| Spare cells | about 400, about 1.5% of logic and flip-flops | 460 in 46 clusters, 1.6% | cell report | met |
-| Spare reach | <= 15 um from any cell outside the macros | 14.32 um to the nearest spare, 15.30 um to a whole set | `make spare-reach` | met for the nearest spare; a whole set misses by 0.30 um at a few stream reader cells |
+| Cells (ceiling 100,000; estimate 50,000 placed) | <= 100,000 | 25,633 synthesized, 35,572 placed (560 of them spares) | synthesis, cell report | met, under the estimate |
+| Spare cells | about 400, about 1.5% of logic and flip-flops | 560 in 56 clusters, 2.0% | cell report | met |
+| Spare reach | a whole set within 15 um of any cell outside the macros | 12.48 um to a whole set, 11.72 um to the nearest spare | `make spare-reach` | met |
 | Hand-off views rebuilt | equal to handoff/ | 13 of 13 | sign-off rebuilt | met |
-| Hand-off checks' faults | each caught | 3 of 3 | sign-off faults | met |
-| Metal-only ECO rehearsal | frozen base layers, pins, outline | passed, 0 changes; power and drop not measured (bench) | record eco-rehearsal | met |
+| Project faults caught | each caught | 4 of 4 (hand-off checks, a dropped macro write) | sign-off faults | met |
+| ECO guards seen to fail | every guard a patch can trip | 12 of 12 (FLW-0976, 0983 cannot be tripped) | `make eco-metal-faults` | met |
+| Metal-only ECO rehearsal on release 1.4 | frozen base layers, pins, outline | passed, 0 changes; power and drop not measured (bench) | record eco-rehearsal, run eco14-signoff | met |
 | Coverage, lines and branches | >= 90% | 100%, 100% | sign-off coverage | met |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off mutants | met |
 
 The specification's estimate of about 50,000 counts placed instances, so
 it compares with the cell report's "placed, without fill" figure, which
 takes in every logic cell, flop, clock cell, buffer, tap, tie and spare
-but no filler or decap. The block has 36,105 of them, 35,645 without the
+but no filler or decap. The block has 35,572 of them, 35,012 without the
 spares, below the estimate for two reasons. The plan gave every crossbar
 output byte 88 candidates, but only 19 at most are reachable in link order
 (design review, DR-17), and four slots per advance, the sizing parameter,
 is the only value at which one, two and four lanes all carry whole slots.
 The hold buffers, which had inflated the count to 50,542 (run layout-base,
 counted the same way), fell to 4,082 once their causes were removed (runs
-hold-cells, clock-closure and hold-margins), and to 3,769 in release 1.3.
+hold-cells, clock-closure and hold-margins), and to 3,659 in release 1.4.
 
-The cell report of run signoff-1.3 by class (`make cell-report`) is given
+The cell report of run signoff-1.4 by class (`make cell-report`) is given
 below.
 
 | Class | Instances |
 |---|---|
-| spare cells (46 clusters, their ties included) | 460 |
+| spare cells (56 clusters, their ties included) | 560 |
 | taps and end caps | 3,528 |
 | ties (one on each macro's write mask) | 9 |
 | macros | 9 |
-| clock gates (17 regional, 123 inferred, 81 clones of inferred gates) | 221 |
-| clock buffers (trunk, tree, balance) | 348 |
-| hold buffers | 3,769 |
-| scan enable buffers | 295 |
-| repair buffers (740 of them at the ports) | 1,570 |
+| clock gates (17 regional, 10 macro, 123 inferred, 76 clones of inferred gates) | 226 |
+| clock buffers (trunk, tree, balance) | 315 |
+| hold buffers | 3,659 |
+| scan enable buffers | 299 |
+| repair buffers (740 of them at the ports) | 1,516 |
 | flip-flops | 6,079 |
-| logic | 19,817 |
-| placed, without fill | 36,105 |
-| fill and decap | 40,144 |
+| logic | 19,372 |
+| placed, without fill | 35,572 |
+| fill and decap | 40,619 |
 
-### Release 1.3 against release 1.2
+### Release 1.4 against release 1.3
 
-Release 1.3 adds 460 spare cells in 46 clusters to the base layers, by the
-rule of the specification, section 5.5, and commits the hand-off views in
-handoff/ under sign-off's rebuilt check. Its RTL, netlist, pins, outline,
-band, grid and macro places are those of release 1.2 (the die area, row
-count, macro placements and special nets of the two final DEFs compare
-equal). The spare clusters are obstacles to the placer, so the placement,
-the tree and the repairs came out differently. The table below compares
-the two releases, each figure from the named run.
+Release 1.4 gates each macro clock on its accesses (specification,
+section 5.6), stages a FIFO write word only when it is accepted, and
+places the spare clusters again on this release's placement. Its pins,
+outline, band, grid and macro places are those of release 1.3, and its
+abstract equals release 1.3's. Record power-1.3 found the cause before
+the RTL was touched: of release 1.3's 89.97 mW, 34.08 mW was the macros'
+clock pins, whose views charge 1.345 pJ on every transition whatever the
+enables, and only 10.2% of their edges carried an access. The table
+below compares the two releases, each figure from the named run.
 
-| Figure | Release 1.2 (signoff-1.2) | Release 1.3 (signoff-1.3) |
+| Figure | Release 1.3 (signoff-1.3) | Release 1.4 (signoff-1.4) |
 |---|---|---|
-| placed cells without fill (cell report) | 35,488 | 36,105 (35,645 without spares) |
-| spare cells, their 46 ties included (census) | none | 460, 53.65 um2 |
-| logic, with cones rebuilt by setup repair (census) | 19,540 (387 rebuilt) | 19,785 (135 rebuilt) |
-| flip-flops | 6,079 | 6,079 |
-| clock gates, regional and inferred | 220 | 221 |
-| clock tree, trunk and balance buffers | 417 | 348 |
-| hold buffers (census) | 3,710 | 3,769 |
-| hold floor: endpoints short of hold plus 5 ps at FF without pads, their need | 3,372, 81.4 ns | 3,395, 79.7 ns |
-| hold pads certainly above that floor | 116 | 124 |
-| port buffers | 740 | 740 |
-| repair buffers for slew / setup / from timing-driven placement | 31 / 211 / 665 | 27 / 169 / 634 |
-| scan_en tree and scan port buffers | 329 | 327 |
-| ties, other than the spares' | 9 | 9 |
-| standard-cell area, census (sign-off) | 5,067.9 um2 (4,965.1) | 5,115.4 um2 (5,012.6) |
-| utilization: cells, taps and macros over the core (sign-off) | 51.54% | 51.86%, 51.49% without the spares |
-| leakage of the standard cells at TT / SS (census) | 9.3 / 101.8 uW | 8.6 / 94.7 uW |
-| leakage of the spare cells at TT / SS (census) | none | 0.05 / 0.60 uW |
-| workload power at TT, all / standard cells (sign-off, census) | 90.09 / 9.79 mW | 89.97 / 9.66 mW |
-| setup, func, SS / TT / FF | +78.0 / +261.6 / +321.2 ps | +59.1 / +285.5 / +334.1 ps |
-| hold, func, SS / TT / FF | +44.9 / +18.6 / +4.6 ps | +44.2 / +20.0 / +3.1 ps |
-| setup, shift, SS / TT / FF | +906.1 / +939.9 / +956.2 ps | +906.0 / +939.4 / +957.4 ps |
-| hold, shift, SS / TT / FF | +33.0 / +16.1 / +3.7 ps | +26.9 / +11.2 / +3.1 ps |
-| ls_clk insertion SS / FF (clock report) | 267.8 / 166.9 ps | 271.2 / 168.3 ps |
-| ls_clk skew SS / FF | 32.8 / 26.3 ps | 34.0 / 24.1 ps |
+| workload power at TT, sign-off power_mw | 89.97 mW | 58.69 mW |
+| assumed macro power (the specification's 5 mW a macro) | 45.00 mW | 45.00 mW |
+| macro_power_mw (assumed and the macros' own views) | 80.30 mW | 49.70 mW |
+| the macros' own views: clock pins / other pins and switching / leakage | 34.08 / 0.06 / 1.16 mW | 3.48 / 0.06 / 1.16 mW |
+| standard cells (census) | 9.66 mW | 8.99 mW |
+| clock_power_mw / sequential_power_mw / combinational_power_mw | 3.05 / 3.49 / 3.13 mW | 2.62 / 3.22 / 3.15 mW |
+| internal / switching / leakage_power_mw | 39.83 / 3.97 / 1.17 mW | 8.76 / 3.77 / 1.17 mW |
+| census: flip-flops / logic | 3.49 / 2.74 mW | 3.22 / 2.75 mW |
+| census: clock tree, balance and trunk buffers | 2.69 mW, 348 cells | 2.33 mW, 315 cells |
+| census: inferred / regional / macro clock gates | 0.30 / 0.06 / none mW | 0.20 / 0.07 / 0.02 mW |
+| census: hold / repair buffers | 0.07 / 0.32 mW | 0.08 / 0.32 mW |
+| standard cells by domain: ls_clk / disp_clk / reg_clk (power breakdown) | 8.19 / 1.30 / 0.13 mW | 8.08 / 0.75 / 0.12 mW |
+| macro clock edges per us, all 18 pins / with an access | 12,669.0 / 1,293.6 | 1,293.6 / 1,293.6 |
+| macro write clock edges per us, each stream macro / packet macro | 799.9 / 799.9 | 52.3 to 71.4 / 144.3 |
+| macro read clock edges per us, each stream macro / packet macro | 607.8 / 607.8 | 52.3 to 71.4 / 144.3 |
+| setup, func, SS / TT / FF | +59.1 / +285.5 / +334.1 ps | +64.4 / +279.8 / +326.4 ps |
+| hold, func, SS / TT / FF | +44.2 / +20.0 / +3.1 ps | +41.9 / +19.4 / +4.7 ps |
+| setup, shift, SS / TT / FF | +906.0 / +939.4 / +957.4 ps | +910.0 / +942.2 / +959.1 ps |
+| hold, shift, SS / TT / FF | +26.9 / +11.2 / +3.1 ps | +35.6 / +16.5 / +4.0 ps |
+| ls_clk insertion SS / FF (clock report, flip-flops and macro pins) | 271.2 / 168.3 ps | 257.8 / 156.3 ps |
+| ls_clk skew SS / FF | 34.0 / 24.1 ps | 26.7 / 30.2 ps |
+| ls_clk macro pins against the ls_clk registers, SS | among the sinks, not listed apart | 231.2 to 245.9 ps against 231.9 to 257.8 ps |
+| ls_clk macro pins against the ls_clk registers, FF | among the sinks, not listed apart | 126.2 to 140.1 ps against 136.5 to 156.3 ps |
+| disp_clk macro pins against the disp_clk registers, SS / FF | not listed | 191.0 to 224.1 against 238.5 to 248.8 ps / 113.9 to 127.6 against 135.6 to 143.7 ps |
+| mean arrival at the port registers, SS, ls_clk / disp_clk / reg_clk | 246.4 / 252.3 / 245.8 ps | 231.8 / 230.8 / 243.2 ps |
 | gated share of the ls_clk flops | 94.2% | 94.2% |
-| static drop VDD / VSS | 1.91% / 1.65% | 1.91% / 1.61% |
-| wire length (sign-off) | 229,075 um | 229,716 um |
-| abstract (`make compare-lef`) | fixed obstructions | equal to release 1.2's |
+| static drop VDD / VSS | 1.91% / 1.61% | 1.18% / 0.98% |
+| standard-cell area, census (sign-off) | 5,115.4 um2 (5,012.6) | 5,077.8 um2 (4,975.0) |
+| utilization: cells, taps and macros over the core (sign-off) | 51.86%, 51.49% without the spares | 51.60%, 51.16% without the spares |
+| placed cells without fill (cell report) | 36,105 | 35,572 |
+| hold buffers (census), of them at macro pins | 3,769, 645 | 3,659, 637 |
+| hold floor: endpoints short of hold plus 5 ps at FF without pads, their need | 3,395, 79.7 ns | 3,203, 77.5 ns |
+| hold pads certainly above that floor | 124 | 191 |
+| spare cells, clusters, reach to a whole set | 460, 46, 15.30 um | 560, 56, 12.48 um |
+| wire length (sign-off) | 229,716 um | 227,426 um |
 
-The worst setup path of release 1.3 at SS runs in the slot allocator from
-`remaining[13]` to `source_count[7]` (+59.1 ps, records spare-cells and
-signoff-1.3): 26 cells, five of them full adders of a carry chain, all on
-u_gate_alloc's branch. Release 1.2's worst path was the carry of the
-frame counter in the same unit (+78.0 ps). Both are arithmetic chains of
-the allocator; with the spare clusters as obstacles its placement came
-out otherwise, and this chain has 19 ps less than release 1.2's worst,
-still above the 30 ps that the release keeps.
+The saving of 31.28 mW falls into two parts:
 
-The standard cells' leakage fell by 0.8 uW at TT, as setup repair rebuilt
-135 cones in place of 387; the spare cells add 0.05 uW at TT and 0.60 uW
-at SS. The macros add 1,160 uW in both releases.
+- 30.60 mW comes from the macro views' clock-pin energy: 34.08 mW before,
+  3.48 mW after, since every macro clock edge now carries an access. The
+  views charge the same energy on every edge whatever the enables, so a
+  memory with its own enable-gated clock would have charged less before,
+  and this part of the saving is a figure of the model, not of a real
+  memory.
+- 0.68 mW comes from the block's own clock nets and cells. The clock tree
+  buffers took 0.36 mW less, having lost the 18 macro clock pins as
+  loads; the 576 staging flip-flops 0.26 mW less (0.357 to 0.095 mW),
+  now clocked only on an accepted word;
+  the inferred clock gates 0.11 mW less; the ten new macro clock gates
+  take 0.02 mW.
+
+The macros' leakage (1.16 mW) and the assumed 45 mW do not move with any
+design change. The target of 70.0 mW was met at the first attempt (runs
+g14a, 58.63 mW, and g14b, the release layout, 58.69 mW), so no second
+attempt was made.
+
+The worst setup path of release 1.4 at SS (+64.4 ps, record signoff-1.4)
+runs from the data-path reset register of advance control,
+`u_advance_control.datapath_reset`, to the slot allocator's packet rank
+`p_rank[2]`: the reset fans out through three buffer and inverter levels
+of 28 to 41 loads into the rank logic, whose carry and compare chain (an
+OR5, AO32, XOR and XNOR gates, 23 cells in all with the fan-out) follows. Its launch register hangs
+on the free-running north-west branch, 32.8 ps later than the allocator
+register that captures it. Release 1.3's worst path was the allocator's
+`remaining[13]` to `source_count[7]` carry (+59.1 ps). Both are chains of
+the allocator, above the 30 ps that the release keeps.
 
 ### Spare cells
 
-The rule is the specification's, section 5.5. Each of the 46 clusters
+The rule is the specification's, section 5.5. Each of the 56 clusters
 holds one set of nine spare cells of the kinds that the design's own logic
 uses most, all RVT: the scan flip-flop SDFHx1 (every register of the
 design is one), two INVx1, BUFx2, NAND2x1, NOR2x1, AOI22x1, AO32x1 (the
 design's most used gate) and XOR2x2, and a TIELOx1 that ties all 22
 inputs of the cluster, the flip-flop's clock, data, scan enable and scan
 input included. The spare flip-flops stay out of the scan chains and off
-every clock tree, so they do not count in the gated share.
-scripts/spare_plan.py chose the sites from release 1.2's global placement,
-each in turn where the most cells not yet served lie within 12 um, so that
-they follow the logic's density west of, under and east of the M7 band
-and none lies on a macro or within 3 um of one. flow/spare_cells.tcl
+every clock tree, so they do not count in the gated share. From release
+1.4 scripts/spare_plan.py takes the sites from the global placement of run
+g14a, the first layout with the macro clock gates, each in turn where the
+most cells not yet served lie within 11.5 um, so that they follow the
+logic's density west of, under and east of the M7 band and none lies on a
+macro or within 3 um of one. Release 1.3's 46 sites, planned at 12 um on
+release 1.2's placement, had left a whole set 15.30 um from some stream
+reader cells, and 16.41 um on run g14a's placement. flow/spare_cells.tcl
 places the clusters FIXED before global placement and marks cells and tie
 nets do-not-touch, so that no repair sizes, buffers or removes them.
 
-The reach on the release layout (`make spare-reach`, run signoff-1.3):
+The reach on the release layout (`make spare-reach`, run signoff-1.4):
 
 | Unit | Cells | Nearest spare (um) | Whole set (um) |
 |---|---|---|---|
-| stream readers | 6,123 | 14.32 | 15.30 |
-| packet reader | 862 | 11.91 | 12.73 |
-| slot allocator | 4,689 | 11.60 | 12.52 |
-| crossbar stages | 3,702 | 11.58 | 12.33 |
-| RS encoders | 5,300 | 11.62 | 12.41 |
-| lanes | 2,919 | 12.24 | 13.19 |
-| FIFO control | 5,542 | 12.71 | 13.58 |
-| register port | 2,676 | 11.37 | 12.17 |
-| advance control | 266 | 12.08 | 13.03 |
-| resets and gates | 17 | 12.13 | 13.06 |
+| stream readers | 6,047 | 11.43 | 12.48 |
+| packet reader | 827 | 11.07 | 11.95 |
+| slot allocator | 4,405 | 11.32 | 12.36 |
+| crossbar stages | 3,712 | 11.35 | 12.19 |
+| RS encoders | 5,251 | 11.03 | 11.92 |
+| lanes | 2,881 | 11.72 | 12.48 |
+| FIFO control | 5,438 | 11.00 | 12.05 |
+| register port | 2,647 | 10.15 | 10.98 |
+| advance control | 249 | 11.15 | 11.96 |
+| resets and gates | 17 | 10.55 | 11.41 |
+| other | 1 | 6.92 | 7.81 |
 
 Nearest is the largest distance from a cell of the unit to the nearest
 spare cell, whole set the largest distance within which one whole set of
-the mix lies. Within 15 um of the stream reader cell farthest from a whole
-set lie an AO32, a flip-flop, an inverter, a NAND2 and a NOR2.
+the mix lies. A whole set lies within 15 um of every cell outside the
+macros. The one cell under "other" is one that the reach script could not
+trace to a unit by its name or its connections.
 
 ### Metal-only ECO, rehearsed
 
@@ -193,26 +226,33 @@ fix, kept outside the released RTL): each lane framer gets a register and
 leaves the first block after reset without its sync header mark, four
 flip-flops and sixteen gates in the east half.
 
-On the release build (run eco13) it used 20 spares in four clusters by the
-lanes, touched 34 nets and added 94 um of wire and 162 vias, and left every
-slack within 0.3 ps. Sign-off's frozen check against the release layout,
-with base layers, pins and outline kept, passed with no cell added,
-removed, resized or moved. Equivalence with the changed RTL's netlist, the
-RTL check against the changed RTL, slack in both modes at every corner,
-electrical, clocks, structure, crossings, placement, routing, DRC, LVS
-and the constraint checks passed too: 21 checks (run eco13-signoff).
-Power and drop ended in error, because their workload is the locked
-bench, which describes the released function and fails on the changed
-one (it finds the missing header mark at link start); so the verdict of
-that run is SIGNOFF FAIL, and the changed layout's power and drop were
-not measured. Not run: the bench, coverage, mutants and gate simulation,
-for the same reason, and rebuilt, faults, record and goals, which belong
-to the release. The first rehearsal passed the frozen check, so no second
-attempt was needed (record eco-rehearsal).
+On the release 1.4 build (run eco14) it used 20 spares in four clusters
+by the lanes, touched 35 nets and added 90 um of wire and 134 vias, and
+left every flow slack within 0.9 ps. Sign-off's frozen check against the
+release layout, with base layers, pins and outline kept, passed with no
+cell added, removed, resized or moved. Equivalence with the changed RTL's
+netlist, the RTL check against the changed RTL, slack in both modes at
+every corner, electrical, clocks, structure, crossings, placement,
+routing, DRC, LVS and the constraint checks passed too: 21 checks (run
+eco14-signoff, SIGNOFF PARTIAL since the release's own checks were left
+out). Power and drop were not run: their workload is the locked bench,
+which describes the released function and fails on the changed one, as
+run eco13-signoff showed on release 1.3, so the changed layout's power
+and drop were not measured. Not run either: the bench, coverage, mutants
+and gate simulation, for the same reason, and rebuilt, faults, record and
+goals, which belong to the release. The rehearsal passed at the first
+attempt on release 1.3 and again on release 1.4 (record eco-rehearsal).
+
+Every guard of the ECO script that a patch can trip has a fault case in
+tests/cases, and `make eco-metal-faults` saw all twelve stop with their
+own codes on the release 1.4 build (run eco14). The two guards that no
+patch can reach, a register without a driver (FLW-0976) and an instance
+changed by the routing (FLW-0983), are named in tools/README.rst with the
+reason.
 
 ### Hand-off
 
-handoff/ holds what the top takes for release 1.3, and sign-off's rebuilt
+handoff/ holds what the top takes for release 1.4, and sign-off's rebuilt
 check holds each file against a clean build (integration notes, section
 5):
 
@@ -223,69 +263,76 @@ check holds each file against a clean build (integration notes, section
 | `dptx_ss_func.lib`, `dptx_tt_func.lib`, `dptx_ff_func.lib` | timing views, func mode |
 | `dptx_ss_shift.lib`, `dptx_tt_shift.lib`, `dptx_ff_shift.lib` | timing views, shift mode |
 | `dptx_func.sdc`, `dptx_shift.sdc` | port constraints of each mode for the top |
-| `clock_report_slow.rpt`, `clock_report_fast.rpt` | ls_clk insertion and skew by regional gate at SS and FF |
+| `clock_report_slow.rpt`, `clock_report_fast.rpt` | ls_clk insertion and skew by regional gate at SS and FF, and the macro clock pins against the registers |
 | `dptx.gds.gz` | the block's GDS with the kit's cells as empty cells of their names, no time stamps |
 
 The merged GDS, with the kit's cell layouts, is not committed, since it
 would copy the kit's cell layouts into the repository; its MD5, written
-without time stamps, is aa741c0b5e51087ddb5eb593b383f176 (record
-signoff-1.3). The SPEF files (36 MB each) are not committed either; `make
+without time stamps, is 7c4ab61bec812eb927299b3c4be8c7c8, and the block
+GDS's, before compression, d9f01c41bbed551a6d1c96373bf52da9 (record
+signoff-1.4). The SPEF files (36 MB each) are not committed either; `make
 views` writes them.
 
 ## Status
 
-Release 1.3 is **signed off**. The clean run of `make signoff` (run
-signoff-1.3) ended SIGNOFF PASS, with rebuilt (13 of 13 hand-off files)
-and faults (3 of 3) judged for the first time, and every project check
-passing; `signoff run signoff/dptx.toml --release` on the same build (run
-release-1.3) passed its release bars. An earlier clean run of the same
-layout on commit a1dd2d5 (run signoff-1.3-first) also ended SIGNOFF PASS,
-but two project checks of its `make signoff` failed: the scan trace
-counted the spare flip-flops as scan flops on no chain, and the hold floor
-was called with an argument it does not take (a fault of commit 98e1c2e,
-after release 1.2). Both were mended (commits 907f5ea and ac2a47c) and the
-release run was made again. Releases 1.2, 1.1 and 1.0 are signed off as
-well. No item is pending.
+Release 1.4 is **signed off**. The clean run of `make signoff` of commit
+890e6c4 (run signoff-1.4) ended SIGNOFF PASS, with rebuilt 13 of 13 and
+faults 4 of 4, and every project check passing;
+`signoff run signoff/dptx.toml --release` on the same build (run
+release-1.4) passed its release bars, record 18 of 18. An earlier clean
+run of the same layout on commit 8cffad0 (run signoff-1.4-first) also
+ended SIGNOFF PASS, but three project checks of its `make signoff` failed:
+the census did not take two CKINVDCx16 rebuffers as repair buffers, and
+the power breakdown, which needs the census, failed with it and on its own
+count of the gated macro pins. Both were mended (commit 890e6c4) and the
+release run was made again (record signoff-1.4). Releases 1.3, 1.2, 1.1
+and 1.0 are signed off as well. No item is pending.
 
 | Item | State |
 |---|---|
 | RTL, model, bench (locked), coverage, mutants | closed |
 | Equivalence, structure, crossings, gate simulation from random starts | closed |
+| Macro clock gates: specification, RTL, clocking, a fault that drops one write caught by the bench | closed (specification, section 5.6; record power-1.4) |
+| Workload power at TT, at most 70.0 mW | closed (58.69 mW; 30.60 mW of the 31.28 mW saved is a figure of the macro views) |
 | Floorplan, frozen outline, pins placed from the released list, scan chains (16), taps, M7 band | closed |
-| Spare cells: rule, insertion, reach by unit, census class | closed (460 cells; nearest spare within 14.32 um) |
-| Metal-only ECO: script, trial change, rehearsal on the release build | closed (frozen, equivalence, slack, DRC, LVS passed; record eco-rehearsal); the changed layout's power and drop were not measured, since their workload is the locked bench |
-| Hand-off views in the repository under sign-off's rebuilt check; hand-off checks as sign-off faults | closed (13 of 13, 3 of 3) |
-| Supply grid and static drop, with the aim of 2.4% a rail | closed (1.91% VDD, 1.61% VSS) |
+| Spare cells: rule, insertion, reach by unit, census class | closed (560 cells; a whole set within 12.48 um) |
+| Metal-only ECO: script, trial change, rehearsal on the release build, every guard a patch can trip seen to fail | closed (12 of 12 guards; record eco-rehearsal); FLW-0976 and FLW-0983 cannot be tripped by a patch (tools/README.rst); the changed layout's power and drop were not measured, since their workload is the locked bench |
+| Hand-off views in the repository under sign-off's rebuilt check; project checks as sign-off faults | closed (13 of 13, 4 of 4) |
+| Supply grid and static drop, with the aim of 2.4% a rail | closed (1.18% VDD, 0.98% VSS) |
 | DRC, LVS | closed |
-| Setup (aim of release 1.3: +30 ps at SS) and hold in both modes at every corner, with the ECO stage | closed (+59.1 ps, +3.1 ps) |
-| ls_clk insertion and skew at SS and FF (clock report) | closed |
-| Census of the cells, hold floor | closed |
-| Hold pads above the floor | 124 of 3,769 still reach only endpoints that meet hold without pads |
+| Setup (aim of release 1.4: +30 ps at SS) and hold in both modes at every corner, with the ECO stage | closed (+64.4 ps, +4.0 ps) |
+| ls_clk insertion and skew at SS and FF, macro pins included (clock report) | closed |
+| Census of the cells, hold floor, power breakdown | closed |
+| Hold pads above the floor | 191 of 3,659 still reach only endpoints that meet hold without pads |
 | Repair buffers above the floor | open since release 1.2: three attempts to take them out of the routed block failed (record repair-trials) |
 | Register commit meeting ls_rst_n, ready after a lane-count restart | specified (interface description, section 3.3) and checked in every bench run |
 
 Weaknesses that were found and are listed rather than fixed:
 
-- A whole set of the spare mix lies within 15 um of every cell but a few
-  of the stream readers' in the channel, the worst at 15.30 um; the
-  nearest spare is within 14.32 um of every cell.
+- Most of the power saving is a figure of the macro views, which charge
+  the same clock-pin energy on every edge whatever the enables; a memory
+  with its own enable-gated clock would not have spent it in release 1.3.
+- That the gated macros see exactly the accesses of release 1.3 rests on
+  the locked bench, the gate simulation and the sign-off fault that drops
+  one write; no formal proof compares the two releases' macro pins. The
+  mutant on a clock gate's test enable was set aside by sign-off, not
+  caught.
+- The power breakdown counts macro accesses from bit 0 of the address,
+  which holds only while each pointer steps by one per access; bit 1's
+  count supports it, no report states it.
+- Every mean clock arrival at the port registers came earlier than in
+  release 1.3, disp_clk by 21.5 ps at SS and 17.5 ps at FF (integration
+  notes, section 3), so a top balanced to release 1.3 must move its
+  clocks; the scan chains' lengths and order follow the new placement.
+- The hold pads above the floor rose from 124 to 191.
 - The gate-level patch of a metal-only change is written by hand from the
   RTL change; no tool here computes it. The equivalence of the changed
   layout with the changed RTL is what proves it.
-- The ECO script's guard against a changed instance (FLW-0983) has not
-  been seen to fail, since no patch here moves an instance; its guard on
-  the patch's registers has (FLW-0972, `make eco-metal-faults`).
 - The rehearsal could not measure the changed layout's power and drop:
   sign-off takes their activity from the locked bench's workload, which
   fails on the changed function by design (record eco-rehearsal).
 - A spare flip-flop that a fix uses stays out of the scan chains unless
   the fix also stitches it, so it is not tested by the scan patterns.
-- The worst setup slack at SS fell from +78.0 ps to +59.1 ps with the
-  placement that the spare clusters changed; it is above the release's
-  30 ps.
-- The disp_clk mean arrival at the port registers moved 21.3 ps later at
-  SS against release 1.2 (integration notes, section 3), and the scan
-  chains' lengths and order follow the new placement.
 - A commit acknowledged within 3 ls_clk plus 2 reg_clk cycles (11 ns) of
   the fall of ls_rst_n is lost, and software must commit again after the
   reset when it cannot order the two. The window is 1 ns shorter than the
@@ -298,13 +345,12 @@ Weaknesses that were found and are listed rather than fixed:
 - The one surviving mutant is equivalent (design review, section 3), so no
   test can catch it.
 - The shift-mode views relate every arc to ls_clk, which makes the disp_clk
-  and reg_clk ports' hold and latest output 48.1 to 48.7 ps pessimistic at
-  SS and 25.3 to 25.6 ps at FF (integration notes, section 5.1, measured
-  on the layout of run signoff-1.3).
+  and reg_clk ports' hold and latest output pessimistic (integration
+  notes, section 5.1).
 - The repair buffers were not brought to their floor (records repair-need
-  and repair-trials); release 1.3 has 1,570 (740 at the ports).
+  and repair-trials); release 1.4 has 1,516 (740 at the ports).
 - The hold floor rests on placement estimates corrected per endpoint, with
-  a spread of 5.5 ps (func) and 9.1 ps (shift) in release 1.3.
+  a calibration spread of up to 10.2 ps in release 1.4.
 - Release 1.1's worst setup path lost 76.9 ps against release 1.0 when
   the repairs traded eight of its LVT gates for RVT (record setup-path);
   why the grid change altered the placement improvement step that started
@@ -323,8 +369,8 @@ the early sign-off run on the placed DEF, the floorplan check and the
 four-state runs and the pin check against release 1.0, each own check with
 a fault case that it must reject. The pins are placed from the released
 list (doc/pins.txt), and the pin check holds the placed design to it. A
-clean clone of commit 316d1d2, the layout of release 1.3 with its spare
-cells, passed it in 5 min 49 s on this machine, with an empty HOME. Commit 6471f53 had taken 23 min 12 s, most of it in
+clean clone of commit a4e523b, release 1.4 with its pictures and
+records, passed it in 6 min 3 s on this machine, with an empty HOME. Commit 6471f53 had taken 23 min 12 s, most of it in
 compiling the testbench for coverage, until the testbench ran each test
 in a process of its own (run bench-split).
 
@@ -339,7 +385,7 @@ in a process of its own (run bench-split).
 | `make eco` | on the routed, extracted block: removal of hold pads that routing left without a need, hold repair in both modes, one tie cell for each macro's write mask, and routing of the changed nets |
 | `make final` | fill, GDS, the layout picture and the placement picture by unit |
 | `make flow-all` | synthesis to GDS, all of the above in order |
-| `make clock-report` | the project's ls_clk report by regional gate at SS and FF on the final layout |
+| `make clock-report` | the project's ls_clk report by regional gate at SS and FF on the final layout, with the macro clock pins against the registers of ls_clk and disp_clk |
 | `make cell-report` | placed instances of the final layout by class, and the tie cells by the pins they drive |
 | `make ir-map` | each rail's static drop on the final layout from the last sign-off run's power, heat maps by layer, the share of each grid stage and a picture; `PDN_TRIAL=file` tries another grid in memory, `IR_MACRO_MW` sets the macro power |
 | `make check-pins` | every pin shape against the list of release 1.0 (doc/pins.txt) |
@@ -355,7 +401,9 @@ in a process of its own (run bench-split).
 | `make check-views-faults` | the port comparison must reject a view with four shifted arcs |
 | `make spare-reach`, `spare-reach-faults` | the spare clusters' reach by unit on the final layout; the check must fail with a 5 um aim and on a layout without spares |
 | `make eco-metal FLOW_VARIANT=NAME [ECO_START=base]` | the metal-only ECO of tests/eco/trial.patch and trial.eco (or `ECO_RTL_PATCH`, `ECO_GATES`) on the spares of ECO_START's routed layout, with final report and GDS |
-| `make eco-metal-faults FLOW_VARIANT=NAME` | the ECO must stop on a patch that leaves out a new register |
+| `make eco-metal-faults FLOW_VARIANT=NAME` | the ECO must stop with each guard's own error on twelve fault cases in tests/cases, one for each guard that a patch can trip |
+| `make power-breakdown`, `power-breakdown-faults` | the last sign-off run's workload power by part, census class, macro clock pin and clock domain, each sum within 0.1 mW of sign-off's figure; the fault cases must fail |
+| `make clock-report-faults` | the clock report must fail on the final layout with the macros' read clock pins cut off |
 | `make signoff` | the whole level from a clean checkout to GDS, views and hand-off folder, then sign-off with `--record` and every check above |
 
 A metal-only ECO is judged with its own configuration, which adds the
@@ -372,12 +420,18 @@ start empty. Nothing under it is committed.
 
 | Release | Commit | Runs | Verdict |
 |---|---|---|---|
+| 1.4 | 890e6c4 | signoff-1.4 (`make signoff`), release-1.4 (`--release`), eco14 and eco14-signoff (ECO rehearsal) | signed off |
 | 1.3 | ac2a47c | signoff-1.3 (`make signoff`), release-1.3 (`--release`), eco13 and eco13-signoff (ECO rehearsal) | signed off |
 | 1.2 | f7cfa48 | signoff-1.2 (`make signoff`), release-1.2 (`--release`) | signed off |
 | 1.1 | 02b7b06 | signoff-1.1 (`make signoff`), release-1.1 (`--release`) | signed off |
 | 1.0 | 53c8ec9 | signoff-1.0-final (`make signoff`), release-1.0-final (`--release`) | signed off |
 
-Release 1.3 adds 460 spare cells for metal-only changes, rehearses such a
+Release 1.4 gates each macro clock on its accesses and stages a FIFO
+write word only when it is accepted, which takes the workload power from
+89.97 mW to 58.69 mW, places the spare clusters again on its own
+placement, and gives every guard of the metal-only ECO a fault case; its
+pins, outline, band, grid and macro places are those of release 1.3, and
+its abstract equals release 1.3's. Release 1.3 adds 460 spare cells for metal-only changes, rehearses such a
 change on them, and commits the hand-off views in handoff/ under
 sign-off's rebuilt check; its RTL, pins, outline, band, grid and macro
 places are those of release 1.2. Release 1.2 recovered area at the frozen
@@ -390,7 +444,7 @@ abstract with fixed obstructions. Release 1.1 changed the supply grid
 a commit that meets ls_rst_n. Release 1.0's layout equals that of run
 signoff-1.0 on commit 1f5c049, whose `--release` run (run release-1.0)
 failed on the locked die-area goal alone, since the lock then allowed at
-most 15,734 um2 for an outline of 15,734.007 um2. Commits after ac2a47c
+most 15,734 um2 for an outline of 15,734.007 um2. Commits after 890e6c4
 change only documents and records.
 
 ## Tools
@@ -405,7 +459,7 @@ four tools is kept in tools/.
 
 | Document | Contents |
 |---|---|
-| [doc/plan.rst](doc/plan.rst) | the specification: link format, clocks, resets, data path, floorplan and clocking, spare cells |
+| [doc/plan.rst](doc/plan.rst) | the specification: link format, clocks, resets, data path, floorplan and clocking, spare cells, macro clock gates |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, handshakes and collisions |
 | [doc/design_review.rst](doc/design_review.rst) | faults found in the plan and how each is covered |
 | [doc/integration.rst](doc/integration.rst) | notes for the display engine top |
