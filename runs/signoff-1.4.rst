@@ -101,6 +101,11 @@ shift  hold    +35.6      +16.5      +4.0
   and 30.2 ps, 4,582 of 4,864 ls_clk flip-flops (94.2%) behind a regional
   gate. The ls_clk macro pins arrive at 231.2 to 245.9 ps at SS against
   the registers' 231.9 to 257.8 ps.
+- The enables of the ten macro clock gates, each a flip-flop of the
+  gate's clock, meet the gates' setup at SS by +536.8 ps (stream 0's read
+  gate, from ``pop``) to +894.9 ps, and the write gates' by at least
+  +775.5 ps; their hold is met by at least +209.6 ps at SS and +96.3 ps
+  at FF (timing tables of the func mode).
 - The worst setup path at SS runs from ``u_advance_control.datapath_reset``
   to ``u_slot_allocator.p_rank[2]`` (+64.4 ps), the data-path reset's
   fan-out into the packet rank logic (README, section Release 1.4 against

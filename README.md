@@ -39,6 +39,7 @@ on paths through the macros are estimates.
 | ls_clk insertion, SS / FF, flip-flops and macro pins | <= 350 ps | 257.8 / 156.3 ps | clock report | met |
 | ls_clk skew, SS / FF, flip-flops and macro pins | <= 80 ps | 26.7 / 30.2 ps | clock report | met |
 | ls_clk flops behind a regional gate | >= 85% | 94.2% | clock report | met |
+| Macro clock gate enables, setup at SS / hold at FF | slack >= 0 | +536.8 ps (stream 0 read gate) / +96.3 ps (stream 1 write gate) | sign-off slack (timing tables) | met |
 | Macro clock edges with an access | every edge | 1,293.6 of 1,293.6 per us (release 1.3: 1,293.6 of 12,669) | `make power-breakdown` | met |
 | SLVT cells | <= 25% | 0% | layout check | met |
 | Starting utilization | 48% | 47.91% | floorplan check | met |
@@ -149,11 +150,11 @@ The saving of 31.28 mW falls into two parts:
   and this part of the saving is a figure of the model, not of a real
   memory.
 - 0.68 mW comes from the block's own clock nets and cells. The clock tree
-  buffers took 0.36 mW less, having lost the 18 macro clock pins as
-  loads; the 576 staging flip-flops 0.26 mW less (0.357 to 0.095 mW),
-  now clocked only on an accepted word;
-  the inferred clock gates 0.11 mW less; the ten new macro clock gates
-  take 0.02 mW.
+  buffers took 0.36 mW less, with 266 buffers against 295 once the 18
+  macro clock pins had left the trees for their gates; the 576 staging
+  flip-flops 0.26 mW less (0.357 to 0.095 mW), now clocked only on an
+  accepted word; the inferred clock gates 0.11 mW less; the ten new macro
+  clock gates take 0.02 mW.
 
 The macros' leakage (1.16 mW) and the assumed 45 mW do not move with any
 design change. The target of 70.0 mW was met at the first attempt (runs
