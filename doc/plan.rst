@@ -797,3 +797,204 @@ in their chain. ASAP7's scan flip-flop has only an inverted output, so the
 chains invert at every flip-flop, and the scan-shift simulation accounts
 for it. In func mode each scan port is timed against the clock of its
 chain.
+
+7 Derivative dptx_south
+=======================
+
+7.1 Purpose and requirements
+----------------------------
+
+``dptx_south`` is the same block in a landscape outline, for a display
+engine top whose PHYs lie south of the transmitters, so that the four
+blocks stand side by side along that edge. Its RTL, function, testbench,
+clocks, modes, ports and port prefixes are those of ``dptx``, and it is
+built from the same synthesized netlist. Only the outline and the pin
+sides change, and with them the floorplan, the grid, the clock trunk, the
+spare sites and the scan order. It is signed off against the same locked
+limits as ``dptx``, die-area goal included, in a configuration of its own
+whose record rows carry the name ``dptx_south``.
+
+Every target of sections 1 to 6 holds for the derivative unless the table
+below names it.
+
+=======================  ==============================================================
+Item                     Requirement of dptx_south
+=======================  ==============================================================
+outline                  152.550 x 103.140 um, 1.5 times wider than tall, the base
+                         block's die area of 15,734.007 um2 at 48% starting utilization
+north edge               every pin that the base block has on its west edge: streams,
+                         packets, register port, disp_clk, reg_clk, resets and scan
+south edge               every pin that the base block has on its east edge: PHY lane
+                         words, ``phy_lane_active`` and ls_clk
+pin layers               vertical layers only
+M7 bands                 a third of the M7 tracks, reserved over the whole outline from
+                         north to south for the top's display buses
+routing                  signals on M2 to M7, supply on M8 and M9
+ls_clk                   through its regional gate to every flip-flop and macro pin,
+                         insertion at most 350 ps and skew at most 80 ps at SS and FF,
+                         at least 85% of the ls_clk flip-flops behind a regional gate,
+                         macro clock gates as in section 5.6
+timing                   setup at SS at least +30 ps, hold at least 0 in both modes at
+                         every corner
+static drop              at most 3% per rail with 5 mW for each macro, aim 2.4%
+power                    at most 70.0 mW for the workload at TT
+cells                    SLVT at most 25% of the cells, DRC and LVS clean
+spare cells              the rule of section 5.5, a whole set within 15 um of every cell
+                         outside the macros
+=======================  ==============================================================
+
+7.2 Outline
+-----------
+
+The outline is the base block's turned on its side. The core keeps its
+148.230 um by 98.820 um, now 2,745 sites wide and 366 rows of 0.27 um tall,
+with the same 2.16 um margin on every side, so the area and the starting
+utilization are those of section 5.1.
+
+=======  ======================================  ==============================
+Outline  Corners (um)                            Size (um)
+=======  ======================================  ==============================
+die      (0, 0) to (152.550, 103.140)            152.550 x 103.140 (15,734 um2)
+core     (2.160, 2.160) to (150.390, 100.980)    148.230 x 98.820
+=======  ======================================  ==============================
+
+7.3 Floorplan
+-------------
+
+Data now flows from north to south. The stream words arrive on the north
+edge, pass their FIFOs, are read into the crossbar in the middle of the
+block and leave as lane words on the south edge. The plan keeps the base
+block's arrangement of each stream's macros and turns the rest around it.
+
+The register files' pins lie on one of their long edges and M4 runs east
+to west, so a macro can only be mirrored, not turned, and its pins always
+face east or west. The macros therefore stand as in the base block: each
+stream's two halves side by side, level with each other, facing a shared
+channel that holds the FIFO logic and the macros' hold buffers. Two such
+blocks of two streams stand at the west and east ends of the core, where
+the crossbar does not need the vertical layers. The table below gives the
+arrangement.
+
+===================  ===========================================================
+Region               Contents
+===================  ===========================================================
+north strip, 18 um   port registers of streams, packets and register port, reset
+                     synchronizers, write staging, under their pins
+west block           streams 0 (north) and 1: low halves flush with the west core
+                     edge facing east (MY), high halves facing west (R0) across an
+                     18.36 um channel
+east block           streams 2 (north) and 3: high halves flush with the east core
+                     edge facing west (R0), low halves facing east (MY) across an
+                     18.36 um channel
+packet macro         4 um west of the east block's inner column, level with its top,
+                     facing west (R0) toward the packet reader
+centre               readers, allocator, advance control, crossbar stages, RS
+                     encoders and the register port's ls_clk side
+south strip          four lane bands, lane 0 in the west, each with its scrambler,
+                     framer and gearbox above its PHY pins
+===================  ===========================================================
+
+The blocks hang from the north strip. Their tops lie 18 um below the north
+core edge and their bottoms 13.6 um above the south one, so rows run the
+whole width of the core above and below them and no row is cut short.
+Each macro corner sits on the M4 track grid, as in the base block. Each
+reader faces its macros' pins: the readers of streams 0 and 1 stand east
+of the west block, those of streams 2 and 3 west of the east block, and
+the packet reader west of the packet macro.
+
+The M7 reservation is two full-height bands of 24.704 um, 386 tracks each,
+which add up to 49.408 um, the third of the core width that the base block
+reserves. The macros block M1 to M4 under them and their pins run east and
+west, so the blocks are where the block needs the least of M7. Each band
+covers its block's inner column and the channel beside it, and ends on an
+M7 track at the inner column's outer edge. The outer column stays outside
+its band, so the grid's stacks reach it directly, and the crossbar and
+lanes in the centre keep all of M7. The bands' place was judged on the
+congestion map of the first placement and global route (section 7.8).
+
+7.4 Pins
+--------
+
+Every signal pin is on M5, 24 nm wide and 84 nm deep, on the M5 track
+grid. M5 also carries the core grid's straps, which end at the core edge,
+so a pin track keeps one free track from every strap's extent. Pins of one
+group stand two tracks apart on the free tracks. The released list is
+doc/pins_south.txt, which scripts/pin_plan.py writes from the rule below.
+
+The north edge carries the groups below, from west to east. Streams 0 and
+1 start at the west end above the west block, and streams 2 and 3 end at
+the east end above the east block, so that each stream's words drop into
+its own block's channel. The register port, clocks, resets and scan follow
+stream 1 with a gap between groups, and the packet group ends just west of
+stream 2, above the packet macro's write logic.
+
+=====  =================================================================
+Order  Group
+=====  =================================================================
+1      ``stream0_*``: data bits 0 to 127, valid, ready
+2      ``stream1_*``
+3      register port ``csr_*``, reg_clk, reg_rst_n
+4      disp_clk, disp_rst_n, ls_rst_n
+5      scan_en, ``scan_in``, ``scan_out``
+6      ``packet_*``
+7      ``stream2_*``
+8      ``stream3_*``
+=====  =================================================================
+
+On the south edge each lane's 20 word pins and its ``phy_lane_active`` bit
+stand in the middle of their quarter of the edge, lane 0 in the west, so
+that each lane band lies above its pins. ls_clk stands at the middle of
+the edge, where the trunk starts.
+
+7.5 Grid
+--------
+
+The grid is that of section 5.4: followpin rails on M1 and M2, straps on
+M5 (0.216 um every 2.16 um) and M6 (0.416 um every 5.4 um), M8 and M9
+every 10.8 um, and a pair of 0.544 um M7 straps just outside each edge of
+each band. The block's supply pins are its M9 straps, which now run across
+the 103 um height. Only the inner columns lie under a band. Each inner
+macro draws its current sideways along the M6 straps from the feed straps
+on both sides of its band, at most 24.7 um apart, against 32.9 um in the
+base block, so the drop stays within that of the base block's layout.
+
+7.6 Clock trunk
+---------------
+
+ls_clk enters at the middle of the south edge. The spine buffer stands 1
+um inside the core above the pin and drives a spine north to the H's
+centre buffer at the middle of the core. The four taps lie halfway between
+the centre and the blocks' inner edges, 19.5 um either side of the middle,
+at a quarter and three quarters of the core height, and the H is mirrored
+about the middle, so every tap sees the same trunk delay. The tap buffers,
+the regional gates at their taps, the free-running branches, the macro
+clock gates at their macros' pins and the ls_clk budget are those of
+section 5.3 and 5.6. disp_clk and reg_clk enter on the north edge and have
+ordinary trees, delayed to the mean ls_clk insertion as in the base block.
+
+7.7 Spare cells and scan
+------------------------
+
+The spare cells follow the rule of section 5.5 with sites of their own,
+flow/spare_sites_south.txt, which scripts/spare_plan.py wrote from the
+first global placement of the derivative without spares. The scan chains
+follow section 6, stitched by location on the derivative's own placement,
+so their order differs from the base block's.
+
+7.8 Judging the floorplan
+-------------------------
+
+The floorplan is judged at global placement and global route before any
+detailed routing, on the placement picture by unit, the congestion map,
+the overflow and the placed slack at SS with scan, clock gates, OCV and
+uncertainty in, each against the base block at the same stage. Detailed
+routing starts only with no overflow and placed timing nearly met.
+
+7.9 Hand-off
+------------
+
+The derivative's views carry the cell name ``dptx_south`` in the abstract,
+the timing views, the netlist and the GDS, so that a top can never take one
+block's view for the other's. They are written to handoff/south/ and held
+there by the derivative's own rebuilt check. Its pins are those of
+doc/pins_south.txt.
