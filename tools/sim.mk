@@ -1,6 +1,6 @@
 # ======================================================================
 # sim.mk
-# Four-state and scan-shift simulation in Poppy
+# Four-state, scan-shift and macro access simulation in Poppy
 # ======================================================================
 
 SIM_MK      := $(abspath $(lastword $(MAKEFILE_LIST)))
@@ -167,3 +167,43 @@ scan-shift-faults: $(CELL_STAMP)
 	grep -q "^FAIL scan-shift enable_low: .*bits wrong" $(SCAN_DIR)/enable_low.log \
 	  || { echo "FAIL scan-shift-faults: the shift did not fail"; exit 1; }
 	@echo "PASS scan-shift-faults: broken link and held scan enable both reported"
+
+# ----------------------------------------------------------------------
+# Macro accesses
+# ----------------------------------------------------------------------
+
+# The bench's workload test on the routed netlist, with sign-off's
+# plusargs for its activity run. A monitor bound to each macro counts
+# the rising edges of rclk and wclk and the edges with the port enabled.
+MACRO_ACCESS_FILE    ?= $(VERIF_DIR)/macro_access/accesses.tsv
+MACRO_ACCESS_LOG      = $(abspath $(MACRO_ACCESS_FILE:.tsv=.log))
+MACRO_ACCESS_NETLIST ?= $(PROJECT_DIR)/build/flow/results/asap7/dptx/base/6_final.v
+MACRO_ACCESS_TEST    := +test=workload +period_ns=1
+MACRO_ACCESS_ARGS     = -F $(PROJECT_DIR)/tools/macro_access.f --seed $(SIM_SEED) $(MACRO_MODELS)
+
+BENCH_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["bench"]["files"]))')
+
+.PHONY: macro-accesses
+
+macro-accesses: $(MACRO_ACCESS_FILE)
+	@cat $(MACRO_ACCESS_FILE)
+
+$(MACRO_ACCESS_FILE): $(CELL_STAMP) $(wildcard $(MACRO_ACCESS_NETLIST)) $(PROJECT_DIR)/tests/macro_access_monitor.sv \
+                      $(PROJECT_DIR)/tools/macro_access.f
+	@test -f $(MACRO_ACCESS_NETLIST) || { echo "FAIL macro-accesses: no netlist $(MACRO_ACCESS_NETLIST)"; exit 1; }
+	@mkdir -p $(@D)
+	@rm -f $@
+	@echo "macro-accesses: $(SIM_EXE) sim of $(MACRO_ACCESS_NETLIST), log $(MACRO_ACCESS_LOG)"
+	@cd $(@D) && $(SIM_EXE) sim $(MACRO_ACCESS_ARGS) $(MACRO_ACCESS_NETLIST) $(CELL_MODELS) \
+	  $(addprefix $(PROJECT_DIR)/,$(BENCH_FILES)) $(MACRO_ACCESS_TEST) > $(MACRO_ACCESS_LOG) 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $(MACRO_ACCESS_LOG) || ! grep -q "^ACCESSES " $(MACRO_ACCESS_LOG); then \
+	    echo "FAIL macro-accesses: the workload did not pass or counted nothing (exit $$status, log $(MACRO_ACCESS_LOG))"; \
+	    exit 1; \
+	  fi
+	@{ echo "# Written by make macro-accesses from $(MACRO_ACCESS_NETLIST), test $(MACRO_ACCESS_TEST)"; \
+	   printf 'pin\tedges\taccesses\tunknown\tspan_ns\n'; \
+	   grep "^ACCESSES " $(MACRO_ACCESS_LOG) | tr -d '\\' | sed 's/ \././' \
+	     | awk '{ sub(/^dptx_tb\.dut\./, "", $$2); sub(/\.u_access_monitor$$/, "", $$2); \
+	              print $$2 "." $$3 "\t" $$4 "\t" $$5 "\t" $$6 "\t" $$7 }'; } > $@.new
+	@mv $@.new $@
