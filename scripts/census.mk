@@ -105,15 +105,17 @@ hold-floor:
 # ----------------------------------------------------------------------
 
 # Sign-off's workload power by part, census class, macro clock pin and
-# clock domain; it needs the census classes of the same layout
+# clock domain; it needs the census classes of the same layout and the
+# macro accesses counted in a simulation of its netlist
 POWER_LIMITS := $(PROJECT_DIR)/signoff/dptx.limits.toml
 .PHONY: power-breakdown power-breakdown-faults
-power-breakdown:
+power-breakdown: $(MACRO_ACCESS_FILE)
 	test -s $(CENSUS_OUT)/census/classes.tsv || { echo "run make census first"; exit 1; }
 	python3 $(PROJECT_DIR)/scripts/power_breakdown.py --signoff $(CENSUS_SIGNOFF) \
-	  --classes $(CENSUS_OUT)/census/classes.tsv --limits $(POWER_LIMITS) > $(CENSUS_OUT)/power_breakdown.rpt; \
+	  --classes $(CENSUS_OUT)/census/classes.tsv --limits $(POWER_LIMITS) --accesses $(MACRO_ACCESS_FILE) \
+	  > $(CENSUS_OUT)/power_breakdown.rpt; \
 	  status=$$?; cat $(CENSUS_OUT)/power_breakdown.rpt; exit $$status
 
-power-breakdown-faults:
+power-breakdown-faults: $(MACRO_ACCESS_FILE)
 	bash $(PROJECT_DIR)/tests/cases/power_breakdown_faults.sh $(CENSUS_SIGNOFF) \
-	  $(CENSUS_OUT)/census/classes.tsv $(POWER_LIMITS)
+	  $(CENSUS_OUT)/census/classes.tsv $(POWER_LIMITS) $(MACRO_ACCESS_FILE)

@@ -30,8 +30,14 @@ FIGURES = [
     "pad_power_mw",
 ]
 
-# Macro clock pins and the address bit that counts their accesses
-MACRO_PORTS = [("rclk", "raddr_in[0]", "read"), ("wclk", "waddr_in[0]", "write")]
+# Macro clock pins and their ports
+MACRO_PORTS = [("rclk", "read"), ("wclk", "write")]
+
+# Counted edges may differ from the activity's by one edge over the run.
+# The activity holds transitions, so a pin that ends the run high leaves
+# half an edge, and the sign-off simulator starts from random values where
+# the count starts from unknowns, which can add one edge at power-up.
+EDGE_TOLERANCE = 1.0
 
 CAPACITANCE_SCALE = {"ff": 1e-15, "pf": 1e-12, "nf": 1e-9}
 VOLTAGE_SCALE = {"v": 1.0, "mv": 1e-3}
@@ -132,6 +138,33 @@ def read_activity(path):
     if not activity:
         raise Unavailable(f"{path} sets no activity")
     return activity
+
+
+def read_accesses(path):
+    counts = {}
+    with open(need(path)) as stream:
+        lines = [line.rstrip("\n") for line in stream if not line.startswith("#")]
+    if not lines or lines[0].split("\t") != ["pin", "edges", "accesses", "unknown", "span_ns"]:
+        raise Unavailable(f"{path}: no header 'pin edges accesses unknown span_ns'")
+    for count, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 5:
+            raise Unavailable(f"{path}:{count}: {len(fields)} fields")
+        if fields[0] in counts:
+            raise Unavailable(f"{path}:{count}: {fields[0]} is listed twice")
+        try:
+            edges, accesses, unknown = (int(text) for text in fields[1:4])
+        except ValueError:
+            raise Unavailable(f"{path}:{count}: counts are not whole numbers") from None
+        span = number(fields[4], f"{path}:{count}")
+        if min(edges, accesses, unknown) < 0 or accesses + unknown > edges or span <= 0:
+            raise Unavailable(f"{path}:{count}: impossible counts {' '.join(fields[1:])}")
+        counts[fields[0]] = (edges, accesses, unknown, span)
+    if not counts:
+        raise Unavailable(f"{path} counts no pin")
+    if len({row[3] for row in counts.values()}) != 1:
+        raise Unavailable(f"{path}: the pins were counted over different spans")
+    return counts
 
 
 def read_libraries(path):
@@ -645,61 +678,78 @@ class Breakdown:
         clock_of = self.inputs.get("macro pins") or {}
         workload_us = report["workload_ns"] / 1e3
 
+        counts = self.load("accesses", read_accesses, self.arguments.accesses)
+        span_ns = next(iter(counts.values()))[3]
+
         title("5  Macro clock pins: edges against accesses")
-        print("An access is counted from bit 0 of the port's address: the pointer")
-        print("steps by one per read (raddr_in[0]) or write (waddr_in[0]), so the")
-        print("bit toggles once per access (bit 1 then toggles half as often).")
-        print("Rising edges are clock transitions / 2, idle edges those without access.")
-        print("Energy per transition is the pin's internal_power in the macro Liberty")
-        print("of the power folder. Per microsecond of the sign-off workload.")
+        print("Edges are the rising edges of the sign-off activity (transitions / 2).")
+        print("Accesses are the rising edges at which the port's enable (ren_in or")
+        print("wen_in) was asserted, counted at every macro in a simulation of the")
+        print(f"workload test on the routed netlist ({span_ns:.3f} ns), from")
+        print(f"{os.path.abspath(self.arguments.accesses)}.")
+        print(f"The counted edges must agree with the activity's within {EDGE_TOLERANCE:g} edge over")
+        print("the run, and each must carry an access because every macro clock is")
+        print("gated. Idle edges are activity edges less accesses. Energy per")
+        print("transition is the pin's internal_power in the macro Liberty of the")
+        print("power folder. Per microsecond of the sign-off workload.")
         print()
         rows = []
         totals = collections.Counter()
+        expected = set()
         for name in sorted(macro_rows):
             cell = macros[macro_rows[name][0]]
-            for pin, address, kind in MACRO_PORTS:
+            for pin, kind in MACRO_PORTS:
+                key = f"{name}.{pin}"
+                expected.add(key)
                 if pin not in cell.pins or not cell.pins[pin].rise or not cell.pins[pin].fall:
                     raise Unavailable(f"{macro_rows[name][0]}: no internal_power on {pin}")
                 rise = sum(map(sum, cell.pins[pin].rise)) / sum(map(len, cell.pins[pin].rise)) * cell.energy_j
                 fall = sum(map(sum, cell.pins[pin].fall)) / sum(map(len, cell.pins[pin].fall)) * cell.energy_j
-                for key in (f"{name}.{pin}", f"{name}.{address}"):
-                    if key not in activity:
-                        raise Unavailable(f"no activity for {key}")
-                transitions = activity[f"{name}.{pin}"][0]
+                if key not in activity:
+                    raise Unavailable(f"no activity for {key}")
+                if key not in counts:
+                    self.fail(f"{key}: not counted in {self.arguments.accesses}")
+                    continue
+                counted_edges, counted_accesses, unknown, _ = counts[key]
+                transitions = activity[key][0]
                 edges = transitions / 2 / 1e6
-                accesses = activity[f"{name}.{address}"][0] / 1e6
-                next_bit = activity.get(f"{name}.{address.replace('[0]', '[1]')}", (0.0, 0.0))[0] / 1e6
-                ratio = next_bit / accesses if accesses else 0.0
-                if not 0.4 <= ratio <= 0.6:
-                    self.fail(f"{name}.{address}: bit 1 toggles {ratio:.3f} times as often as bit 0, "
-                              "so the address does not step by one per access")
-                # A gated pin has an edge for each access alone, so the two
-                # counts agree but for the activity file's rounding
-                if accesses > edges * (1 + ROUNDING):
-                    self.fail(f"{name}.{pin}: {accesses:.1f} accesses but {edges:.1f} edges per us")
+                counted = counted_edges / span_ns * 1e3
+                accesses = counted_accesses / span_ns * 1e3
+                apart = abs(counted - edges) * span_ns / 1e3
+                if apart > EDGE_TOLERANCE + edges * span_ns / 1e3 * ROUNDING:
+                    self.fail(f"{key}: {counted:.1f} counted edges per us, activity {edges:.1f}, "
+                              f"{apart:.1f} edges apart over the run")
+                if unknown:
+                    self.fail(f"{key}: enable unknown at {unknown} edge{'s' if unknown > 1 else ''}")
+                if counted_edges > counted_accesses:
+                    self.fail(f"{key}: {counted_edges - counted_accesses} of {counted_edges} "
+                              "counted edges without an access on a gated pin")
                 accesses = min(accesses, edges)
                 idle = edges - accesses
                 pin_mw = transitions * (rise + fall) / 2 * 1e3
                 idle_mw = idle * 1e6 * (rise + fall) * 1e3
                 gated_mw = accesses * 1e6 * (rise + fall) * 1e3
                 clock = "+".join(sorted(clock_of.get((name, pin), []))) or "-"
-                rows.append([f"{name}.{pin}", clock, f"{edges:.1f}", f"{accesses:.1f}", f"{ratio:.3f}", f"{idle:.1f}",
+                rows.append([key, clock, f"{edges:.1f}", f"{counted:.1f}", f"{accesses:.1f}", f"{idle:.1f}",
                              f"{100 * accesses / edges:.1f}" if edges else "-",
                              f"{(rise + fall) / 2 * 1e12:.3f}", mw(pin_mw), mw(idle_mw), mw(gated_mw)])
-                for key, value in (("edges", edges), ("accesses", accesses), ("idle", idle),
-                                   ("pin", pin_mw), ("idle_mw", idle_mw), ("gated", gated_mw)):
-                    totals[key] += value
-                    totals[f"{kind} {key}"] += value
+                for field, value in (("edges", edges), ("counted", counted), ("accesses", accesses),
+                                     ("idle", idle), ("pin", pin_mw), ("idle_mw", idle_mw), ("gated", gated_mw)):
+                    totals[field] += value
+                    totals[f"{kind} {field}"] += value
                 if macro_rows[name][1] + 1e-9 < pin_mw:
                     self.fail(f"{name}.{pin}: clock pin {pin_mw:.4f} mW exceeds the macro's internal "
                               f"{macro_rows[name][1]:.4f} mW")
+        for key in sorted(set(counts) - expected):
+            self.fail(f"{key}: counted but not a macro clock pin of instances.tsv")
         for label, prefix in (("read clocks", "read "), ("write clocks", "write "), ("all", "")):
-            rows.append([label, "", f"{totals[prefix + 'edges']:.1f}", f"{totals[prefix + 'accesses']:.1f}", "",
-                         f"{totals[prefix + 'idle']:.1f}",
-                         f"{100 * totals[prefix + 'accesses'] / totals[prefix + 'edges']:.1f}",
+            rows.append([label, "", f"{totals[prefix + 'edges']:.1f}", f"{totals[prefix + 'counted']:.1f}",
+                         f"{totals[prefix + 'accesses']:.1f}", f"{totals[prefix + 'idle']:.1f}",
+                         f"{100 * totals[prefix + 'accesses'] / totals[prefix + 'edges']:.1f}"
+                         if totals[prefix + "edges"] else "-",
                          "", mw(totals[prefix + "pin"]), mw(totals[prefix + "idle_mw"]),
                          mw(totals[prefix + "gated"])])
-        table(["pin", "clock", "edges/us", "accesses/us", "bit 1/0", "idle/us", "access %", "pJ/tr",
+        table(["pin", "clock", "edges/us", "counted edges/us", "accesses/us", "idle/us", "access %", "pJ/tr",
                "pin mW", "idle mW", "gated mW"], rows)
         internal = sum(row[1] for row in macro_rows.values())
         print()
@@ -845,6 +895,8 @@ def main():
     parser.add_argument("--signoff", required=True, help="sign-off output folder, e.g. build/signoff/dptx")
     parser.add_argument("--classes", required=True, help="census classes.tsv")
     parser.add_argument("--limits", required=True, help="limits TOML with [power] macro_mw")
+    parser.add_argument("--accesses", required=True,
+                        help="macro clock edges and enabled edges of the workload, e.g. build/verif/macro_access/accesses.tsv")
     parser.add_argument("--netlist", help="netlist for the clock trace (default: SIGNOFF/layout/final.v)")
     return Breakdown(parser.parse_args()).run()
 

@@ -6,13 +6,14 @@
 
 set -u
 
-if [ $# -ne 3 ]; then
-  echo "usage: $0 SIGNOFF_DIR CLASSES_TSV LIMITS_TOML" >&2
+if [ $# -ne 4 ]; then
+  echo "usage: $0 SIGNOFF_DIR CLASSES_TSV LIMITS_TOML ACCESSES_TSV" >&2
   exit 2
 fi
 signoff=$1
 classes=$2
 limits=$3
+accesses=$4
 script=$(cd "$(dirname "$0")/../../scripts" && pwd)/power_breakdown.py
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
@@ -27,12 +28,15 @@ cp "$signoff/activity/activity.tcl" "$copy/activity/" || exit 1
 cp "$signoff/layout/final.v" "$copy/layout/" || exit 1
 cp "$copy/power/instances.tsv" "$work/instances.tsv"
 cp "$copy/report.json" "$work/report.json"
+counts=$work/counts.tsv
+cp "$accesses" "$work/accesses.tsv" || exit 1
+cp "$accesses" "$counts"
 
 status=0
 
 run_case() {
   local name=$1 expected=$2 log=$work/$1.log code
-  python3 "$script" --signoff "$copy" --classes "$classes" --limits "$limits" > "$log" 2>&1
+  python3 "$script" --signoff "$copy" --classes "$classes" --limits "$limits" --accesses "$counts" > "$log" 2>&1
   code=$?
   grep "^FAIL" "$log" | sed "s/^/  $name: /"
   if [ -z "$expected" ]; then
@@ -56,6 +60,14 @@ restore() {
   cp "$work/instances.tsv" "$copy/power/instances.tsv"
   cp "$work/report.json" "$copy/report.json"
   cp "$work/activity.tcl" "$copy/activity/activity.tcl"
+  cp "$work/accesses.tsv" "$counts"
+}
+
+# Count file with one pin's row changed: $1 pin, $2 edges added, $3
+# accesses added, $4 unknown added
+change_count() {
+  awk -F'\t' -v OFS='\t' -v pin="$1" -v edges="$2" -v accesses="$3" -v unknown="$4" \
+    '$1 == pin { $2 += edges; $3 += accesses; $4 += unknown } { print }' "$work/accesses.tsv" > "$counts"
 }
 
 # Unchanged copy
@@ -82,16 +94,40 @@ PYTHON
 run_case clock_figure_changed "clock_power_mw"
 restore
 
-# The packet macro's read address toggling twice as often as its clock
+# The packet macro's read clock toggling half as often in the activity
 python3 - "$work/activity.tcl" "$copy/activity/activity.tcl" <<'PYTHON'
 import re, sys
-pin = r'"::so::activity\(u_packet_fifo\.u_ram\.u_macro\.'
+pin = r'("::so::activity\(u_packet_fifo\.u_ram\.u_macro\.rclk\)" \{)(\S+)'
 text = open(sys.argv[1]).read()
-clock = float(re.search(pin + r'rclk\)" \{(\S+) ', text).group(1))
-text = re.sub(r'(' + pin + r'raddr_in\\\[0\\\]\)" \{)\S+', lambda m: m.group(1) + "%g" % clock, text)
+text = re.sub(pin, lambda m: m.group(1) + "%g" % (float(m.group(2)) / 2), text)
 open(sys.argv[2], "w").write(text)
 PYTHON
-run_case accesses_over_edges "u_packet_fifo.u_ram.u_macro.rclk: "
+run_case activity_edges_halved "u_packet_fifo.u_ram.u_macro.rclk: .* counted edges per us"
+restore
+
+# One write edge of a stream macro passed without an access
+change_count u_stream_fifo2.u_ram_low.u_macro.wclk 1 0 0
+run_case write_edge_without_access "u_stream_fifo2.u_ram_low.u_macro.wclk: 1 of .* counted edges without an access"
+restore
+
+# Two more read edges, each with an access, than the activity holds
+change_count u_stream_fifo1.u_ram_high.u_macro.rclk 2 2 0
+run_case counted_edges_off_activity "u_stream_fifo1.u_ram_high.u_macro.rclk: .* counted edges per us"
+restore
+
+# Three write edges of the packet macro with its enable unknown
+change_count u_packet_fifo.u_ram.u_macro.wclk 0 -3 3
+run_case enable_unknown "u_packet_fifo.u_ram.u_macro.wclk: enable unknown at 3 edges"
+restore
+
+# One pin left out of the count
+grep -v "^u_stream_fifo3\.u_ram_low\.u_macro\.rclk	" "$work/accesses.tsv" > "$counts"
+run_case pin_not_counted "u_stream_fifo3.u_ram_low.u_macro.rclk: not counted"
+restore
+
+# No count file
+rm "$counts"
+run_case count_file_missing "input accesses: no file at"
 restore
 
 exit $status
