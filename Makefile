@@ -162,6 +162,21 @@ placement-image:
 readme-placement-image:
 	$(call placement_picture,$(PROJECT_DIR)/doc/placement.png,$(FLOW_DIR)/readme_placement_image.log,IMAGE_RESOLUTION=0.3)
 
+# Global-route congestion map of a stage by direction, with the vertical
+# usage by column
+.PHONY: congestion-map
+CONGESTION_STAGE ?= 5_1_grt
+congestion-map:
+	mkdir -p $(CHECK_DIR)
+	env LEF_FILES="$(FLOW_LEFS)" DEF_FILE=$(RESULTS_DIR)/$(CONGESTION_STAGE).def \
+	    MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
+	    OUT_PREFIX=$(CHECK_DIR)/congestion_$(CONGESTION_STAGE) IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -no_settings $(PROJECT_DIR)/scripts/congestion_map.tcl \
+	  > $(CHECK_DIR)/congestion_$(CONGESTION_STAGE).log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/congestion_$(CONGESTION_STAGE).log; exit 1; }
+	python3 $(PROJECT_DIR)/scripts/congestion_profile.py $(CHECK_DIR)/congestion_$(CONGESTION_STAGE) \
+	  | tee $(CHECK_DIR)/congestion_$(CONGESTION_STAGE).rpt
+
 # Static drop map of each supply net on the final layout, with the power
 # table of the last sign-off run and the specification's 5 mW for each
 # macro. PDN_TRIAL names a trial grid, which replaces the routed one in
@@ -311,7 +326,7 @@ check-floorplan-faults:
 
 # Pins against the list of release 1.0. The pins are fixed before global
 # placement ends, so the placed DEF serves as well as the final one.
-PIN_LIST ?= $(PROJECT_DIR)/doc/pins.txt
+PIN_LIST ?= $(PROJECT_DIR)/doc/$(if $(filter south%,$(FLOW_VARIANT)),pins_south.txt,pins.txt)
 PIN_DEF  ?= $(PLACED_DEF)
 check-pins:
 	python3 $(PROJECT_DIR)/scripts/pin_list.py $(PIN_DEF) --compare $(PIN_LIST)
@@ -380,12 +395,14 @@ check-constraints-faults:
 # The stage checks after global placement must stop the flow on an
 # illegal macro and an open supply pin
 PLACE_CASE := $(PROJECT_DIR)/tests/cases/place_faults
+PLAN_ENV    = PLAN_TCL=$(PROJECT_DIR)/flow/plan.tcl \
+	      $(foreach name,FLOORPLAN_STYLE WEST_STRIP_WIDTH NORTH_STRIP_HEIGHT MACRO_CHANNEL_WIDTH PACKET_MACRO_GAP,$(name)=$(call flow_setting,$(name)))
 check-place-faults:
 	rm -rf $(CHECK_DIR)/place_faults
 	mkdir -p $(CHECK_DIR)/place_faults
 	if env LIB_FILES="$(SLOW_LIB_FILES)" PLACED_DB=$(RESULTS_DIR)/3_3_place_gp.odb \
 	     PLACED_SDC=$(RESULTS_DIR)/2_floorplan.sdc FAULT_DIR=$(CHECK_DIR)/place_faults \
-	     PROJECT_DIR=$(PROJECT_DIR) PLAN_TCL=$(PROJECT_DIR)/flow/plan.tcl \
+	     PROJECT_DIR=$(PROJECT_DIR) $(PLAN_ENV) \
 	     $(OPENROAD_EXE) -exit $(PLACE_CASE).tcl > $(CHECK_DIR)/place_faults.log 2>&1; then \
 	  echo "the stage checks passed a faulty placement"; exit 1; fi
 	grep -h "^CHECK FAIL" $(CHECK_DIR)/place_faults.log

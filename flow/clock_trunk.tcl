@@ -92,36 +92,24 @@ foreach inst [$block getInsts] {
 # Trunk geometry
 # ----------------------------------------------------------------------
 
-# The west taps stand in the channel between the macro columns, the east
-# ones in the middle of the logic east of the columns, and the H's centre
-# halfway between them, just east of the east column. The taps lie at a
-# quarter and three quarters of the core height.
+# The plan gives the four taps at a quarter and three quarters of the
+# core height and the H's centre between them.
 set plan [plan::geometry]
 lassign [dict get $plan core] core_x0 core_y0 core_x1 core_y1
-lassign [dict get $plan stream_size] stream_w stream_h
-set west_tap_x [expr {([dict get $plan west_x] + $stream_w + [dict get $plan east_x]) / 2.0}]
-set east_tap_x [expr {([dict get $plan east_x] + $stream_w + $core_x1) / 2.0}]
-set centre_x   [expr {($west_tap_x + $east_tap_x) / 2.0}]
-set middle_y   [expr {($core_y0 + $core_y1) / 2.0}]
-set south_y    [expr {$core_y0 + ($core_y1 - $core_y0) / 4.0}]
-set north_y    [expr {$core_y0 + 3.0 * ($core_y1 - $core_y0) / 4.0}]
-
-set taps [dict create \
-  north_west [list $west_tap_x $north_y] \
-  south_west [list $west_tap_x $south_y] \
-  north_east [list $east_tap_x $north_y] \
-  south_east [list $east_tap_x $south_y]]
+lassign [dict get $plan centre] centre_x middle_y
+set taps [dict get $plan taps]
 
 # ----------------------------------------------------------------------
 # Trunk
 # ----------------------------------------------------------------------
 
-# Every tap sits three buffers from the port: one at the east edge that
-# drives the spine, one at the H's centre that drives the whole H as one
-# net, and the tap's own. The two halves of the H are mirror images, so
-# the taps see the same delay.
+# Every tap sits three buffers from the port: one inside the core edge
+# beside the port that drives the spine, one at the H's centre that
+# drives the whole H as one net, and the tap's own. The two halves of the
+# H are mirror images, so the taps see the same delay.
 set port_net [[$block findBTerm ls_clk] getNet]
 set port_box [[$block findBTerm ls_clk] getBBox]
+set port_x   [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y   [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 set loads    [lmap iterm [$port_net getITerms] {if {[$iterm isOutputSignal]} continue; set iterm}]
 
@@ -148,7 +136,15 @@ proc clock_trunk::stage {block master name x y input} {
   return $net
 }
 
-set spine_net [clock_trunk::stage $block $spine_master spine [expr {$core_x1 - 1.0}] [plan::to_um $port_y] $port_net]
+set die [$block getDieArea]
+if {$port_x >= [$die xMax] - [plan::to_dbu 1.0]} {
+  set spine_point [list [expr {$core_x1 - 1.0}] [plan::to_um $port_y]]
+} elseif {$port_y <= [$die yMin] + [plan::to_dbu 1.0]} {
+  set spine_point [list [plan::to_um $port_x] [expr {$core_y0 + 1.0}]]
+} else {
+  utl::error FLW 957 "ls_clk is on neither the east nor the south edge."
+}
+set spine_net [clock_trunk::stage $block $spine_master spine {*}$spine_point $port_net]
 set h_net     [clock_trunk::stage $block $centre_master centre $centre_x $middle_y $spine_net]
 lappend trunk_nets $spine_net $h_net
 

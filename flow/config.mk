@@ -73,6 +73,24 @@ export POST_PDN_TCL        = $(PROJECT_DIR)/flow/post_pdn.tcl
 # scripts/spare_plan.py derived from release 1.2's placed logic
 export SPARE_SITES         = $(PROJECT_DIR)/flow/spare_sites.txt
 
+# ----------------------------------------------------------------------
+# Derivative dptx_south
+# ----------------------------------------------------------------------
+
+# The landscape outline of specification section 7 for the variant south
+# and the variants built from it, such as its metal-only ECO
+ifneq ($(filter south%,$(FLOW_VARIANT)),)
+export FLOORPLAN_STYLE     = north_south
+export TARGET_ASPECT_RATIO = 0.6667
+export DIE_AREA            = 0 0 152.550 103.140
+export CORE_AREA           = 2.160 2.160 150.390 100.980
+export PIN_LIST            = $(PROJECT_DIR)/doc/pins_south.txt
+export NORTH_STRIP_HEIGHT  = 18
+export MACRO_PHASE_R0      = 1.566
+export MACRO_PHASE_MY      = 0.756
+export SPARE_SITES         = $(PROJECT_DIR)/flow/spare_sites_south.txt
+endif
+
 # Buffers from synthesis go before the core is sized, as the placer
 # would take them out anyway.
 export REMOVE_ABC_BUFFERS  = 1

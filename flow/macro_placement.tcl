@@ -9,25 +9,12 @@ set plan [plan::geometry]
 lassign [dict get $plan core] core_x0 core_y0 core_x1 core_y1
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 
-# The macros' pins lie on their west edge, so the west column is
-# mirrored (MY) to face its pins east into the channel, and the east
-# column stays R0 with its pins facing west into it. The packet macro
-# is mirrored too, facing east toward crossbar stage 1 south.
+# The macros' pins lie on their west edge, so a macro faces east when
+# mirrored (MY). The plan gives each macro's site and orientation.
+set sites [dict get $plan sites]
 foreach entry [plan::macros] {
   lassign $entry inst stream half
-  if {$stream eq "packet"} {
-    set x           [dict get $plan packet_x]
-    set y           [dict get $plan rows packet]
-    set orientation MY
-  } elseif {$half eq "low"} {
-    set x           [dict get $plan west_x]
-    set y           [dict get $plan rows $stream]
-    set orientation MY
-  } else {
-    set x           [dict get $plan east_x]
-    set y           [dict get $plan rows $stream]
-    set orientation R0
-  }
+  lassign [dict get $sites [expr {$stream eq "packet" ? "packet" : "$stream $half"}]] x y orientation
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 

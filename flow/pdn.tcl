@@ -73,6 +73,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 set block      [ord::get_db_block]
 set dbu        [$block getDefUnits]
 set core_x0    [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set core_x1    [expr {double([[$block getCoreArea] xMax]) / $dbu}]
 set m7         [[ord::get_db_tech] findLayer M7]
 set m7_width   0.544
 set m7_spacing [expr {$m5_width + $m5_spacing - $m7_width}]
@@ -93,6 +94,10 @@ foreach obstruction [$block getObstructions] {
   set east [expr {int(ceil(($band_x1 + $clearance + $m7_width / 2 - $first_centre) / $m5_pitch))}]
   foreach index [list $west $east] {
     set centre [expr {$first_centre + $index * $m5_pitch}]
+    # A band over a column at the core edge has no feed outside the core
+    if {$centre - $m7_width / 2 < $core_x0 || $centre + $pair_step + $m7_width / 2 > $core_x1} {
+      continue
+    }
     add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \
       -pitch $m5_pitch -offset [expr {$centre - $core_x0}] -number_of_straps 1
     utl::report [format "M7 feed straps at x = %.3f and %.3f um" $centre [expr {$centre + $pair_step}]]

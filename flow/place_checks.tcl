@@ -34,6 +34,7 @@ write_def $::env(RESULTS_DIR)/3_3_place_gp.def
 # orientation that faces their pins into the channel.
 set core  [$block getCoreArea]
 set grid  [[ord::get_db_tech] getManufacturingGrid]
+set sites [dict get [plan::geometry] sites]
 set boxes {}
 set faults {}
 foreach entry [plan::macros] {
@@ -51,7 +52,7 @@ foreach entry [plan::macros] {
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
     lappend faults "$name is [$inst getPlacementStatus]"
   }
-  set expected [expr {$half eq "high" ? "R0" : "MY"}]
+  set expected [lindex [dict get $sites [expr {$stream eq "packet" ? "packet" : "$stream $half"}]] 2]
   if {[$inst getOrient] ne $expected} {
     lappend faults "$name is [$inst getOrient], not $expected"
   }

@@ -94,6 +94,9 @@ proc plan::macros {} {
 # PACKET_MACRO_GAP clear of the east column. Macro corners sit on the M4
 # track grid, so that the mirrored macros' pins stay on track.
 proc plan::geometry {} {
+  if {[info exists ::env(FLOORPLAN_STYLE)] && $::env(FLOORPLAN_STYLE) eq "north_south"} {
+    return [plan::north_south]
+  }
   lassign [plan::core] core_x0 core_y0 core_x1 core_y1
   lassign [plan::master_size fakeregfile_128x64] stream_w stream_h
   lassign [plan::master_size fakeregfile_64x64] packet_w packet_h
@@ -134,6 +137,29 @@ proc plan::geometry {} {
     set band_x1 [expr {$band_x0 + $band_width}]
   }
 
+  # Macro sites: the west column mirrored to face its pins east into the
+  # channel, the east column facing west into it, and the packet macro
+  # mirrored toward crossbar stage 1 south
+  set sites [dict create packet [list $packet_x [dict get $rows packet] MY]]
+  foreach stream {0 1 2 3} {
+    dict set sites "$stream low"  [list $west_x [dict get $rows $stream] MY]
+    dict set sites "$stream high" [list $east_x [dict get $rows $stream] R0]
+  }
+
+  # Trunk taps: the west ones in the channel, the east ones in the middle
+  # of the logic east of the columns, at a quarter and three quarters of
+  # the core height, and the H's centre halfway between
+  set west_tap_x [expr {($west_x + $stream_w + $east_x) / 2.0}]
+  set east_tap_x [expr {($east_x + $stream_w + $core_x1) / 2.0}]
+  set south_y    [expr {$core_y0 + ($core_y1 - $core_y0) / 4.0}]
+  set north_y    [expr {$core_y0 + 3.0 * ($core_y1 - $core_y0) / 4.0}]
+  set taps [dict create \
+    north_west [list $west_tap_x $north_y] \
+    south_west [list $west_tap_x $south_y] \
+    north_east [list $east_tap_x $north_y] \
+    south_east [list $east_tap_x $south_y]]
+  set centre [list [expr {($west_tap_x + $east_tap_x) / 2.0}] [expr {($core_y0 + $core_y1) / 2.0}]]
+
   return [dict create \
     core          [list $core_x0 $core_y0 $core_x1 $core_y1] \
     west_x        $west_x \
@@ -142,5 +168,105 @@ proc plan::geometry {} {
     stream_size   [list $stream_w $stream_h] \
     packet_size   [list $packet_w $packet_h] \
     rows          $rows \
+    sites         $sites \
+    taps          $taps \
+    centre        $centre \
     bands         [list [list $band_x0 $band_x1]]]
+}
+
+# ----------------------------------------------------------------------
+# North-south plan
+# ----------------------------------------------------------------------
+
+# A macro's x keeps the offset from the 2.16 um period of the M5 straps
+# and the M3 and M5 tracks that the base block's macros of the same
+# orientation have (MACRO_PHASE_R0, MACRO_PHASE_MY). An R0 column 0.054
+# um off that offset left 253 short and spacing faults at its M4 pins
+# after detailed routing (run s3).
+proc plan::phase_up {x orientation} {
+  set phase $::env(MACRO_PHASE_$orientation)
+  return [expr {$phase + ceil(($x - $phase) / 2.16 - 1e-6) * 2.16}]
+}
+
+proc plan::phase_down {x orientation} {
+  set phase $::env(MACRO_PHASE_$orientation)
+  return [expr {$phase + floor(($x - $phase) / 2.16 + 1e-6) * 2.16}]
+}
+
+# Two blocks of two streams at the west and east core edges, hanging
+# NORTH_STRIP_HEIGHT below the north core edge. In each block the outer
+# column stands flush with the core edge and the inner one
+# MACRO_CHANNEL_WIDTH away, each stream's halves level and facing the
+# channel. The packet macro stands PACKET_MACRO_GAP west of the east
+# block, level with its top, facing west.
+proc plan::north_south {} {
+  lassign [plan::core] core_x0 core_y0 core_x1 core_y1
+  lassign [plan::master_size fakeregfile_128x64] stream_w stream_h
+  lassign [plan::master_size fakeregfile_64x64] packet_w packet_h
+  set site_w  [plan::to_um [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]]
+  set m4      [plan::layer_pitch M4]
+  set m7      [plan::layer_pitch M7]
+  set channel $::env(MACRO_CHANNEL_WIDTH)
+
+  set west_outer [plan::phase_up $core_x0 MY]
+  set west_inner [plan::phase_up [expr {$west_outer + $stream_w + $channel}] R0]
+  set east_outer [plan::phase_down [expr {$core_x1 - $stream_w}] R0]
+  set east_inner [plan::phase_down [expr {$east_outer - $channel - $stream_w}] MY]
+  set packet_x   [plan::phase_down [expr {$east_inner - $::env(PACKET_MACRO_GAP) - $packet_w}] R0]
+
+  set top     [plan::snap_down [expr {$core_y1 - $::env(NORTH_STRIP_HEIGHT)}] $m4]
+  set north_y [plan::snap_down [expr {$top - $stream_h}] $m4]
+  set south_y [plan::snap_down [expr {$north_y - $stream_h}] $m4]
+  set packet_y [plan::snap_down [expr {$top - $packet_h}] $m4]
+  if {$south_y < $core_y0 - 1e-6} {
+    utl::error FLW 904 [format "The macro blocks need %.2f um of core height, the core has %.2f um." \
+      [expr {$core_y1 - $south_y}] [expr {$core_y1 - $core_y0}]]
+  }
+  if {$packet_x < $west_inner + $stream_w - 1e-6} {
+    utl::error FLW 906 "The packet macro overlaps the west block."
+  }
+
+  set sites [dict create \
+    "0 low"  [list $west_outer $north_y MY] \
+    "0 high" [list $west_inner $north_y R0] \
+    "1 low"  [list $west_outer $south_y MY] \
+    "1 high" [list $west_inner $south_y R0] \
+    "2 low"  [list $east_inner $north_y MY] \
+    "2 high" [list $east_outer $north_y R0] \
+    "3 low"  [list $east_inner $south_y MY] \
+    "3 high" [list $east_outer $south_y R0] \
+    packet   [list $packet_x $packet_y R0]]
+
+  # Four bands that add up to a third of the core width, one centred on
+  # each stream column. A band is then the column and its halo, where
+  # no cell stands and the block needs no vertical track; the channels,
+  # whose write data run north to south, keep all of M7.
+  set band_width [plan::snap_down [expr {($core_x1 - $core_x0) / 3.0}] $m7]
+  set tracks     [expr {int(round($band_width / $m7))}]
+  set bands {}
+  foreach column [list $west_outer $west_inner $east_inner $east_outer] share {0 1 2 3} {
+    set width  [expr {(($share + 1) * $tracks / 4 - $share * $tracks / 4) * $m7}]
+    set x0     [plan::snap_down [expr {$column + $stream_w / 2.0 - $width / 2.0}] $m7]
+    lappend bands [list $x0 [expr {$x0 + $width}]]
+  }
+
+  # Trunk taps halfway between the core's middle and the blocks' inner
+  # edges, mirrored about the middle
+  set middle_x [expr {($core_x0 + $core_x1) / 2.0}]
+  set middle_y [expr {($core_y0 + $core_y1) / 2.0}]
+  set reach    [expr {($middle_x - $west_inner - $stream_w) / 2.0}]
+  set taps [dict create \
+    north_west [list [expr {$middle_x - $reach}] [expr {$core_y0 + 3.0 * ($core_y1 - $core_y0) / 4.0}]] \
+    south_west [list [expr {$middle_x - $reach}] [expr {$core_y0 + ($core_y1 - $core_y0) / 4.0}]] \
+    north_east [list [expr {$middle_x + $reach}] [expr {$core_y0 + 3.0 * ($core_y1 - $core_y0) / 4.0}]] \
+    south_east [list [expr {$middle_x + $reach}] [expr {$core_y0 + ($core_y1 - $core_y0) / 4.0}]]]
+
+  return [dict create \
+    core        [list $core_x0 $core_y0 $core_x1 $core_y1] \
+    stream_size [list $stream_w $stream_h] \
+    packet_size [list $packet_w $packet_h] \
+    sites       $sites \
+    taps        $taps \
+    centre      [list $middle_x $middle_y] \
+    bands       $bands]
 }

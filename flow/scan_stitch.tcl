@@ -51,6 +51,16 @@ proc scan_stitch::clock_root {net} {
   return ""
 }
 
+# A point 1 um inside the core edge beside a port on the west or north
+# edge, where the port's buffer stands
+proc scan_stitch::beside {block box} {
+  set core [$block getCoreArea]
+  if {[$box yMin] > [$core yMax]} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$core yMax] - 1000}]]
+  }
+  return [list [expr {[$core xMin] + 1000}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc scan_stitch::new_net {block name} {
   set net [odb::dbNet_create $block $name]
   $net setSigType SIGNAL
@@ -160,10 +170,19 @@ if {$given != $scan_stitch::chains} {
 # groups.
 set band [expr {int($scan_stitch::band_height * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 
+# With the scan ports on the north edge the bands are columns, run north
+# to south in even columns and back in odd ones, so that a chain of about
+# two columns starts and ends near the ports.
 proc scan_stitch::serpentine {units band} {
+  set columns [expr {[info exists ::env(FLOORPLAN_STYLE)] && $::env(FLOORPLAN_STYLE) eq "north_south"}]
   set keyed {}
   foreach unit $units {
     lassign $unit x y payload
+    if {$columns} {
+      set row [expr {int($x) / $band}]
+      lappend keyed [list $row [expr {$row % 2 ? int($y) : -int($y)}] $payload]
+      continue
+    }
     set row [expr {int($y) / $band}]
     lappend keyed [list $row [expr {$row % 2 ? -int($x) : int($x)}] $payload]
   }
@@ -251,7 +270,7 @@ foreach chain $chain_list {
   lassign [scan_stitch::centre [lindex $members 0]] x y
   set in_box [$in_port getBBox]
   set buffer [scan_stitch::port_buffer $block $port_buffer "scan_in_buffer_$index" \
-                [expr {[[$block getCoreArea] xMin] + 1000}] [expr {([$in_box yMin] + [$in_box yMax]) / 2}]]
+                {*}[scan_stitch::beside $block $in_box]]
   [$buffer findITerm A] connect [$in_port getNet]
   set net [scan_stitch::new_net $block "scan_in_$index\_buffered"]
   [$buffer findITerm Y] connect $net
@@ -296,7 +315,7 @@ foreach chain $chain_list {
   }
   set out_box [$out_port getBBox]
   set buffer [scan_stitch::port_buffer $block $port_buffer "scan_out_buffer_$index" \
-                [expr {[[$block getCoreArea] xMin] + 1000}] [expr {([$out_box yMin] + [$out_box yMax]) / 2}]]
+                {*}[scan_stitch::beside $block $out_box]]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $out_net
 
@@ -407,7 +426,7 @@ while {1} {
 # The root beside the port
 set port_box [[$block findBTerm scan_en] getBBox]
 set root [scan_stitch::port_buffer $block $branch_master "scan_en_buffer_root" \
-            [expr {[[$block getCoreArea] xMin] + 1000}] [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+            {*}[scan_stitch::beside $block $port_box]]
 [$root findITerm A] connect $port_net
 set net [scan_stitch::new_net $block "scan_en_root"]
 [$root findITerm Y] connect $net
