@@ -11,6 +11,8 @@ PYTHON      ?= python3
 SIM_EXE      := poppy
 SIM_SEED     ?= 1
 VERIF_DIR    := $(PROJECT_DIR)/build/verif
+FLOW_VARIANT ?= base
+VERIF_SUFFIX := $(if $(filter-out base,$(FLOW_VARIANT)),_$(FLOW_VARIANT))
 CELL_DIR     := $(VERIF_DIR)/cells
 KIT_VERILOG  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS := $(PROJECT_DIR)/models/fakeregfile_128x64.v $(PROJECT_DIR)/models/fakeregfile_64x64.v
@@ -47,7 +49,7 @@ CELL_MODELS := $(foreach vt,R L SL,$(foreach model,$(KIT_MODELS),$(CELL_DIR)/$(v
 # Four-state power-up and ls_clk reset
 # ----------------------------------------------------------------------
 
-FOUR_STATE_DIR     := $(VERIF_DIR)/four_state
+FOUR_STATE_DIR     := $(VERIF_DIR)/four_state$(VERIF_SUFFIX)
 FOUR_STATE_NETLIST ?= $(PROJECT_DIR)/build/flow/synth/dptx.v
 FOUR_STATE_ARGS     = -F $(PROJECT_DIR)/tools/four_state.f --seed $(SIM_SEED) $(MACRO_MODELS)
 
@@ -112,8 +114,8 @@ four-state-faults: $(CELL_STAMP)
 
 # Chains are traced from the netlist itself; the trace writes the chain
 # lengths and inversions that the bench includes.
-SCAN_DIR     := $(VERIF_DIR)/scan_shift
-SCAN_NETLIST ?= $(PROJECT_DIR)/build/flow/results/asap7/dptx/base/6_final.v
+SCAN_DIR     := $(VERIF_DIR)/scan_shift$(VERIF_SUFFIX)
+SCAN_NETLIST ?= $(PROJECT_DIR)/build/flow/results/asap7/dptx/$(FLOW_VARIANT)/6_final.v
 SCAN_CHAINS  ?= 16
 SCAN_CASE    ?= netlist
 SCAN_TRACE    = $(PYTHON) $(PROJECT_DIR)/tools/scan_chains.py --chains $(SCAN_CHAINS) $(SCAN_TRACE_OPTIONS)
@@ -175,9 +177,9 @@ scan-shift-faults: $(CELL_STAMP)
 # The bench's workload test on the routed netlist, with sign-off's
 # plusargs for its activity run. A monitor bound to each macro counts
 # the rising edges of rclk and wclk and the edges with the port enabled.
-MACRO_ACCESS_FILE    ?= $(VERIF_DIR)/macro_access/accesses.tsv
+MACRO_ACCESS_FILE    ?= $(VERIF_DIR)/macro_access$(VERIF_SUFFIX)/accesses.tsv
 MACRO_ACCESS_LOG      = $(abspath $(MACRO_ACCESS_FILE:.tsv=.log))
-MACRO_ACCESS_NETLIST ?= $(PROJECT_DIR)/build/flow/results/asap7/dptx/base/6_final.v
+MACRO_ACCESS_NETLIST ?= $(PROJECT_DIR)/build/flow/results/asap7/dptx/$(FLOW_VARIANT)/6_final.v
 MACRO_ACCESS_TEST    := +test=workload +period_ns=1
 MACRO_ACCESS_ARGS     = -F $(PROJECT_DIR)/tools/macro_access.f --seed $(SIM_SEED) $(MACRO_MODELS)
 
