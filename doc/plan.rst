@@ -902,15 +902,20 @@ reader faces its macros' pins: the readers of streams 0 and 1 stand east
 of the west block, those of streams 2 and 3 west of the east block, and
 the packet reader west of the packet macro.
 
-The M7 reservation is two full-height bands of 24.704 um, 386 tracks each,
-which add up to 49.408 um, the third of the core width that the base block
-reserves. The macros block M1 to M4 under them and their pins run east and
-west, so the blocks are where the block needs the least of M7. Each band
-covers its block's inner column and the channel beside it, and ends on an
-M7 track at the inner column's outer edge. The outer column stays outside
-its band, so the grid's stacks reach it directly, and the crossbar and
-lanes in the centre keep all of M7. The bands' place was judged on the
-congestion map of the first placement and global route (section 7.8).
+The M7 reservation is four full-height bands of 12.352 um, 193 tracks
+each, which add up to 49.408 um, the third of the core width that the
+base block reserves. Each band is centred on a stream column and covers
+the column and its 2 um halo, where no cell stands. The macros block M1
+to M4 there and their pins run east and west, so these are the only
+places where the block itself needs no vertical track. The channels,
+whose write data run north to south, and the crossbar and lanes in the
+centre keep all of M7. This arrangement was chosen on the congestion map
+of the first placement and global route (section 7.8).
+
+Each macro's x keeps the offset from the 2.16 um period of the M5 straps,
+and so from the M3 and M5 tracks, that the base block's macros of the same
+orientation have: 1.566 um for R0 and 0.756 um for MY. An R0 column
+0.054 um off that offset left its pins unroutable (section 7.8).
 
 7.4 Pins
 --------
@@ -921,7 +926,8 @@ so a pin track keeps one free track from every strap's extent. Pins of one
 group stand two tracks apart on the free tracks. The released list is
 doc/pins_south.txt, which scripts/pin_plan.py writes from the rule below.
 
-The north edge carries the groups below, from west to east. Streams 0 and
+The supply pins are the M9 straps, listed from the derivative's
+floorplan. The north edge carries the groups below, from west to east. Streams 0 and
 1 start at the west end above the west block, and streams 2 and 3 end at
 the east end above the east block, so that each stream's words drop into
 its own block's channel. The register port, clocks, resets and scan follow
@@ -953,10 +959,11 @@ The grid is that of section 5.4: followpin rails on M1 and M2, straps on
 M5 (0.216 um every 2.16 um) and M6 (0.416 um every 5.4 um), M8 and M9
 every 10.8 um, and a pair of 0.544 um M7 straps just outside each edge of
 each band. The block's supply pins are its M9 straps, which now run across
-the 103 um height. Only the inner columns lie under a band. Each inner
-macro draws its current sideways along the M6 straps from the feed straps
-on both sides of its band, at most 24.7 um apart, against 32.9 um in the
-base block, so the drop stays within that of the base block's layout.
+the 103 um height. The stream macros lie under the bands. Each draws its
+current sideways along the M6 straps from the feed straps beside its
+band, 12.4 um apart against 32.9 um in the base block. A band over an
+outer column has its feed on the core side only, as no strap is laid
+outside the core.
 
 7.6 Clock trunk
 ---------------
