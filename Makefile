@@ -47,6 +47,16 @@ REPORTS_DIR := $(FLOW_DIR)/reports/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT)
 PLACED_DEF  := $(RESULTS_DIR)/3_3_place_gp.def
 CHECK_DIR   := $(FLOW_DIR)/checks/$(FLOW_VARIANT)
 
+# The derivative of specification section 7 is the flow variant south
+# and the variants built from it
+ifneq ($(filter south%,$(FLOW_VARIANT)),)
+SIGNOFF_NAME := dptx_south
+CENSUS_OUT   ?= $(FLOW_DIR)/checks/$(FLOW_VARIANT)
+else
+SIGNOFF_NAME := dptx
+endif
+CENSUS_SIGNOFF ?= $(PROJECT_DIR)/build/signoff/$(SIGNOFF_NAME)
+
 flow_setting = $(shell $(ORFS) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
 
 # Each setting is asked for once, when first used
@@ -130,16 +140,17 @@ final:
 flow-all: synth place cts grt route eco final
 
 # Picture of the final layout, for the design description
-LAYOUT_IMAGE := $(FLOW_DIR)/layout.png
+VARIANT_SUFFIX := $(if $(filter-out base,$(FLOW_VARIANT)),_$(FLOW_VARIANT))
+LAYOUT_IMAGE := $(FLOW_DIR)/layout$(VARIANT_SUFFIX).png
 layout-image:
 	env LEF_FILES="$(FLOW_LEFS)" DEF_FILE=$(RESULTS_DIR)/6_final.def IMAGE_FILE=$(LAYOUT_IMAGE) QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_splash $(PROJECT_DIR)/scripts/layout_image.tcl > $(FLOW_DIR)/layout_image.log 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/layout_image.log; exit 1; }
+	  openroad -exit -no_splash $(PROJECT_DIR)/scripts/layout_image.tcl > $(FLOW_DIR)/layout_image$(VARIANT_SUFFIX).log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/layout_image$(VARIANT_SUFFIX).log; exit 1; }
 	@echo "layout picture: $(LAYOUT_IMAGE)"
 
 # The small picture at the head of the README
 readme-image:
-	env LEF_FILES="$(FLOW_LEFS)" DEF_FILE=$(RESULTS_DIR)/6_final.def IMAGE_FILE=$(PROJECT_DIR)/doc/layout.png \
+	env LEF_FILES="$(FLOW_LEFS)" DEF_FILE=$(RESULTS_DIR)/6_final.def IMAGE_FILE=$(PROJECT_DIR)/doc/layout$(VARIANT_SUFFIX).png \
 	    IMAGE_RESOLUTION=0.3 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash $(PROJECT_DIR)/scripts/layout_image.tcl > $(FLOW_DIR)/readme_image.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/readme_image.log; exit 1; }
@@ -148,7 +159,7 @@ readme-image:
 # trunk. The final stage drops the band's blockage, so the band is taken
 # from the floorplan DEF.
 .PHONY: placement-image readme-placement-image
-PLACEMENT_IMAGE := $(FLOW_DIR)/placement.png
+PLACEMENT_IMAGE := $(FLOW_DIR)/placement$(VARIANT_SUFFIX).png
 placement_picture = rm -f $(1); \
 	env LEF_FILES="$(FLOW_LEFS)" DEF_FILE=$(RESULTS_DIR)/6_final.def \
 	    BAND_DEF=$(RESULTS_DIR)/2_4_floorplan_pdn.def IMAGE_FILE=$(1) $(3) QT_QPA_PLATFORM=offscreen \
@@ -156,11 +167,11 @@ placement_picture = rm -f $(1); \
 	  && test -s $(1) || { tail -20 $(2); echo "no picture at $(1)"; exit 1; }
 
 placement-image:
-	$(call placement_picture,$(PLACEMENT_IMAGE),$(FLOW_DIR)/placement_image.log)
+	$(call placement_picture,$(PLACEMENT_IMAGE),$(FLOW_DIR)/placement_image$(VARIANT_SUFFIX).log)
 	@echo "placement picture: $(PLACEMENT_IMAGE)"
 
 readme-placement-image:
-	$(call placement_picture,$(PROJECT_DIR)/doc/placement.png,$(FLOW_DIR)/readme_placement_image.log,IMAGE_RESOLUTION=0.3)
+	$(call placement_picture,$(PROJECT_DIR)/doc/placement$(VARIANT_SUFFIX).png,$(FLOW_DIR)/readme_placement_image.log,IMAGE_RESOLUTION=0.3)
 
 # Global-route congestion map of a stage by direction, with the vertical
 # usage by column
@@ -182,7 +193,7 @@ congestion-map:
 # macro. PDN_TRIAL names a trial grid, which replaces the routed one in
 # memory only.
 .PHONY: ir-map readme-ir-image
-IR_POWER_FILE ?= $(PROJECT_DIR)/build/signoff/dptx/power/instances.tsv
+IR_POWER_FILE ?= $(CENSUS_SIGNOFF)/power/instances.tsv
 IR_MACRO_MW   ?= 5
 IR_NAME       ?= final
 PDN_TRIAL     ?=
@@ -205,7 +216,7 @@ ir-map:
 # The drop map of VDD at README size
 readme-ir-image:
 	$(MAKE) --no-print-directory ir-map IR_NAME=readme IR_RESOLUTION=0.3
-	cp $(CHECK_DIR)/ir_readme_VDD.png $(PROJECT_DIR)/doc/ir_drop.png
+	cp $(CHECK_DIR)/ir_readme_VDD.png $(PROJECT_DIR)/doc/ir_drop$(VARIANT_SUFFIX).png
 
 # The project's own clock report at both corners, on the final layout
 # unless STAGE_DEF names another
@@ -248,22 +259,45 @@ check-layout:
 	$(FLOORPLAN_CHECK) ROUTED_LAYOUT=1 DEF_FILE=$(RESULTS_DIR)/6_final.def $(FLOORPLAN_SCRIPT) > $(CHECK_DIR)/layout.log 2>&1; \
 	  status=$$?; grep -h -E "^(PASS|FAIL|NOTE)" $(CHECK_DIR)/layout.log; exit $$status
 
-# From a clean checkout to GDS, then sign-off and the project's checks.
-# Every step runs, and any failure fails the target.
-# The run renews runs/signoff.csv, the record of its figures.
+# From a clean checkout to GDS, then sign-off and the project's checks,
+# for the base block and the derivative side by side from one netlist.
+# Every step runs, and any failure fails the target. Each block's run
+# renews its rows of runs/signoff.csv, the record of its figures; the two
+# sign-off runs take turns, so that neither writes the record over the
+# other's.
+SIGNOFF_BLOCKS := base south
 signoff:
 	$(MAKE) --no-print-directory clean-flow
-	$(MAKE) --no-print-directory flow-all
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory $(CELL_STAMP)
+	mkdir -p $(FLOW_DIR)
+	status=0; \
+	$(MAKE) --no-print-directory -j2 $(addprefix signoff-,$(SIGNOFF_BLOCKS)) || status=1; \
+	for block in $(SIGNOFF_BLOCKS); do \
+	  echo "==== $$block"; cat $(FLOW_DIR)/signoff_$$block.log; \
+	done; \
+	exit $$status
+
+$(addprefix signoff-,$(SIGNOFF_BLOCKS)): signoff-%:
+	$(MAKE) --no-print-directory FLOW_VARIANT=$* signoff-block > $(FLOW_DIR)/signoff_$*.log 2>&1 \
+	  || { echo "signoff-$*: failed, see $(FLOW_DIR)/signoff_$*.log"; exit 1; }
+
+signoff-block:
+	$(MAKE) --no-print-directory place cts grt route eco final
 	status=0; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) views || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) handoff || status=1; \
-	cd $(PROJECT_DIR) && signoff run signoff/dptx.toml --record || status=1; \
+	cd $(PROJECT_DIR) && flock $(FLOW_DIR)/signoff.lock signoff run signoff/$(SIGNOFF_NAME).toml --record || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) clock-report || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) check-floorplan || status=1; \
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) check-floorplan-faults || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) check-layout || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) check-pins PIN_DEF=$(RESULTS_DIR)/6_final.def || status=1; \
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) check-pins-faults PIN_DEF=$(RESULTS_DIR)/6_final.def || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) four-state || status=1; \
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) four-state-faults || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) scan-shift || status=1; \
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) scan-shift-faults || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) clock-report-faults || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) cell-report || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) ir-map || status=1; \
@@ -429,7 +463,7 @@ check-views-faults:
 	@echo "the view comparison reported every fault of the case"
 
 early:
-	cd $(PROJECT_DIR) && signoff run signoff/dptx.toml --early $(PLACED_DEF)
+	cd $(PROJECT_DIR) && signoff run signoff/$(SIGNOFF_NAME).toml --early $(PLACED_DEF)
 
 equiv: equiv-run
 
@@ -447,7 +481,7 @@ CI_FUNCTION_DIR  := build/signoff/ci-function
 CI_FUNCTION_JOBS := 10
 CI_FLOW_CORES    := 4
 
-.PHONY: ci ci-function ci-layout
+.PHONY: ci ci-function ci-layout ci-south signoff-block
 ci:
 	$(MAKE) --no-print-directory -j2 ci-function ci-layout
 
@@ -457,7 +491,14 @@ ci-function:
 
 ci-layout:
 	$(MAKE) --no-print-directory -j1 ci-flow NUM_CORES=$(CI_FLOW_CORES)
+	$(MAKE) --no-print-directory -j1 ci-south NUM_CORES=$(CI_FLOW_CORES)
 	$(MAKE) --no-print-directory -j1 four-state four-state-faults
+
+# The derivative is placed from the same netlist and held to its own
+# floorplan, pins and early sign-off
+ci-south:
+	$(MAKE) --no-print-directory -j1 FLOW_VARIANT=south place check-floorplan check-floorplan-faults \
+	  check-pins check-pins-faults early
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects $(FLOW_DIR)/checks
