@@ -334,6 +334,7 @@ FLOORPLAN_CHECK = env DESIGN_NAME=$(DESIGN_NAME) LEF_FILES="$(FLOW_LEFS)" \
 	    TARGET_ASPECT_RATIO=$(call flow_setting,TARGET_ASPECT_RATIO) \
 	    WEST_STRIP_WIDTH=$(call flow_setting,WEST_STRIP_WIDTH) \
 	    MACRO_ROWS_HALO_X=$(call flow_setting,MACRO_ROWS_HALO_X) \
+	    $(foreach name,FLOORPLAN_STYLE NORTH_STRIP_HEIGHT MACRO_CHANNEL_WIDTH PACKET_MACRO_GAP,$(name)=$(call flow_setting,$(name))) \
 	    STARTING_DEF=$(RESULTS_DIR)/2_4_floorplan_pdn.def
 FLOORPLAN_SCRIPT = openroad -exit -no_splash $(PROJECT_DIR)/scripts/check_floorplan.tcl
 
@@ -344,7 +345,7 @@ check-floorplan:
 
 # The check must fail on a placed design with known faults: it passes
 # only if every fault in the case is reported.
-FAULT_CASE := $(PROJECT_DIR)/tests/cases/floorplan_faults
+FAULT_CASE := $(PROJECT_DIR)/tests/cases/floorplan_faults$(if $(filter south%,$(FLOW_VARIANT)),_south)
 check-floorplan-faults:
 	mkdir -p $(CHECK_DIR)
 	env LEF_FILES="$(FLOW_LEFS)" DEF_FILE=$(PLACED_DEF) FAULTY_DEF=$(CHECK_DIR)/faulty.def \

@@ -4,20 +4,43 @@
 # ======================================================================
 
 # The placed DEF (DEF_FILE), the floorplan DEF (STARTING_DEF), LEF_FILES
-# and the flow settings come from the environment. Each target prints
-# PASS, FAIL or NOTE, and any FAIL makes the exit status 1.
+# and the flow settings come from the environment. FLOORPLAN_STYLE
+# north_south holds the design to the landscape derivative instead of the
+# base block. Each target prints PASS, FAIL or NOTE, and any FAIL makes
+# the exit status 1.
 
 set failures 0
+
+set style [expr {[info exists ::env(FLOORPLAN_STYLE)] ? $::env(FLOORPLAN_STYLE) : ""}]
+if {$style ni {"" north_south}} {
+  puts "FAIL input: unknown floorplan style $style"
+  exit 1
+}
+set north_south [expr {$style eq "north_south"}]
+if {$north_south} {
+  foreach name {NORTH_STRIP_HEIGHT MACRO_CHANNEL_WIDTH PACKET_MACRO_GAP} {
+    if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
+      puts "FAIL input: no flow setting $name given"
+      exit 1
+    }
+  }
+}
 
 # The specification's targets
 set target_utilization 48.0
 set target_aspect      1.5
-set frozen_die         {103.140 152.550}
-set frozen_core        {2.160 2.160 100.980 150.390}
-set least_west_strip   16.0
 set tap_reach          30.0
 set least_row          14.0
 set most_slvt          25.0
+if {$north_south} {
+  set frozen_die        {152.550 103.140}
+  set frozen_core       {2.160 2.160 150.390 100.980}
+  set least_north_strip 16.0
+} else {
+  set frozen_die        {103.140 152.550}
+  set frozen_core       {2.160 2.160 100.980 150.390}
+  set least_west_strip  16.0
+}
 
 proc verdict {name ok detail} {
   global failures
@@ -144,22 +167,40 @@ verdict outline [expr {[tcl::mathfunc::max {*}$offsets] < 0.0005}] \
   [format "die %.3f x %.3f um, core %.3f %.3f %.3f %.3f (frozen: die %s, core %s)" \
      {*}$die_box {*}$core_box [join $frozen_die " x "] $frozen_core]
 
-set aspect [expr {$core_h / $core_w}]
+if {$north_south} {
+  set aspect [expr {$core_w / $core_h}]
+  set ratio  "width over height"
+} else {
+  set aspect [expr {$core_h / $core_w}]
+  set ratio  "height over width"
+}
 verdict aspect [expr {abs($aspect - $target_aspect) <= 0.01}] \
-  [format "core %.3f x %.3f um, height over width %.3f (target %.2f)" $core_w $core_h $aspect $target_aspect]
+  [format "core %.3f x %.3f um, %s %.3f (target %.2f)" $core_w $core_h $ratio $aspect $target_aspect]
 
 # The flow's own settings aim at the same targets
 set faults {}
-foreach {name value} [list TARGET_UTILIZATION $target_utilization TARGET_ASPECT_RATIO $target_aspect] {
+set settings [list TARGET_UTILIZATION $target_utilization]
+if {!$north_south} {
+  lappend settings TARGET_ASPECT_RATIO $target_aspect
+}
+foreach {name value} $settings {
   if {abs($::env($name) - $value) > 1e-6} {
     lappend faults "$name is $::env($name), not $value"
   }
 }
-if {$::env(WEST_STRIP_WIDTH) < $least_west_strip} {
-  lappend faults "WEST_STRIP_WIDTH is $::env(WEST_STRIP_WIDTH), under $least_west_strip"
+if {$north_south} {
+  if {$::env(NORTH_STRIP_HEIGHT) < $least_north_strip} {
+    lappend faults "NORTH_STRIP_HEIGHT is $::env(NORTH_STRIP_HEIGHT), under $least_north_strip"
+  }
+  set summary "utilization and north strip as specified"
+} else {
+  if {$::env(WEST_STRIP_WIDTH) < $least_west_strip} {
+    lappend faults "WEST_STRIP_WIDTH is $::env(WEST_STRIP_WIDTH), under $least_west_strip"
+  }
+  set summary "utilization, aspect ratio and west strip as specified"
 }
 verdict flow_settings [expr {[llength $faults] == 0}] \
-  [expr {[llength $faults] ? [join $faults "; "] : "utilization, aspect ratio and west strip as specified"}]
+  [expr {[llength $faults] ? [join $faults "; "] : $summary}]
 
 # ----------------------------------------------------------------------
 # Macros
@@ -178,34 +219,69 @@ foreach entry $macros {
 verdict macro_count [expr {[llength $macros] == 9 && [llength $faults] == 0}] \
   "[llength $macros] register file macros (9 planned) [join $faults {; }]"
 
-# Columns: the low halves west, the high halves east, one shared channel
-# between them, and the packet macro east of both
-set west_x0 1e9
-set west_x1 -1e9
-set east_x0 1e9
-set east_x1 -1e9
-foreach entry $macros {
-  lassign $entry inst stream half
-  set box [$inst getBBox]
-  switch [dict get $column [$inst getName]] {
-    west {
-      set west_x0 [expr {min($west_x0, [um [$box xMin]])}]
-      set west_x1 [expr {max($west_x1, [um [$box xMax]])}]
+if {$north_south} {
+  # Each stream's halves by stream and half: {x0 y0 x1 y1} in um
+  set boxes {}
+  foreach entry $macros {
+    lassign $entry inst stream half
+    set box [$inst getBBox]
+    dict set boxes $stream $half [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+
+  set tops [lmap entry $macros {um [[[lindex $entry 0] getBBox] yMax]}]
+  set strip [expr {$core_y1 - [tcl::mathfunc::max {*}$tops]}]
+  verdict north_strip [expr {$strip >= $least_north_strip}] \
+    [format "%.2f um from the north core edge to the macros (at least %.0f)" $strip $least_north_strip]
+
+  # Channels: each stream's low half west of its high half, at least
+  # MACRO_CHANNEL_WIDTH apart
+  set faults {}
+  set widths {}
+  foreach stream {0 1 2 3} {
+    if {![dict exists $boxes $stream low] || ![dict exists $boxes $stream high]} {
+      lappend faults "stream $stream lacks a macro"
+      continue
     }
-    east {
-      set east_x0 [expr {min($east_x0, [um [$box xMin]])}]
-      set east_x1 [expr {max($east_x1, [um [$box xMax]])}]
+    set width [expr {[lindex [dict get $boxes $stream high] 0] - [lindex [dict get $boxes $stream low] 2]}]
+    lappend widths [format %.2f $width]
+    if {$width < $::env(MACRO_CHANNEL_WIDTH) - 1e-3} {
+      lappend faults [format "stream %d has %.2f um between its low and high halves" $stream $width]
     }
   }
+  verdict channel [expr {[llength $faults] == 0}] \
+    [expr {[llength $faults] ? [join $faults "; "] : "[join $widths {, }] um between the low and high halves of streams 0 to 3 (at least $::env(MACRO_CHANNEL_WIDTH))"}]
+} else {
+  # Columns: the low halves west, the high halves east, one shared channel
+  # between them, and the packet macro east of both
+  set west_x0 1e9
+  set west_x1 -1e9
+  set east_x0 1e9
+  set east_x1 -1e9
+  foreach entry $macros {
+    lassign $entry inst stream half
+    set box [$inst getBBox]
+    switch [dict get $column [$inst getName]] {
+      west {
+        set west_x0 [expr {min($west_x0, [um [$box xMin]])}]
+        set west_x1 [expr {max($west_x1, [um [$box xMax]])}]
+      }
+      east {
+        set east_x0 [expr {min($east_x0, [um [$box xMin]])}]
+        set east_x1 [expr {max($east_x1, [um [$box xMax]])}]
+      }
+    }
+  }
+  set strip [expr {$west_x0 - $core_x0}]
+  verdict west_strip [expr {$strip >= $least_west_strip}] \
+    [format "%.2f um from the west core edge to the macros (at least %.0f)" $strip $least_west_strip]
+  set channel [expr {$east_x0 - $west_x1}]
+  verdict channel [expr {$channel > 0}] [format "%.2f um between the macro columns" $channel]
 }
-set strip [expr {$west_x0 - $core_x0}]
-verdict west_strip [expr {$strip >= $least_west_strip}] \
-  [format "%.2f um from the west core edge to the macros (at least %.0f)" $strip $least_west_strip]
-set channel [expr {$east_x0 - $west_x1}]
-verdict channel [expr {$channel > 0}] [format "%.2f um between the macro columns" $channel]
 
-# Each macro faces its pins into the channel, and the packet macro east:
-# the centre of its signal pins lies on that side of its own centre.
+# Each macro faces its pins into the channel, and the packet macro east
+# in the base block and west in the derivative: the centre of its signal
+# pins lies on that side of its own centre.
+set packet_facing [expr {$north_south ? "west" : "east"}]
 set faults {}
 foreach entry $macros {
   lassign $entry inst stream half
@@ -222,60 +298,133 @@ foreach entry $macros {
     incr count
   }
   set pins [expr {$count ? $sum / $count : $centre}]
-  set side [dict get $column [$inst getName]]
-  if {($side in {west packet} && $pins <= $centre) || ($side eq "east" && $pins >= $centre)} {
-    lappend faults "[$inst getName] ([$inst getOrient]) faces its pins away from [expr {$side eq {packet} ? {the east} : {the channel}}]"
+  set facing [expr {$stream eq "packet" ? $packet_facing : ($half eq "low" ? "east" : "west")}]
+  if {($facing eq "east" && $pins <= $centre) || ($facing eq "west" && $pins >= $centre)} {
+    lappend faults "[$inst getName] ([$inst getOrient]) faces its pins away from [expr {$stream eq {packet} ? "the $packet_facing" : {the channel}}]"
   }
 }
 verdict macro_orientation [expr {[llength $faults] == 0}] \
-  [expr {[llength $faults] ? [join $faults "; "] : "every stream macro faces the channel, the packet macro faces east"}]
+  [expr {[llength $faults] ? [join $faults "; "] : "every stream macro faces the channel, the packet macro faces $packet_facing"}]
 
-# Each stream's two macros level across the channel, streams 0 to 3
-# from north to south; the packet macro at the south end, east of the
-# columns
-set faults {}
-set levels {}
-foreach entry $macros {
-  lassign $entry inst stream half
-  dict lappend levels $stream [um [[$inst getBBox] yMin]]
-}
-for {set stream 0} {$stream < 4} {incr stream} {
-  if {![dict exists $levels $stream] || [llength [dict get $levels $stream]] != 2} {
-    lappend faults "stream $stream lacks a macro"
-    continue
-  }
-  lassign [dict get $levels $stream] first second
-  if {abs($first - $second) > 0.01} {
-    lappend faults [format "stream %d macros at %.2f and %.2f um" $stream $first $second]
-  }
-  if {$stream > 0 && [dict exists $levels [expr {$stream - 1}]]
-      && [lindex [dict get $levels [expr {$stream - 1}]] 0] <= $first} {
-    lappend faults "stream $stream is not south of stream [expr {$stream - 1}]"
-  }
-}
 set packet ""
 foreach entry $macros {
   if {[lindex $entry 1] eq "packet"} {
     set packet [lindex $entry 0]
   }
 }
-if {$packet eq ""} {
-  lappend faults "no packet macro"
-} else {
-  set box [$packet getBBox]
-  foreach entry $macros {
-    lassign $entry inst stream half
-    if {$inst ne $packet && [[$inst getBBox] yMin] < [$box yMin]} {
-      lappend faults "the packet macro is not at the south end"
-      break
+
+if {$north_south} {
+  # Streams 0 and 1 in the west block, 2 and 3 in the east block, each
+  # block with its outer column at the core edge, within the 2.16 um
+  # period of the M5 straps in which it keeps its offset.
+  # The packet macro stands PACKET_MACRO_GAP or more west of the east
+  # block, with its top level with the block's to within the M4 pitch
+  # that the macro corners snap to.
+  set edge_reach 2.16
+  set m4_pitch   [um [[$tech findLayer M4] getPitch]]
+  set faults {}
+  set block_edges {}
+  foreach side {west east} streams {{0 1} {2 3}} {
+    set complete 1
+    foreach stream $streams {
+      foreach half {low high} {
+        set complete [expr {$complete && [dict exists $boxes $stream $half]}]
+      }
+    }
+    if {!$complete} {
+      lappend faults "the $side block lacks a macro"
+      continue
+    }
+    set upper [dict get $boxes [lindex $streams 0]]
+    set lower [dict get $boxes [lindex $streams 1]]
+    foreach stream $streams {
+      set low  [dict get $boxes $stream low]
+      set high [dict get $boxes $stream high]
+      if {abs([lindex $low 1] - [lindex $high 1]) > 0.01} {
+        lappend faults [format "stream %d macros at %.2f and %.2f um" $stream [lindex $low 1] [lindex $high 1]]
+      }
+      if {$side eq "west" && abs([lindex $low 0] - $core_x0) >= $edge_reach} {
+        lappend faults [format "stream %d's low half at %.2f um is not at the west core edge" $stream [lindex $low 0]]
+      }
+      if {$side eq "east" && abs($core_x1 - [lindex $high 2]) >= $edge_reach} {
+        lappend faults [format "stream %d's high half ends at %.2f um, not at the east core edge" $stream [lindex $high 2]]
+      }
+    }
+    foreach half {low high} {
+      if {abs([lindex [dict get $upper $half] 0] - [lindex [dict get $lower $half] 0]) > 0.01} {
+        lappend faults "the $half halves of streams [join $streams { and }] are not in one column"
+      }
+    }
+    if {[lindex [dict get $lower low] 3] > [lindex [dict get $upper low] 1] + 1e-3} {
+      lappend faults "stream [lindex $streams 1] is not south of stream [lindex $streams 0]"
+    }
+    set spans [concat [dict values $upper] [dict values $lower]]
+    dict set block_edges $side [list [tcl::mathfunc::min {*}[lmap span $spans {lindex $span 0}]] \
+                                     [tcl::mathfunc::max {*}[lmap span $spans {lindex $span 2}]] \
+                                     [tcl::mathfunc::max {*}[lmap span $spans {lindex $span 3}]]]
+  }
+  if {$packet eq ""} {
+    lappend faults "no packet macro"
+  } elseif {[dict exists $block_edges east] && [dict exists $block_edges west]} {
+    set box [$packet getBBox]
+    lassign [dict get $block_edges east] east_block_x0 east_block_x1 east_top
+    set gap [expr {$east_block_x0 - [um [$box xMax]]}]
+    if {$gap < 0} {
+      lappend faults [format "the packet macro at %.2f um is not west of the east block (%.2f um)" [um [$box xMin]] $east_block_x0]
+    } elseif {$gap < $::env(PACKET_MACRO_GAP) - 1e-3} {
+      lappend faults [format "the packet macro ends %.2f um west of the east block, under %s" $gap $::env(PACKET_MACRO_GAP)]
+    }
+    if {[um [$box xMin]] < [lindex [dict get $block_edges west] 1]} {
+      lappend faults [format "the packet macro at %.2f um overlaps the west block" [um [$box xMin]]]
+    }
+    if {abs([um [$box yMax]] - $east_top) > $m4_pitch} {
+      lappend faults [format "the packet macro's top at %.2f um is not level with the east block's at %.2f um" [um [$box yMax]] $east_top]
     }
   }
-  if {[um [$box xMin]] < $east_x1} {
-    lappend faults [format "the packet macro at %.2f um is not east of the columns (%.2f um)" [um [$box xMin]] $east_x1]
+  verdict macro_plan [expr {[llength $faults] == 0}] \
+    [expr {[llength $faults] ? [join $faults "; "] : "streams 0 and 1 at the west core edge, 2 and 3 at the east, pairs level, packet macro west of the east block and level with its top"}]
+} else {
+  # Each stream's two macros level across the channel, streams 0 to 3
+  # from north to south; the packet macro at the south end, east of the
+  # columns
+  set faults {}
+  set levels {}
+  foreach entry $macros {
+    lassign $entry inst stream half
+    dict lappend levels $stream [um [[$inst getBBox] yMin]]
   }
+  for {set stream 0} {$stream < 4} {incr stream} {
+    if {![dict exists $levels $stream] || [llength [dict get $levels $stream]] != 2} {
+      lappend faults "stream $stream lacks a macro"
+      continue
+    }
+    lassign [dict get $levels $stream] first second
+    if {abs($first - $second) > 0.01} {
+      lappend faults [format "stream %d macros at %.2f and %.2f um" $stream $first $second]
+    }
+    if {$stream > 0 && [dict exists $levels [expr {$stream - 1}]]
+        && [lindex [dict get $levels [expr {$stream - 1}]] 0] <= $first} {
+      lappend faults "stream $stream is not south of stream [expr {$stream - 1}]"
+    }
+  }
+  if {$packet eq ""} {
+    lappend faults "no packet macro"
+  } else {
+    set box [$packet getBBox]
+    foreach entry $macros {
+      lassign $entry inst stream half
+      if {$inst ne $packet && [[$inst getBBox] yMin] < [$box yMin]} {
+        lappend faults "the packet macro is not at the south end"
+        break
+      }
+    }
+    if {[um [$box xMin]] < $east_x1} {
+      lappend faults [format "the packet macro at %.2f um is not east of the columns (%.2f um)" [um [$box xMin]] $east_x1]
+    }
+  }
+  verdict macro_plan [expr {[llength $faults] == 0}] \
+    [expr {[llength $faults] ? [join $faults "; "] : "streams 0 to 3 from north, pairs level, packet macro south and east of the columns"}]
 }
-verdict macro_plan [expr {[llength $faults] == 0}] \
-  [expr {[llength $faults] ? [join $faults "; "] : "streams 0 to 3 from north, pairs level, packet macro south and east of the columns"}]
 
 # ----------------------------------------------------------------------
 # Keep-outs and rows
@@ -422,13 +571,24 @@ verdict taps [expr {[llength $far] == 0 && $bare == 0}] \
 # Pins
 # ----------------------------------------------------------------------
 
-# PHY lane N in the N-th quarter of the east edge from the north, ls_clk
-# east, every other port west; each stream level with its macros
+# PHY lane N in the N-th quarter of the PHY edge, ls_clk on that edge
+# and every other port on the opposite one. The base block has its PHY
+# pins east, lane 0 in the north, and each stream level with its macros.
+# The derivative has them south, lane 0 in the west, and every signal pin
+# on a vertical layer.
 set die_x0 [um [$die xMin]]
 set die_x1 [um [$die xMax]]
 set die_y0 [um [$die yMin]]
 set die_y1 [um [$die yMax]]
-set quarter [expr {($die_y1 - $die_y0) / 4.0}]
+if {$north_south} {
+  set phy_edge  south
+  set port_edge north
+  set quarter   [expr {($die_x1 - $die_x0) / 4.0}]
+} else {
+  set phy_edge  east
+  set port_edge west
+  set quarter   [expr {($die_y1 - $die_y0) / 4.0}]
+}
 set faults {}
 set counted 0
 foreach bterm [$block getBTerms] {
@@ -440,20 +600,33 @@ foreach bterm [$block getBTerms] {
   set box  [$bterm getBBox]
   set x    [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
   set y    [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
-  set side [expr {abs($x - $die_x0) < 1.0 ? "west" : (abs($x - $die_x1) < 1.0 ? "east" : "other")}]
+  if {$north_south} {
+    set side  [expr {abs($y - $die_y1) < 1.0 ? "north" : (abs($y - $die_y0) < 1.0 ? "south" : "other")}]
+    set along [expr {$x - $die_x0}]
+    foreach bpin [$bterm getBPins] {
+      foreach pin_box [$bpin getBoxes] {
+        set layer [$pin_box getTechLayer]
+        if {[$layer getDirection] ne "VERTICAL"} {
+          lappend faults "$name on [$layer getName], not a vertical layer"
+        }
+      }
+    }
+  } else {
+    set side  [expr {abs($x - $die_x0) < 1.0 ? "west" : (abs($x - $die_x1) < 1.0 ? "east" : "other")}]
+    set along [expr {$die_y1 - $y}]
+  }
   set lane ""
   if {[regexp {^phy([0-3])_word} $name -> lane] || [regexp {^phy_lane_active\[([0-3])\]} $name -> lane]} {
-    set top [expr {$die_y1 - $lane * $quarter}]
-    if {$side ne "east" || $y > $top || $y < $top - $quarter} {
-      lappend faults [format "%s at %.1f %.1f is not in quarter %d of the east edge" $name $x $y $lane]
+    if {$side ne $phy_edge || $along < $lane * $quarter || $along > ($lane + 1) * $quarter} {
+      lappend faults [format "%s at %.1f %.1f is not in quarter %d of the %s edge" $name $x $y $lane $phy_edge]
     }
   } elseif {$name eq "ls_clk"} {
-    if {$side ne "east"} {
+    if {$side ne $phy_edge} {
       lappend faults "ls_clk is on the $side edge"
     }
-  } elseif {$side ne "west"} {
-    lappend faults [format "%s at %.1f %.1f is not on the west edge" $name $x $y]
-  } elseif {[regexp {^stream([0-3])_} $name -> stream] || [regexp {^(packet)_} $name -> stream]} {
+  } elseif {$side ne $port_edge} {
+    lappend faults [format "%s at %.1f %.1f is not on the %s edge" $name $x $y $port_edge]
+  } elseif {!$north_south && ([regexp {^stream([0-3])_} $name -> stream] || [regexp {^(packet)_} $name -> stream])} {
     set inside 0
     foreach entry $macros {
       lassign $entry inst macro_stream half
@@ -468,7 +641,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 verdict pins [expr {[llength $faults] == 0}] \
-  [expr {[llength $faults] ? "[llength $faults] misplaced: [join [lrange $faults 0 5] {; }]" : "$counted pins on their sides"}]
+  [expr {[llength $faults] ? "[llength $faults] misplaced: [join [lrange $faults 0 5] {; }]" : "$counted pins on their sides[expr {$north_south ? {, on vertical layers} : {}}]"}]
 
 # ----------------------------------------------------------------------
 # M7 bands
@@ -515,8 +688,47 @@ if {abs($total - $wanted) > $pitch * max(1, [llength $bands])} {
 if {[llength $bands] == 0} {
   lappend faults "no M7 band"
 }
+
+# In the derivative each band covers exactly one stream macro column
+if {$north_south} {
+  set columns {}
+  foreach side {west east} streams {{0 1} {2 3}} {
+    foreach half {low high} {
+      set spans [lmap stream $streams {
+        if {![dict exists $boxes $stream $half]} continue
+        dict get $boxes $stream $half
+      }]
+      if {[llength $spans] == 0} {
+        continue
+      }
+      dict set columns "$side block $half" [list [tcl::mathfunc::min {*}[lmap span $spans {lindex $span 0}]] \
+                                                 [tcl::mathfunc::max {*}[lmap span $spans {lindex $span 2}]]]
+    }
+  }
+  set covered {}
+  foreach band $bands {
+    set band_x0 [um [lindex $band 0]]
+    set band_x1 [um [lindex $band 2]]
+    set inside {}
+    dict for {name span} $columns {
+      if {$band_x0 <= [lindex $span 0] + 1e-3 && $band_x1 >= [lindex $span 1] - 1e-3} {
+        lappend inside $name
+        dict set covered $name 1
+      }
+    }
+    if {[llength $inside] != 1} {
+      lappend faults [format "band %.3f to %.3f um covers %d stream macro columns" $band_x0 $band_x1 [llength $inside]]
+    }
+  }
+  dict for {name span} $columns {
+    if {![dict exists $covered $name]} {
+      lappend faults [format "no band covers the %s column at %.2f to %.2f um" $name {*}$span]
+    }
+  }
+}
 verdict m7_bands [expr {[llength $faults] == 0}] \
-  [expr {[llength $faults] ? [join $faults "; "] : [format "%d band(s), %.3f um of %.3f um core width" [llength $bands] $total $core_w]}]
+  [expr {[llength $faults] ? [join $faults "; "] : [format "%d band(s), %.3f um of %.3f um core width%s" [llength $bands] $total $core_w \
+    [expr {$north_south ? ", each over one stream macro column" : ""}]]}]
 
 proc in_band {bands x0 y0 x1 y1} {
   foreach band $bands {
