@@ -345,10 +345,11 @@ check-floorplan:
 
 # The check must fail on a placed design with known faults: it passes
 # only if every fault in the case is reported.
-FAULT_CASE := $(PROJECT_DIR)/tests/cases/floorplan_faults$(if $(filter south%,$(FLOW_VARIANT)),_south)
+FAULT_CASE := $(PROJECT_DIR)/tests/cases/floorplan_faults
 check-floorplan-faults:
 	mkdir -p $(CHECK_DIR)
 	env LEF_FILES="$(FLOW_LEFS)" DEF_FILE=$(PLACED_DEF) FAULTY_DEF=$(CHECK_DIR)/faulty.def \
+	    FLOORPLAN_STYLE=$(call flow_setting,FLOORPLAN_STYLE) \
 	  openroad -exit -no_splash $(FAULT_CASE).tcl > $(CHECK_DIR)/faulty_write.log 2>&1
 	if $(FLOORPLAN_CHECK) DEF_FILE=$(CHECK_DIR)/faulty.def $(FLOORPLAN_SCRIPT) > $(CHECK_DIR)/faulty.log 2>&1; then \
 	  echo "check_floorplan passed a faulty floorplan"; exit 1; fi
