@@ -177,11 +177,12 @@ readme-placement-image:
 # usage by column
 .PHONY: congestion-map
 CONGESTION_STAGE ?= 5_1_grt
+CONGESTION_RESOLUTION ?= 0.25
 congestion-map:
 	mkdir -p $(CHECK_DIR)
 	env LEF_FILES="$(FLOW_LEFS)" DEF_FILE=$(RESULTS_DIR)/$(CONGESTION_STAGE).def \
 	    MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
-	    OUT_PREFIX=$(CHECK_DIR)/congestion_$(CONGESTION_STAGE) IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+	    OUT_PREFIX=$(CHECK_DIR)/congestion_$(CONGESTION_STAGE) IMAGE_RESOLUTION=$(CONGESTION_RESOLUTION) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -no_settings $(PROJECT_DIR)/scripts/congestion_map.tcl \
 	  > $(CHECK_DIR)/congestion_$(CONGESTION_STAGE).log 2>&1 \
 	  || { tail -20 $(CHECK_DIR)/congestion_$(CONGESTION_STAGE).log; exit 1; }
@@ -397,7 +398,7 @@ spare-reach-faults:
 
 # Hand-off abstract against a reference, such as the last release's:
 # equal header and pins, and no area open that the reference obstructs
-LEF_NEW ?= $(PROJECT_DIR)/build/views/$(DESIGN_NAME).lef
+LEF_NEW ?= $(VIEWS_DIR)/$(VIEW_NAME).lef
 compare-lef:
 	test -n "$(LEF_REFERENCE)" || { echo "set LEF_REFERENCE to the abstract to compare with"; exit 1; }
 	python3 $(PROJECT_DIR)/scripts/lef_compare.py $(LEF_REFERENCE) $(LEF_NEW)
@@ -454,9 +455,9 @@ VIEWS_CASE := $(PROJECT_DIR)/tests/cases/views_faults
 .PHONY: check-views-faults
 check-views-faults:
 	mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/work/faults
-	tclsh $(VIEWS_CASE).tcl $(VIEWS_DIR)/$(DESIGN_NAME)_ss_func.lib $(VIEWS_DIR)/work/faults/$(DESIGN_NAME)_ss_func.lib
+	tclsh $(VIEWS_CASE).tcl $(VIEWS_DIR)/$(VIEW_NAME)_ss_func.lib $(VIEWS_DIR)/work/faults/$(VIEW_NAME)_ss_func.lib
 	status=0; $(call compare_block,ss,func) exit $$status
-	if $(call compare_view,ss,func,$(VIEWS_DIR)/work/faults/$(DESIGN_NAME)_ss_func.lib) > $(VIEWS_DIR)/logs/compare_faults.log 2>&1; then \
+	if $(call compare_view,ss,func,$(VIEWS_DIR)/work/faults/$(VIEW_NAME)_ss_func.lib) > $(VIEWS_DIR)/logs/compare_faults.log 2>&1; then \
 	  echo "the view comparison passed a faulty view"; exit 1; fi
 	grep -h "^FAIL" $(VIEWS_DIR)/logs/compare_faults.log
 	sed -n 's/^FAIL ss func \([a-z]*\) \([^:]*\):.*/\1 \2/p' $(VIEWS_DIR)/logs/compare_faults.log > $(VIEWS_DIR)/work/faults/reported.txt

@@ -3,7 +3,20 @@
 # Hand-off views of the routed block
 # ======================================================================
 
+# The derivative, built as the south variants, gives its views a cell
+# name of its own and writes them to folders of their own
+ifneq ($(filter south%,$(FLOW_VARIANT)),)
+VIEW_NAME       := $(DESIGN_NAME)_south
+VIEWS_DIR       := $(PROJECT_DIR)/build/views_south
+HANDOFF_BUILD   := $(PROJECT_DIR)/build/handoff_south
+HANDOFF_DIR     := $(PROJECT_DIR)/handoff/south
+else
+VIEW_NAME       := $(DESIGN_NAME)
 VIEWS_DIR       := $(PROJECT_DIR)/build/views
+HANDOFF_BUILD   := $(PROJECT_DIR)/build/handoff
+HANDOFF_DIR     := $(PROJECT_DIR)/handoff
+endif
+
 VIEWS_DB        := $(RESULTS_DIR)/6_final.odb
 VIEWS_SCRIPT    := $(PROJECT_DIR)/flow/views.tcl
 COMPARE_SCRIPT  := $(PROJECT_DIR)/flow/views_compare.tcl
@@ -27,12 +40,12 @@ model_sdc = $(VIEWS_DIR)/work/$(DESIGN_NAME)_$(1)_model.sdc
 
 CLOCK_REPORTS := $(foreach corner,$(CLOCK_CORNERS),$(VIEWS_DIR)/clock_report_$(corner).rpt)
 
-VIEW_FILES := $(VIEWS_DIR)/$(DESIGN_NAME).gds \
-              $(VIEWS_DIR)/$(DESIGN_NAME).lef \
-              $(VIEWS_DIR)/$(DESIGN_NAME).v \
-              $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef) \
-              $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner)_$(mode).lib)) \
-              $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc)
+VIEW_FILES := $(VIEWS_DIR)/$(VIEW_NAME).gds \
+              $(VIEWS_DIR)/$(VIEW_NAME).lef \
+              $(VIEWS_DIR)/$(VIEW_NAME).v \
+              $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(VIEW_NAME)_$(corner).spef) \
+              $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(VIEW_NAME)_$(corner)_$(mode).lib)) \
+              $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(VIEW_NAME)_$(mode).sdc)
 
 # A change of routed database, such as another variant, writes the
 # views again even where they are newer
@@ -40,7 +53,7 @@ VIEWS_SOURCE := $(VIEWS_DIR)/work/source.txt
 $(shell mkdir -p $(VIEWS_DIR)/work; echo "$(VIEWS_DB)" | cmp -s - $(VIEWS_SOURCE) \
   || echo "$(VIEWS_DB)" > $(VIEWS_SOURCE))
 
-VIEWS_ENV = env VIEWS_DIR=$(VIEWS_DIR) DESIGN_NAME=$(DESIGN_NAME) FINAL_DB=$(VIEWS_DB)
+VIEWS_ENV = env VIEWS_DIR=$(VIEWS_DIR) VIEW_NAME=$(VIEW_NAME) FINAL_DB=$(VIEWS_DB)
 
 .PHONY: views views-check views-compare
 
@@ -70,9 +83,21 @@ views-compare:
 	$(views_compare) \
 	exit $$status
 
-$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(RESULTS_DIR)/6_final.gds $(VIEWS_SOURCE)
+# The routed GDS, whose one top cell takes the view name where that is
+# not the design's. The renamed copy is written without time stamps.
+GDS_RENAME = import sys, klayout.db as db; \
+  layout = db.Layout(); layout.read(sys.argv[1]); \
+  tops = [cell.name for cell in layout.top_cells()]; \
+  tops == [sys.argv[3]] and not layout.has_cell(sys.argv[4]) \
+    or sys.exit("FAIL gds name: top cells %s in %s, not %s alone" % (" ".join(tops), sys.argv[1], sys.argv[3])); \
+  layout.rename_cell(layout.top_cell().cell_index(), sys.argv[4]); \
+  options = db.SaveLayoutOptions(); options.gds2_write_timestamps = False; \
+  layout.write(sys.argv[2], options); \
+  print("PASS gds name: top cell %s written as %s" % (sys.argv[3], sys.argv[4]))
+
+$(VIEWS_DIR)/$(VIEW_NAME).gds: $(RESULTS_DIR)/6_final.gds $(VIEWS_SOURCE)
 	mkdir -p $(VIEWS_DIR)
-	cp $< $@
+	$(if $(filter $(DESIGN_NAME),$(VIEW_NAME)),cp $< $@,$(PYTHON_EXE) -c '$(GDS_RENAME)' $< $@ $(DESIGN_NAME) $(VIEW_NAME) || { rm -f $@; exit 1; })
 
 # Run-time copy of a mode's SDC for the timing views
 $(call model_sdc,%): $(PROJECT_DIR)/constraints/$(DESIGN_NAME)_%.sdc
@@ -81,7 +106,7 @@ $(call model_sdc,%): $(PROJECT_DIR)/constraints/$(DESIGN_NAME)_%.sdc
 	! grep -n set_driving_cell $@ || { rm -f $@; echo "set_driving_cell left in $@"; exit 1; }
 
 # Port constraints of a mode for the top
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(call model_sdc,%) $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_SCRIPT)
+$(VIEWS_DIR)/$(VIEW_NAME)_%.sdc: $(call model_sdc,%) $(VIEWS_DIR)/$(VIEW_NAME).v $(VIEWS_SCRIPT)
 	mkdir -p $(VIEWS_DIR)/logs
 	$(VIEWS_ENV) VIEWS_STEP=handoff_sdc MODE=$* LIB_FILES="$(SLOW_LIB_FILES)" SDC_FILE=$< \
 	  sta -threads $(VIEWS_THREADS) -no_init -exit $(VIEWS_SCRIPT) > $(VIEWS_DIR)/logs/handoff_$*.log 2>&1 \
@@ -90,15 +115,15 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(call model_sdc,%) $(VIEWS_DIR)/$(DESIGN_NAM
 
 # LEF abstract with the M7 bands open, the netlist, and the inputs that
 # reach no cell
-$(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/work/unloaded_inputs.txt &: $(VIEWS_DB) $(VIEWS_SCRIPT) $(VIEWS_SOURCE)
+$(VIEWS_DIR)/$(VIEW_NAME).lef $(VIEWS_DIR)/$(VIEW_NAME).v $(VIEWS_DIR)/work/unloaded_inputs.txt &: $(VIEWS_DB) $(VIEWS_SCRIPT) $(VIEWS_SOURCE)
 	mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/work
 	$(VIEWS_ENV) VIEWS_STEP=layout \
 	  $(OPENROAD_EXE) -threads $(VIEWS_THREADS) -exit $(VIEWS_SCRIPT) > $(VIEWS_DIR)/logs/layout.log 2>&1 \
-	  || { rm -f $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/work/unloaded_inputs.txt; tail -20 $(VIEWS_DIR)/logs/layout.log; exit 1; }
+	  || { rm -f $(VIEWS_DIR)/$(VIEW_NAME).lef $(VIEWS_DIR)/$(VIEW_NAME).v $(VIEWS_DIR)/work/unloaded_inputs.txt; tail -20 $(VIEWS_DIR)/logs/layout.log; exit 1; }
 	grep -h -E "^(PASS|FAIL)" $(VIEWS_DIR)/logs/layout.log
 
 # SPEF of one corner
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(VIEWS_DB) $(VIEWS_SCRIPT) $(VIEWS_SOURCE)
+$(VIEWS_DIR)/$(VIEW_NAME)_%.spef: $(VIEWS_DB) $(VIEWS_SCRIPT) $(VIEWS_SOURCE)
 	mkdir -p $(VIEWS_DIR)/logs
 	$(VIEWS_ENV) VIEWS_STEP=parasitics CORNER=$* RCX_RULES=$(VIEWS_RCX_RULES) \
 	  $(OPENROAD_EXE) -threads $(VIEWS_THREADS) -exit $(VIEWS_SCRIPT) > $(VIEWS_DIR)/logs/parasitics_$*.log 2>&1 \
@@ -106,7 +131,7 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(VIEWS_DB) $(VIEWS_SCRIPT) $(VIEWS_SOURCE)
 
 # Liberty view of one corner and mode, in a session of its own
 define timing_view
-$(VIEWS_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib: $(VIEWS_DIR)/$(DESIGN_NAME)_$(1).spef $(call model_sdc,$(2)) $(VIEWS_DB) $(VIEWS_SCRIPT)
+$(VIEWS_DIR)/$(VIEW_NAME)_$(1)_$(2).lib: $(VIEWS_DIR)/$(VIEW_NAME)_$(1).spef $(call model_sdc,$(2)) $(VIEWS_DB) $(VIEWS_SCRIPT)
 	mkdir -p $(VIEWS_DIR)/logs
 	$$(VIEWS_ENV) VIEWS_STEP=timing CORNER=$(1) MODE=$(2) LIB_FILES="$$(view_libs_$(1))" SDC_FILE=$(call model_sdc,$(2)) \
 	  $$(OPENROAD_EXE) -threads $(VIEWS_THREADS) -exit $(VIEWS_SCRIPT) > $(VIEWS_DIR)/logs/timing_$(1)_$(2).log 2>&1 \
@@ -138,8 +163,8 @@ for mode in $(VIEW_MODES); do \
   grep -h -E "^(PASS|FAIL)" $(VIEWS_DIR)/logs/check_corners_$$mode.log || { tail -10 $(VIEWS_DIR)/logs/check_corners_$$mode.log; status=1; }; \
 done; \
 $(foreach corner,$(VIEW_CORNERS),$(call spef_check,$(corner))) \
-$(PYTHON_EXE) -c '$(GDS_CHECK)' $(VIEWS_DIR)/$(DESIGN_NAME).gds $(DESIGN_NAME) \
-  $$(sed -n 's/^ *SIZE \([0-9.]*\) BY \([0-9.]*\) ;/\1 \2/p' $(VIEWS_DIR)/$(DESIGN_NAME).lef) || status=1;
+$(PYTHON_EXE) -c '$(GDS_CHECK)' $(VIEWS_DIR)/$(VIEW_NAME).gds $(VIEW_NAME) \
+  $$(sed -n 's/^ *SIZE \([0-9.]*\) BY \([0-9.]*\) ;/\1 \2/p' $(VIEWS_DIR)/$(VIEW_NAME).lef) || status=1;
 endef
 
 # The corner's cell libraries differ, so make writes each command
@@ -147,7 +172,7 @@ spef_check = $(VIEWS_ENV) VIEWS_STEP=check_spef CORNER=$(1) LIB_FILES="$(view_li
     sta -threads $(VIEWS_THREADS) -no_init -exit $(VIEWS_SCRIPT) > $(VIEWS_DIR)/logs/check_spef_$(1).log 2>&1 || status=1; \
   grep -h -E "^(PASS|FAIL)" $(VIEWS_DIR)/logs/check_spef_$(1).log || { tail -10 $(VIEWS_DIR)/logs/check_spef_$(1).log; status=1; };
 
-# One top cell, named as the design, of the abstract's size
+# One top cell, named as the view, of the abstract's size
 GDS_CHECK = import sys, klayout.db as db; \
   layout = db.Layout(); layout.read(sys.argv[1]); \
   tops = [cell.name for cell in layout.top_cells()]; box = layout.top_cells()[0].dbbox(); \
@@ -171,7 +196,7 @@ compare_block = $(VIEWS_ENV) COMPARE_SIDE=block CORNER=$(1) MODE=$(2) LIB_FILES=
 
 # The view side; a third argument names another Liberty view and folder
 compare_view = $(VIEWS_ENV) COMPARE_SIDE=view CORNER=$(1) MODE=$(2) \
-    SDC_FILE=$(VIEWS_DIR)/$(DESIGN_NAME)_$(2).sdc DERATE_SDC=$(call model_sdc,$(2)) \
+    SDC_FILE=$(VIEWS_DIR)/$(VIEW_NAME)_$(2).sdc DERATE_SDC=$(call model_sdc,$(2)) \
     $(if $(3),VIEW_LIB=$(3) OUT_DIR=$(dir $(3))) \
     sta -threads $(VIEWS_THREADS) -no_init -exit $(COMPARE_SCRIPT)
 
@@ -224,29 +249,28 @@ endef
 # block's GDS, gzipped, from make views' files. The writer's stamp line goes, as it names the
 # tool and not the design. handoff/ in the repository holds the
 # release's copy, and sign-off's rebuilt check compares the two; make
-# handoff-update copies a new build over it.
-HANDOFF_BUILD := $(PROJECT_DIR)/build/handoff
-HANDOFF_DIR   := $(PROJECT_DIR)/handoff
-HANDOFF_TEXT  := $(DESIGN_NAME).lef $(DESIGN_NAME).v \
-                 $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(DESIGN_NAME)_$(corner)_$(mode).lib)) \
-                 $(foreach mode,$(VIEW_MODES),$(DESIGN_NAME)_$(mode).sdc) \
+# handoff-update copies a new build over it. The derivative's files go
+# to build/handoff_south and handoff/south.
+HANDOFF_TEXT  := $(VIEW_NAME).lef $(VIEW_NAME).v \
+                 $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEW_NAME)_$(corner)_$(mode).lib)) \
+                 $(foreach mode,$(VIEW_MODES),$(VIEW_NAME)_$(mode).sdc) \
                  $(notdir $(CLOCK_REPORTS))
-HANDOFF_FILES := $(HANDOFF_TEXT) $(DESIGN_NAME).gds.gz
+HANDOFF_FILES := $(HANDOFF_TEXT) $(VIEW_NAME).gds.gz
 
 .PHONY: handoff handoff-update
 handoff:
-	cd $(VIEWS_DIR) && ls $(HANDOFF_TEXT) $(DESIGN_NAME).gds > /dev/null || { echo "run make views first"; exit 1; }
+	cd $(VIEWS_DIR) && ls $(HANDOFF_TEXT) $(VIEW_NAME).gds > /dev/null || { echo "run make views first"; exit 1; }
 	rm -rf $(HANDOFF_BUILD)
 	mkdir -p $(HANDOFF_BUILD)
 	for file in $(HANDOFF_TEXT); do \
 	  sed '/generated-by: /d' $(VIEWS_DIR)/$$file > $(HANDOFF_BUILD)/$$file || exit 1; \
 	done
-	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/gds_block.py $(VIEWS_DIR)/$(DESIGN_NAME).gds \
-	  $(HANDOFF_BUILD)/$(DESIGN_NAME).gds $(HANDOFF_BUILD)/gds_checksums.txt
-	gzip -n -9 $(HANDOFF_BUILD)/$(DESIGN_NAME).gds
+	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/gds_block.py $(VIEWS_DIR)/$(VIEW_NAME).gds \
+	  $(HANDOFF_BUILD)/$(VIEW_NAME).gds $(HANDOFF_BUILD)/gds_checksums.txt
+	gzip -n -9 $(HANDOFF_BUILD)/$(VIEW_NAME).gds
 	cd $(HANDOFF_BUILD) && ls -l $(HANDOFF_FILES)
 
 handoff-update:
-	test -f $(HANDOFF_BUILD)/$(DESIGN_NAME).gds.gz || { echo "run make handoff first"; exit 1; }
+	test -f $(HANDOFF_BUILD)/$(VIEW_NAME).gds.gz || { echo "run make handoff first"; exit 1; }
 	mkdir -p $(HANDOFF_DIR)
 	cd $(HANDOFF_BUILD) && cp $(HANDOFF_FILES) $(HANDOFF_DIR)/

@@ -6,7 +6,7 @@
 # Each step is a session of its own; a failed check ends it with status 1
 set step      $::env(VIEWS_STEP)
 set views_dir $::env(VIEWS_DIR)
-set design    $::env(DESIGN_NAME)
+set view_name $::env(VIEW_NAME)
 set failures  0
 
 proc verdict {name ok detail} {
@@ -20,6 +20,32 @@ proc verdict {name ok detail} {
 proc finish {} {
   global failures
   exit [expr {$failures ? 1 : 0}]
+}
+
+# The routed database keeps the design's name, and the views written
+# from it take the view name. Each pattern, with %s for the name, must
+# match exactly one line. The file is written again only where the
+# names differ.
+proc rename_cell {file_name block_name patterns} {
+  global view_name
+  set stream [open $file_name r]
+  fconfigure $stream -translation binary
+  set text [read $stream]
+  close $stream
+  set counts {}
+  foreach pattern $patterns {
+    lappend counts [regsub -all -line [format $pattern $block_name] $text "\\1$view_name\\2" text]
+  }
+  set ok [expr {[lsort -unique $counts] eq "1"}]
+  verdict "name [file tail $file_name]" $ok [expr {$ok
+    ? "cell $block_name written as $view_name on [llength $counts] line(s)"
+    : "cell $block_name not renamed, lines matched by each pattern [join $counts {, }], one each expected"}]
+  if {$ok && $block_name ne $view_name} {
+    set stream [open $file_name w]
+    fconfigure $stream -translation binary
+    puts -nonewline $stream $text
+    close $stream
+  }
 }
 
 # Obstruction rectangles of one layer in a LEF macro, in microns
@@ -96,7 +122,7 @@ if {$step eq "layout"} {
   }
 
   set input  [open $views_dir/work/cover.lef r]
-  set output [open $views_dir/$design.lef w]
+  set output [open $views_dir/$view_name.lef w]
   set inside 0
   set layer  ""
   set layers {}
@@ -131,9 +157,10 @@ if {$step eq "layout"} {
   close $output
   verdict "abstract cover" [expr {"M7" in $layers && "M1" in $layers}] \
     "obstructions over the die on [llength $layers] layers, M7 open in [llength $bands] band(s)"
+  rename_cell $views_dir/$view_name.lef [$block getName] {{^(MACRO )%s()$} {^(  FOREIGN )%s( )} {^(END )%s()$}}
 
   # No M7 obstruction may reach into a band
-  set m7_rects [lef_obstructions $views_dir/$design.lef M7]
+  set m7_rects [lef_obstructions $views_dir/$view_name.lef M7]
   foreach band $bands {
     lassign $band x0 x1
     set inside 0
@@ -177,7 +204,8 @@ if {$step eq "layout"} {
       }
     }
   }
-  write_verilog -remove_cells $physical_only $views_dir/$design.v
+  write_verilog -remove_cells $physical_only $views_dir/$view_name.v
+  rename_cell $views_dir/$view_name.v [$block getName] {{^(module )%s( \()}}
 
   # Inputs that reach no cell, such as unused write data bits, have no
   # arc in a timing view
@@ -206,7 +234,8 @@ if {$step eq "parasitics"} {
   # carries the same parasitics.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $views_dir/${design}_$corner.spef
+  write_spef $views_dir/${view_name}_$corner.spef
+  rename_cell $views_dir/${view_name}_$corner.spef [[ord::get_db_block] getName] {{^(\*DESIGN ")%s(")$}}
   finish
 }
 
@@ -232,10 +261,10 @@ if {$step eq "timing"} {
   set ::clock_tree_built  1
   set ::env(SCAN_EN_FREE) 0
   read_sdc $::env(SDC_FILE)
-  read_spef $views_dir/${design}_$corner.spef
+  read_spef $views_dir/${view_name}_$corner.spef
 
-  write_timing_model -library_name ${design}_${corner}_$mode -cell_name $design \
-    $views_dir/${design}_${corner}_$mode.lib
+  write_timing_model -library_name ${view_name}_${corner}_$mode -cell_name $view_name \
+    $views_dir/${view_name}_${corner}_$mode.lib
   report_checks -path_delay max -group_path_count 1 -format end
   report_checks -path_delay min -group_path_count 1 -format end
   finish
@@ -301,12 +330,12 @@ if {$step eq "handoff_sdc"} {
   foreach lib $::env(LIB_FILES) {
     read_liberty $lib
   }
-  read_verilog $views_dir/$design.v
-  link_design $design
+  read_verilog $views_dir/$view_name.v
+  link_design $view_name
   set ::env(SCAN_EN_FREE) 0
   read_sdc $::env(SDC_FILE)
 
-  set written $views_dir/work/${design}_${mode}_written.sdc
+  set written $views_dir/work/${view_name}_${mode}_written.sdc
   write_sdc -no_timestamp $written
   set stream [open $written r]
   set text   [read $stream]
@@ -416,11 +445,11 @@ if {$step eq "handoff_sdc"} {
   verdict "handoff $mode budgets" [expr {[llength $open] == 0 && [dict size $budgeted] > 0}] \
     "[dict size $budgeted] ports with budgets, [llength $open] data port(s) without[expr {[llength $open] ? ", such as [lrange $open 0 4]" : ""}]"
 
-  set handoff $views_dir/${design}_$mode.sdc
+  set handoff $views_dir/${view_name}_$mode.sdc
   set stream [open $handoff w]
   set rule [string repeat = 70]
   set thin [string repeat - 70]
-  puts $stream "# $rule\n# [file tail $handoff]\n# Port constraints of $design for the top, $mode mode\n# $rule"
+  puts $stream "# $rule\n# [file tail $handoff]\n# Port constraints of $view_name for the top, $mode mode\n# $rule"
   puts $stream "\n# Written by flow/views.tcl from [string map {_model {}} [file tail $::env(SDC_FILE)]], in ps and fF.\n"
   puts $stream "# $thin\n# Clocks\n# $thin\n"
   puts $stream [join $clocks "\n"]
@@ -464,10 +493,10 @@ if {$step eq "check_lef"} {
   foreach lef $::env(LEF_FILES) {
     read_lef $lef
   }
-  read_lef $views_dir/$design.lef
+  read_lef $views_dir/$view_name.lef
 
-  set master [[ord::get_db] findMaster $design]
-  verdict "lef master" [expr {$master ne "NULL"}] "$design read from $design.lef"
+  set master [[ord::get_db] findMaster $view_name]
+  verdict "lef master" [expr {$master ne "NULL"}] "$view_name read from $view_name.lef"
   if {$master eq "NULL"} {
     finish
   }
@@ -491,11 +520,11 @@ if {$step eq "check_lef"} {
   }
 
   # Every signal pin of the abstract in the typical view, same direction
-  read_liberty $views_dir/${design}_tt_func.lib
+  read_liberty $views_dir/${view_name}_tt_func.lib
   set missing {}
   set turned  {}
   dict for {name direction} $lef_pins {
-    set lib_pin [get_lib_pins -quiet ${design}_tt_func/$design/$name]
+    set lib_pin [get_lib_pins -quiet ${view_name}_tt_func/$view_name/$name]
     if {$lib_pin eq ""} {
       lappend missing $name
     } elseif {[get_property $lib_pin direction] ne $direction} {
@@ -519,9 +548,19 @@ if {$step eq "check_spef"} {
   foreach lib $::env(LIB_FILES) {
     read_liberty $lib
   }
-  read_verilog $views_dir/$design.v
-  link_design $design
-  read_spef $views_dir/${design}_$corner.spef
+  read_verilog $views_dir/$view_name.v
+  link_design $view_name
+  read_spef $views_dir/${view_name}_$corner.spef
+
+  # The reader takes any design name, so the header is read here
+  set stream [open $views_dir/${view_name}_$corner.spef r]
+  set header ""
+  while {$header eq "" && [gets $stream line] >= 0 && ![string match {\*NAME_MAP*} $line]} {
+    regexp {^\*DESIGN\s+"([^"]*)"} $line -> header
+  }
+  close $stream
+  verdict "spef $corner design" [expr {$header eq $view_name}] \
+    "*DESIGN [expr {$header eq {} ? {not found} : "\"$header\""}] in [file tail ${view_name}_$corner.spef]"
 
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
@@ -550,7 +589,7 @@ if {$step eq "check_spef"} {
     }
   }
   verdict "spef $corner" [expr {[llength $loaded] == 0}] \
-    "[file tail ${design}_$corner.spef] on $design.v: $unannotated drivers without parasitics, [llength $loaded] of them with loads[expr {[llength $loaded] ? ", such as [lrange $loaded 0 4]" : ""}]"
+    "[file tail ${view_name}_$corner.spef] on $view_name.v: $unannotated drivers without parasitics, [llength $loaded] of them with loads[expr {[llength $loaded] ? ", such as [lrange $loaded 0 4]" : ""}]"
   finish
 }
 
@@ -595,11 +634,11 @@ proc liberty_groups {lib_file} {
 if {$step eq "check_liberty"} {
   set corner $::env(CORNER)
   set mode   $::env(MODE)
-  set view   ${design}_${corner}_$mode
+  set view   ${view_name}_${corner}_$mode
   read_liberty $views_dir/$view.lib
-  set cell [get_lib_cells -quiet $view/$design]
+  set cell [get_lib_cells -quiet $view/$view_name]
   verdict "liberty $corner $mode" [expr {$cell ne ""}] \
-    "$view.lib: [llength [get_lib_pins -quiet $view/$design/*]] pins"
+    "$view.lib: [llength [get_lib_pins -quiet $view/$view_name/*]] pins"
   if {$failures} {
     finish
   }
@@ -646,7 +685,7 @@ if {$step eq "check_liberty"} {
   foreach {clock port width} $outputs {
     puts $stream "  output [expr {$width ? "\[[expr {$width - 1}]:0\] " : ""}]$port;"
   }
-  puts $stream "  $design u_$design ([join $connections {, }]);"
+  puts $stream "  $view_name u_$view_name ([join $connections {, }]);"
   puts $stream "endmodule"
   close $stream
 

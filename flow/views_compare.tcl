@@ -5,7 +5,7 @@
 
 set side      $::env(COMPARE_SIDE)
 set views_dir $::env(VIEWS_DIR)
-set design    $::env(DESIGN_NAME)
+set view_name $::env(VIEW_NAME)
 set corner    $::env(CORNER)
 set mode      $::env(MODE)
 set out_dir   [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "$views_dir/work"}]
@@ -107,7 +107,7 @@ if {$side eq "block"} {
   set ::env(SCAN_EN_FREE) 0
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
-  read_spef $views_dir/${design}_$corner.spef
+  read_spef $views_dir/${view_name}_$corner.spef
 
   set sources [clock_sources]
   set pins    {}
@@ -162,7 +162,7 @@ if {$side eq "block"} {
   }
   close $stream
   verdict "block $corner $mode" [expr {[dict size $figures] > 0}] \
-    "[dict size $figures] ports timed on [file tail $::env(FINAL_DB)] with [file tail ${design}_$corner.spef], $estimates figure(s) through a register file macro"
+    "[dict size $figures] ports timed on [file tail $::env(FINAL_DB)] with [file tail ${view_name}_$corner.spef], $estimates figure(s) through a register file macro"
   finish
 }
 
@@ -189,11 +189,11 @@ if {[dict size $block] == 0} {
   finish
 }
 
-set view_lib [expr {[info exists ::env(VIEW_LIB)] ? $::env(VIEW_LIB) : "$views_dir/${design}_${corner}_$mode.lib"}]
+set view_lib [expr {[info exists ::env(VIEW_LIB)] ? $::env(VIEW_LIB) : "$views_dir/${view_name}_${corner}_$mode.lib"}]
 read_liberty $view_lib
-set cell [lindex [get_lib_cells -quiet */$design] 0]
+set cell [lindex [get_lib_cells -quiet */$view_name] 0]
 if {$cell eq ""} {
-  verdict "compare $corner $mode" 0 "no cell $design in [file tail $view_lib]"
+  verdict "compare $corner $mode" 0 "no cell $view_name in [file tail $view_lib]"
   finish
 }
 
@@ -232,7 +232,7 @@ set stream [open $wrapper_file w]
 puts $stream "// [file tail $wrapper_file], written by flow/views_compare.tcl"
 puts $stream "module views_wrapper ([join $ports {, }]);"
 puts $stream [join $declarations "\n"]
-puts $stream "  $design u_$design ([join $connections {, }]);"
+puts $stream "  $view_name u_$view_name ([join $connections {, }]);"
 puts $stream "endmodule"
 close $stream
 
@@ -261,7 +261,7 @@ set pins    {}
 foreach port [get_ports *] {
   set name [get_full_name $port]
   if {$name ni $sources} {
-    dict set pins $name [get_pins u_$design/$name]
+    dict set pins $name [get_pins u_$view_name/$name]
   }
 }
 set view [port_figures $pins]
@@ -274,7 +274,7 @@ set view [port_figures $pins]
 set report_file $out_dir/compare_${mode}_$corner.rpt
 set report [open $report_file w]
 puts $report "# [file tail $report_file], written by flow/views_compare.tcl"
-puts $report "# [file tail $view_lib] against [file tail $::env(FINAL_DB)] with [file tail ${design}_$corner.spef], in ps"
+puts $report "# [file tail $view_lib] against [file tail $::env(FINAL_DB)] with [file tail ${view_name}_$corner.spef], in ps"
 puts $report [format "%-20s %-9s %10s %10s %10s  %s" port figure view block difference path]
 
 set names     [lsort -unique [concat [dict keys $view] [dict keys $block]]]
