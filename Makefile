@@ -279,8 +279,10 @@ signoff:
 	done; \
 	exit $$status
 
+# The platform flow's stages are not safe to run in parallel, so each
+# block's own steps run one at a time
 $(addprefix signoff-,$(SIGNOFF_BLOCKS)): signoff-%:
-	$(MAKE) --no-print-directory FLOW_VARIANT=$* signoff-block > $(FLOW_DIR)/signoff_$*.log 2>&1 \
+	$(MAKE) --no-print-directory -j1 FLOW_VARIANT=$* signoff-block > $(FLOW_DIR)/signoff_$*.log 2>&1 \
 	  || { echo "signoff-$*: failed, see $(FLOW_DIR)/signoff_$*.log"; exit 1; }
 
 signoff-block:
