@@ -448,7 +448,105 @@ and FLW-0983 have no case, as no patch can reach them (Tools, section
 Guards of the metal-only ECO). Release 1.4's rehearsal of such a change is
 in the record eco-rehearsal.
 
-8 Open items
+8 Derivative dptx_south
+=======================
+
+``dptx_south`` is the same block for a top whose PHYs lie south of the
+transmitters, so that the four copies stand side by side along that edge
+(the specification, section 7). It has the netlist, function, clocks,
+modes, ports and budgets of ``dptx`` in a landscape outline of 152.550 by
+103.140 um, with its core 2.160 um inside each edge. Its views carry the
+cell name ``dptx_south`` in the abstract (``MACRO dptx_south``), every
+Liberty view, the netlist's module, the SPEF and the GDS top cell, so a
+top cannot bind one block's view to the other's instance. They stand in
+handoff/south/, and sign-off's rebuilt check of signoff/dptx_south.toml
+holds them against each clean build.
+
+8.1 Pins and abstract
+---------------------
+
+Every pin that ``dptx`` has on its west edge is on the north edge, and
+every pin on its east edge on the south edge. The signal pins are M5
+rectangles of 0.024 by 0.084 um on the die edge, two M5 tracks apart
+within a group and clear of the M5 supply straps' tracks inside the core.
+doc/pins_south.txt lists every pin shape, scripts/pin_plan.py writes it,
+and ``make check-pins FLOW_VARIANT=south`` holds a layout to it. The
+groups are given below by their span from the west edge of the die.
+
+=======================================  ====  =====  ================
+Group                                    Pins  Edge   Position (um)
+=======================================  ====  =====  ================
+stream0 (data, valid, ready)             130   north  2.75 to 20.12
+stream1                                  130   north  21.13 to 38.51
+register port (``csr_*``), then reg_clk  76    north  63.23 to 73.26
+reg_rst_n                                1     north  73.36
+disp_clk, disp_rst_n, ls_rst_n           3     north  74.36 to 74.56
+scan_en, scan_in, scan_out               33    north  75.56 to 79.93
+packet (data, valid, ready)              66    north  104.41 to 113.10
+stream2                                  130   north  114.11 to 131.48
+stream3                                  130   north  132.49 to 149.82
+lane 0 (phy0_word, phy_lane_active[0])   21    south  19.31 to 22.19
+lane 1                                   21    south  56.36 to 59.20
+ls_clk                                   1     south  76.28
+lane 2                                   21    south  93.47 to 96.01
+lane 3                                   21    south  130.48 to 133.02
+=======================================  ====  =====  ================
+
+The block leaves four full-height vertical M7 bands to the top's display
+buses, each 12.352 um wide, from x = 0.896, 27.648, 113.216 and 139.968
+um. Together they are a third of the core width rounded down to M7 tracks,
+and each lies over a stream macro column and its halo. As in ``dptx``, no
+block shape enters them, the abstract obstructs every other layer the
+block uses over the whole die and M8 and M9 along the grid's straps, and
+its supply pins are the M9 straps, here 103.14 um long.
+
+8.2 Clocks
+----------
+
+ls_clk enters at the middle of the south edge, disp_clk and reg_clk on the
+north edge. The clock trees are built as in ``dptx`` from a trunk that
+starts at the south pin, so the arrivals differ from the base block's. The
+mean arrivals at the port registers of run signoff-1.5, against which the
+port budgets of section 3 count, are given below in ps, with those of
+``dptx`` in the same run.
+
+=========  =======  =======  =======  =====================
+Clock      SS mean  TT mean  FF mean  SS / FF mean of dptx
+=========  =======  =======  =======  =====================
+ls_clk     263.5    197.4    160.1    231.8 / 140.8
+disp_clk   256.1    187.5    149.3    230.8 / 134.8
+reg_clk    262.5    195.2    156.8    243.2 / 147.1
+=========  =======  =======  =======  =====================
+
+A top that holds both blocks must therefore give each its own clock
+balance: every mean of ``dptx_south`` lies 19 to 32 ps later at SS. The
+worst port-register skew against its mean is 17.5 ps at SS. The clock
+reports in handoff/south/ give the latest arrival at each group of sinks,
+as below.
+
+============================  =====  ==============  ==============
+Sinks                         Pins   SS (ps)         FF (ps)
+============================  =====  ==============  ==============
+ls_clk macro pins (read)      9      263.4 to 280.8  146.6 to 158.7
+ls_clk registers              4,864  256.4 to 299.3  151.8 to 178.7
+disp_clk macro pins (write)   9      201.0 to 245.4  111.1 to 135.6
+disp_clk registers            847    268.3 to 276.3  150.8 to 158.9
+============================  =====  ==============  ==============
+
+The ls_clk insertion is 299.3 ps at SS and 178.7 ps at FF, the skew 42.9
+ps and 32.2 ps, within the specification's 350 ps and 80 ps, and 94.2% of
+the ls_clk flip-flops are behind a regional gate.
+
+8.3 Scan, spares and power
+--------------------------
+
+The 16 chains are stitched on the derivative's own placement in columns,
+so their order differs from ``dptx``'s, and the tester takes the chain
+lists of this layout. The block has 50 spare clusters at sites of its own
+(flow/spare_sites_south.txt), under the rule of section 7. Its workload
+power and drop are given in the README, from run signoff-1.5.
+
+9 Open items
 ============
 
 The clean run of ``make signoff`` for release 1.4 (run signoff-1.4) met
@@ -463,4 +561,6 @@ abstract equals release 1.3's (``make compare-lef``). Its scan chains and
 mean clock arrivals at the port registers differ from release 1.3, as
 sections 3 and 6 give, and the disp_clk mean moved most, 21.5 ps earlier
 at SS. The macro clock gates change nothing at the ports (section 2). No
-item of sign-off is open.
+item of sign-off is open. Release 1.5 adds ``dptx_south`` (section 8),
+whose own sign-off (run signoff-1.5) passed as well; ``dptx`` is
+unchanged in release 1.5.

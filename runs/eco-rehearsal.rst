@@ -1,6 +1,6 @@
 .. ======================================================================
 .. eco-rehearsal.rst
-.. Metal-only ECO rehearsed on the spare cells: sp1eco, eco13, eco14
+.. Metal-only ECO rehearsed on the spare cells: sp1eco, eco13, eco14, eco-south
 .. ======================================================================
 
 =============
@@ -272,3 +272,69 @@ and outline kept, on the first attempt and again on the release builds
 of 1.3 and 1.4, and the changed layout is proved equal to the changed
 RTL. No second or third attempt was needed. The power and drop of the
 changed layout stay unmeasured for the reason above.
+
+Run eco-south: rehearsal on dptx_south
+======================================
+
+The derivative of release 1.5 has 50 spare clusters at sites of its own.
+On the work tree's build of the variant south, whose final DEF has the
+MD5 of run signoff-1.5's (deedc592...), ``make eco-metal
+FLOW_VARIANT=south_eco ECO_START=south`` took 56 s with the synthesis of
+the changed RTL. It mapped the trial change of tests/eco/ onto clusters
+42, 41, 39 and 48 by the lane framers, 0.3 to 8.0 um from the places each
+gate connects to.
+
+===========================================  =======================
+Figure                                       eco-south
+===========================================  =======================
+spares used                                  20 (4 SDFHx1, 4 INVx1,
+                                             4 AOI22, 4 NOR2, 4 AO32)
+inputs connected, register pins moved        48, 4
+nets touched                                 33, 13 of them with wires
+                                             taken up and routed again
+wire length, before and after (sign-off)     222,656 / 222,760 um
+vias, before and after (sign-off)            312,905 / 313,032
+instances as at the start                    75,058 of 75,058
+===========================================  =======================
+
+The script's own timing after extraction, against the start's ECO stage:
+
+=============  ===========================  ===========================
+Mode, corner   eco-south setup / hold (ps)  start setup / hold (ps)
+=============  ===========================  ===========================
+func, slow     +48.2 / +46.0                +48.3 / +46.0
+func, fast     +336.2 / +5.1                +334.9 / +5.1
+shift, slow    +894.9 / +34.8               +895.2 / +34.7
+shift, fast    +950.6 / +4.8                +950.8 / +4.7
+=============  ===========================  ===========================
+
+``make eco-metal-faults FLOW_VARIANT=south_eco`` ran its twelve cases in
+1 min 17 s, and each stopped with its own code and wrote no database; the
+case of 57 AO32 gates exhausts the derivative's 50 clusters as it does the
+base block's 56::
+
+    eco_spares_exhausted.eco     FLW-0981  pass  stopped, no 6_1_fill.odb
+    the ECO stopped with the expected error on all 12 fault cases
+
+Run eco-south-signoff, with signoff/dptx_south_eco.toml, left the
+function group, power and ir out, as run eco14-signoff did::
+
+    signoff run signoff/dptx_south_eco.toml -D variant=south_eco -D start=south \
+      -D design=build/flow/eco/south_eco/design.json \
+      -D synth=build/flow/eco/south_eco/synth/dptx.v \
+      --only lock,frozen,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions \
+      --out build/signoff/south_eco
+
+It took 22 min 37 s beside other runs, and every check it ran passed::
+
+    PASS  frozen       3 of 3 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    figures: synth_cells=25894 ... cell_area_um2=4974.8 wire_length_um=2.2276e+05 ... setup_slack_ns=0.053075 hold_slack_ns=0.004048
+    SIGNOFF PARTIAL dptx_south (not signed off): 21 passed; not applicable: antenna; not run: design, bench, coverage, mutants, gatesim, power, ir, rebuilt, levels, goals, faults, record
+
+The frozen check kept the base layers, the pins and the outline of the
+derivative's start. Its power and drop were not measured, for the reason
+given for run eco14.
