@@ -880,14 +880,14 @@ Region               Contents
 ===================  ===========================================================
 north strip, 18 um   port registers of streams, packets and register port, reset
                      synchronizers, write staging, under their pins
-west block           streams 0 (north) and 1: low halves flush with the west core
-                     edge facing east (MY), high halves facing west (R0) across an
+west block           streams 0 (north) and 1: low halves at the west core edge
+                     facing east (MY), high halves facing west (R0) across an
                      18.36 um channel
-east block           streams 2 (north) and 3: high halves flush with the east core
-                     edge facing west (R0), low halves facing east (MY) across an
+east block           streams 2 (north) and 3: high halves at the east core edge
+                     facing west (R0), low halves facing east (MY) across an
                      18.36 um channel
-packet macro         4 um west of the east block's inner column, level with its top,
-                     facing west (R0) toward the packet reader
+packet macro         at least 4 um west of the east block's inner column, level
+                     with its top, facing west (R0) toward the packet reader
 centre               readers, allocator, advance control, crossbar stages, RS
                      encoders and the register port's ls_clk side
 south strip          four lane bands, lane 0 in the west, each with its scrambler,
@@ -971,7 +971,7 @@ outside the core.
 ls_clk enters at the middle of the south edge. The spine buffer stands 1
 um inside the core above the pin and drives a spine north to the H's
 centre buffer at the middle of the core. The four taps lie halfway between
-the centre and the blocks' inner edges, 19.5 um either side of the middle,
+the centre and the blocks' inner edges, 19.1 um either side of the middle,
 at a quarter and three quarters of the core height, and the H is mirrored
 about the middle, so every tap sees the same trunk delay. The tap buffers,
 the regional gates at their taps, the free-running branches, the macro
@@ -983,8 +983,9 @@ ordinary trees, delayed to the mean ls_clk insertion as in the base block.
 ------------------------
 
 The spare cells follow the rule of section 5.5 with sites of their own,
-flow/spare_sites_south.txt, which scripts/spare_plan.py wrote from the
-first global placement of the derivative without spares. The scan chains
+flow/spare_sites_south.txt, which scripts/spare_plan.py wrote from a
+global placement of the final plan without spares (run s5), 50 clusters
+of 500 cells. The scan chains
 follow section 6, stitched by location on the derivative's own placement,
 so their order differs from the base block's.
 

@@ -9,9 +9,10 @@ Runs
 
 Every run that decided something is listed below, failed ones too, with a
 record of its own. runs/signoff.csv holds the main figures of the last
-whole sign-off run, written by ``signoff run signoff/dptx.toml --record``
-inside ``make signoff`` in run signoff-1.4, against which the release run
-on the same build held every figure within 2%. Slack is setup at SS in ns (ideal clocks before the tree),
+whole sign-off run of each block, written by ``signoff run
+signoff/dptx.toml --record`` and ``signoff run signoff/dptx_south.toml
+--record`` inside ``make signoff`` in run signoff-1.5, against which the
+release runs on the same build held every figure within 2%. Slack is setup at SS in ns (ideal clocks before the tree),
 hold is the worst hold slack at FF, overflow is the global-route overflow
 (gcell edges over their adjusted capacity) and area is the standard-cell
 area in um2.
@@ -391,6 +392,96 @@ area in um2.
    * - eco14
      - metal-only ECO on the release 1.4 build, with sign-off
      - +0.064
+     - 0
+     - +0.004
+     - n/a
+     - 0
+     - 4,975
+     - `eco-rehearsal <eco-rehearsal.rst>`_
+   * - s0
+     - global placement, first plan of dptx_south
+     - -0.080
+     - -0.152
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - `south-floorplan <south-floorplan.rst>`_
+   * - s1
+     - global route, chains in columns
+     - +0.056
+     - 0
+     - +0.005
+     - 36
+     - not run
+     - not recorded
+     - `south-floorplan <south-floorplan.rst>`_
+   * - s2
+     - global route, four bands over the stream columns
+     - +0.053
+     - 0
+     - +0.005
+     - 12
+     - not run
+     - not recorded
+     - `south-floorplan <south-floorplan.rst>`_
+   * - s3
+     - detailed route, with spares
+     - +0.038
+     - 0
+     - +0.005
+     - 21
+     - 263
+     - not recorded
+     - `south-floorplan <south-floorplan.rst>`_
+   * - s4
+     - GDS and sign-off, macros at the base offsets
+     - +0.071
+     - 0
+     - +0.004 (shift)
+     - 34
+     - 0
+     - 4,950
+     - `south-floorplan <south-floorplan.rst>`_
+   * - s5
+     - global placement without spares, for the spare sites
+     - +0.019
+     - 0
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - `south-floorplan <south-floorplan.rst>`_
+   * - s6
+     - GDS and sign-off in the work tree, dptx_south as released
+     - +0.053
+     - 0
+     - +0.004 (shift)
+     - 12
+     - 0
+     - 4,975
+     - `south-floorplan <south-floorplan.rst>`_
+   * - signoff-1.5
+     - GDS, make signoff of f71d358, both blocks
+     - dptx +0.064, dptx_south +0.053
+     - 0
+     - +0.004 (shift)
+     - 29, 12
+     - 0
+     - 4,975, 4,975
+     - `signoff-1.5 <signoff-1.5.rst>`_
+   * - release-1.5, release-1.5-south
+     - sign-off, --release of each block
+     - as signoff-1.5
+     - 0
+     - as signoff-1.5
+     - as signoff-1.5
+     - 0
+     - as signoff-1.5
+     - `signoff-1.5 <signoff-1.5.rst>`_
+   * - eco-south
+     - metal-only ECO on the dptx_south build, with sign-off
+     - +0.053
      - 0
      - +0.004
      - n/a

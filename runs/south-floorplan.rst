@@ -89,6 +89,12 @@ clean. Since run s4 every macro's x keeps the base block's offset for its
 orientation (1.566 um for R0, 0.756 um for MY; flow/plan.tcl), and the
 routing has been clean.
 
+Run s4's sign-off (``signoff run signoff/dptx_south.toml -D
+variant=south_sp --out build/signoff/s4``) passed every check of the
+layout, timing, power and drop, with a setup slack of +71.2 ps at SS, a
+hold slack of +3.8 ps and a drop of 1.34%. Its rebuilt, faults and record
+checks failed, as the derivative then had no views and no record.
+
 Run s5 placed the final plan without spares, and scripts/spare_plan.py
 took its 50 sites from it (flow/spare_sites_south.txt); 767 of its 27,977
 logic and flip-flop cells, which the global placement had left inside a
