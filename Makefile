@@ -193,7 +193,7 @@ congestion-map:
 # table of the last sign-off run and the specification's 5 mW for each
 # macro. PDN_TRIAL names a trial grid, which replaces the routed one in
 # memory only.
-.PHONY: ir-map readme-ir-image
+.PHONY: ir-map ir-map-faults readme-ir-image cell-report-faults
 IR_POWER_FILE ?= $(CENSUS_SIGNOFF)/power/instances.tsv
 IR_MACRO_MW   ?= 5
 IR_NAME       ?= final
@@ -213,6 +213,17 @@ ir-map:
 	    || { status=1; tail -5 $$stem.log; }; \
 	  cat $$stem.rpt 2>/dev/null; \
 	done; exit $$status
+
+# The drop map must fail on a power table with a row for an instance
+# that the layout does not have
+ir-map-faults:
+	mkdir -p $(CHECK_DIR)/faults
+	awk -f $(PROJECT_DIR)/tests/cases/ir_map_faults.awk $(IR_POWER_FILE) > $(CHECK_DIR)/faults/instances.tsv
+	if $(MAKE) --no-print-directory ir-map IR_POWER_FILE=$(CHECK_DIR)/faults/instances.tsv IR_NAME=fault \
+	     > $(CHECK_DIR)/faults/ir_map.log 2>&1; then \
+	  echo "the drop map passed a power table of another layout"; exit 1; fi
+	grep -h "FLW-0973" $(CHECK_DIR)/ir_fault_VDD.log
+	@echo "the drop map failed on the stray power row"
 
 # The drop map of VDD at README size
 readme-ir-image:
@@ -247,6 +258,16 @@ clock-report-faults:
 	  echo "the clock report passed a layout without macro read clocks"; exit 1; fi
 	grep -h "^FAIL macro_pins_ls_clk" $(CHECK_DIR)/faults/clock_report_slow.rpt
 	@echo "the clock report failed on the layout without macro read clocks"
+
+# The cell report must fail on a layout with a tie cell that drives
+# nothing
+cell-report-faults:
+	mkdir -p $(CHECK_DIR)/faults
+	awk -f $(PROJECT_DIR)/tests/cases/cell_report_faults.awk $(RESULTS_DIR)/6_final.def > $(CHECK_DIR)/faults/cell_report.def
+	if python3 $(PROJECT_DIR)/scripts/cell_classes.py $(CHECK_DIR)/faults/cell_report.def > $(CHECK_DIR)/faults/cell_report.log 2>&1; then \
+	  echo "the cell report passed a layout with a tie cell that drives nothing"; exit 1; fi
+	grep -h "^FAIL .* tie cells traced" $(CHECK_DIR)/faults/cell_report.log
+	@echo "the cell report failed on the stray tie cell"
 
 # Placed instances of the final layout by class
 cell-report:
@@ -303,7 +324,9 @@ signoff-block:
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) scan-shift-faults || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) clock-report-faults || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) cell-report || status=1; \
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) cell-report-faults || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) ir-map || status=1; \
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) ir-map-faults || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) check-views-faults || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) spare-reach || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) spare-reach-faults || status=1; \
@@ -313,6 +336,7 @@ signoff-block:
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) power-breakdown || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) power-breakdown-faults || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) hold-floor || status=1; \
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) hold-floor-faults || status=1; \
 	exit $$status
 
 # Both modes' constraints on the placed design, in fresh sessions

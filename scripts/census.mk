@@ -20,7 +20,7 @@ HOLD_FLOOR_MARGIN  = 5
 LAYOUT_ARGS = --def $(CENSUS_DEF) --lef $(FLOW_LEFS) --reset-ports $(CENSUS_RESET_PORTS)
 CENSUS_ARGS = $(LAYOUT_ARGS) --log-counts $(PROJECT_DIR)/tools/log_counts.json
 
-.PHONY: census census-faults hold-floor
+.PHONY: census census-faults hold-floor hold-floor-faults
 
 # ----------------------------------------------------------------------
 # Census
@@ -99,6 +99,25 @@ hold-floor:
 	  --missing $(HOLD_FLOOR_DIR)/missing.tsv --removable $(HOLD_FLOOR_DIR)/removable_hold_buffers.txt \
 	  > $(HOLD_FLOOR_DIR)/hold_floor.rpt || { cat $(HOLD_FLOOR_DIR)/hold_floor.rpt; exit 1; }
 	cat $(HOLD_FLOOR_DIR)/hold_floor.rpt
+
+# The hold floor must fail when one sign-off hold slack no longer
+# matches the extracted one, as its calibration rests on them
+hold-floor-faults:
+	test -s $(HOLD_FLOOR_DIR)/endpoints_func.tsv || { echo "run make hold-floor first"; exit 1; }
+	rm -rf $(HOLD_FLOOR_DIR)/faults
+	for mode in func shift; do \
+	  mkdir -p $(HOLD_FLOOR_DIR)/faults/timing/$$mode/FF; \
+	  cp $(CENSUS_SIGNOFF)/timing/$$mode/FF/sta.tsv $(HOLD_FLOOR_DIR)/faults/timing/$$mode/FF/ || exit 1; \
+	done
+	awk -f $(PROJECT_DIR)/tests/cases/hold_floor_faults.awk $(CENSUS_SIGNOFF)/timing/func/FF/sta.tsv \
+	  > $(HOLD_FLOOR_DIR)/faults/timing/func/FF/sta.tsv
+	if python3 $(PROJECT_DIR)/scripts/hold_floor.py $(LAYOUT_ARGS) --work $(HOLD_FLOOR_DIR) \
+	     --margin $(HOLD_FLOOR_MARGIN) --signoff-timing $(HOLD_FLOOR_DIR)/faults/timing \
+	     --missing $(HOLD_FLOOR_DIR)/faults/missing.tsv --removable $(HOLD_FLOOR_DIR)/faults/removable.txt \
+	     > $(HOLD_FLOOR_DIR)/faults/hold_floor.log 2>&1; then \
+	  echo "the hold floor passed a sign-off slack 1 ps off"; exit 1; fi
+	grep -h "^FAIL func: extracted slacks differ from sign-off" $(HOLD_FLOOR_DIR)/faults/hold_floor.log
+	@echo "the hold floor failed on the changed sign-off slack"
 
 # ----------------------------------------------------------------------
 # Power breakdown

@@ -79,6 +79,17 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 
+# Every row must name an instance of the layout, or a table of another
+# layout would pass unnoticed with its power lost
+set names [dict create]
+foreach inst [$block getInsts] {
+  dict set names [string map {\\ {}} [$inst getName]] 1
+}
+set strangers [lmap name [dict keys $watts] {expr {[dict exists $names $name] ? [continue] : $name}}]
+if {[llength $strangers]} {
+  utl::error FLW 973 "[llength $strangers] rows of $::env(POWER_FILE) name no instance of the layout: [lrange $strangers 0 4]"
+}
+
 set total 0.0
 set powered 0
 foreach inst [$block getInsts] {
