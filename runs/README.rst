@@ -461,8 +461,17 @@ area in um2.
      - 0
      - 4,975
      - `south-floorplan <south-floorplan.rst>`_
-   * - signoff-1.5
+   * - signoff-1.5-first
      - GDS, make signoff of f71d358, both blocks
+     - dptx +0.064, dptx_south +0.053
+     - 0
+     - +0.004 (shift)
+     - 29, 12
+     - 0
+     - 4,975, 4,975
+     - `signoff-1.5 <signoff-1.5.rst>`_
+   * - signoff-1.5
+     - GDS, make signoff of 99fec04, both blocks
      - dptx +0.064, dptx_south +0.053
      - 0
      - +0.004 (shift)

@@ -15,3 +15,19 @@ dptx,setup_slack_ns,0.06439
 dptx,synth_cells,25633
 dptx,timed_endpoints,26480
 dptx,wire_length_um,227426
+dptx_south,bench_coded_gbps,77.576
+dptx_south,bench_cycles,5814
+dptx_south,bench_max_latency_cycles,12
+dptx_south,cell_area_um2,4974.81
+dptx_south,core_area_um2,14648.1
+dptx_south,die_area_um2,15734
+dptx_south,excepted_endpoints,1172
+dptx_south,exceptions,14
+dptx_south,hold_slack_ns,0.004048
+dptx_south,max_delays_ns,1
+dptx_south,period_ns,1
+dptx_south,power_mw,58.8535
+dptx_south,setup_slack_ns,0.053075
+dptx_south,synth_cells,25633
+dptx_south,timed_endpoints,26492
+dptx_south,wire_length_um,222656

@@ -7,6 +7,9 @@ two-clock SRAM FIFOs on the west edge. A slot allocator and a byte crossbar
 place them into a 64-slot multi-stream transport frame, two interleaved
 RS(254,250) encoders add parity, and each of four lanes scrambles, frames and
 gears its bytes down to one 20-bit PHY word per cycle on the east edge.
+From release 1.5 the same netlist is also delivered as `dptx_south`, a
+landscape derivative with the streams on the north edge and the PHY lanes
+on the south edge (section Derivative dptx_south).
 
 <img src="doc/placement.png" width="300" alt="Placement of dptx by unit"> <img src="doc/layout.png" width="300" alt="Routed layout of dptx">
 
@@ -20,6 +23,12 @@ flow/spare_sites.txt lists. On the right the
 routed layout without the supply grid, drawn by scripts/layout_image.tcl.
 
 ## Targets and results
+
+Release 1.5 leaves `dptx` as released in 1.4. Its clean `make signoff`
+(run signoff-1.5, commit 99fec04) rebuilt the block with a final DEF of
+release 1.4's MD5 (a7137fbf...), found every file of handoff/ equal to
+the build and passed sign-off with the figures of release 1.4, so the
+table below keeps naming the run that first measured them.
 
 Every measured figure below comes from run signoff-1.4: one `make signoff`
 from a clean checkout of commit 890e6c4, which rebuilt the block to GDS
@@ -40,7 +49,7 @@ on paths through the macros are estimates.
 | ls_clk skew, SS / FF, flip-flops and macro pins | <= 80 ps | 26.7 / 30.2 ps | clock report | met |
 | ls_clk flops behind a regional gate | >= 85% | 94.2% | clock report | met |
 | Macro clock gate enables, setup at SS / hold at FF | slack >= 0 | +536.8 ps (stream 0 read gate) / +96.3 ps (stream 1 write gate) | sign-off slack (timing tables) | met |
-| Macro clock edges with an access | every edge | 1,293.6 of 1,293.6 per us (release 1.3: 1,293.6 of 12,669) | `make power-breakdown` | met |
+| Macro clock edges with an access | every edge | 1,293.6 of 1,293.6 per us (release 1.3: 1,293.6 of 12,669); from release 1.5 counted from the enables at the clock edges | `make power-breakdown` | met |
 | SLVT cells | <= 25% | 0% | layout check | met |
 | Starting utilization | 48% | 47.91% | floorplan check | met |
 | Outline | die 103.140 x 152.550 um, height 1.5 x width | as frozen, 1.500 | floorplan check | met |
@@ -93,6 +102,9 @@ below.
 
 ### Release 1.4 against release 1.3
 
+Release 1.5 adds the derivative `dptx_south` beside the unchanged `dptx`,
+from the same scripts driven by the plan's geometry, and counts the macro
+accesses of the power breakdown from the enables at the clock edges.
 Release 1.4 gates each macro clock on its accesses (specification,
 section 5.6), stages a FIFO write word only when it is accepted, and
 places the spare clusters again on this release's placement. Its pins,
@@ -274,20 +286,146 @@ GDS's, before compression, d9f01c41bbed551a6d1c96373bf52da9 (record
 signoff-1.4). The SPEF files (36 MB each) are not committed either; `make
 views` writes them.
 
+handoff/south/ holds the same set for `dptx_south`, each file named and
+its cell called `dptx_south` (integration notes, section 8), under the
+rebuilt check of signoff/dptx_south.toml. Its block GDS has the MD5
+30ad27ac6237e629125fdedd194126ee before compression and its merged GDS
+6477c61cceb798592a64d37497b84e62 (run signoff-1.5).
+
+## Derivative dptx_south
+
+Release 1.5 adds `dptx_south`, the same block in a landscape outline for a
+display engine top whose PHYs lie south of the transmitters, so that the
+four copies stand side by side along that edge (specification, section
+7). It is built from the same netlist as the flow variant `south` and
+signed off against the same locked limits with signoff/dptx_south.toml.
+The stream, packet, register, reset, scan and disp_clk/reg_clk pins are on
+the north edge, the PHY lanes and ls_clk on the south edge, all on M5.
+Two blocks of two streams stand at the west and east core edges, four M7
+bands of 12.352 um lie over the stream columns, and the ls_clk trunk
+starts at the middle of the south edge. Record south-floorplan gives the
+runs that decided the floorplan.
+
+<img src="doc/placement_south.png" width="420" alt="Placement of dptx_south by unit"> <img src="doc/layout_south.png" width="420" alt="Routed layout of dptx_south">
+
+The derivative of release 1.5 (run signoff-1.5, 152.6 x 103.1 um). On the
+left the placement by unit: the macro blocks under the grey bands with
+the FIFO logic in their channels and the north strip, the register port
+and slot allocator under the north pins, the crossbar, the two RS
+encoders and the lanes above the south pins, and the ls_clk trunk in
+white. On the right the routed layout without the supply grid.
+
+### Targets and results of dptx_south
+
+Every figure comes from run signoff-1.5, the clean `make signoff` of
+commit 99fec04, unless the row names another run.
+
+| Target | Limit | Measured | Source | Status |
+|---|---|---|---|---|
+| ls_clk setup at SS, func | slack >= +30 ps | +53.1 ps, TNS 0 | sign-off slack | met |
+| Hold, every mode and corner | slack >= 0 | +4.0 ps (shift, FF), +4.4 ps (func, FF) | sign-off slack | met |
+| Power, workload at TT | <= 70.0 mW | 58.85 mW | sign-off power | met |
+| ls_clk insertion, SS / FF, flip-flops and macro pins | <= 350 ps | 299.3 / 178.7 ps | clock report | met |
+| ls_clk skew, SS / FF | <= 80 ps | 42.9 / 32.2 ps | clock report | met |
+| ls_clk flops behind a regional gate | >= 85% | 94.2% | clock report | met |
+| Static IR drop per rail, 5 mW a macro | <= 3% (aim: 2.4%) | 1.27% (VDD), 1.34% (VSS) | sign-off ir | met |
+| SLVT cells | <= 25% | 0% | layout check | met |
+| DRC, LVS | clean | 0 violations, clean | sign-off | met |
+| Outline | 152.550 x 103.140 um, width 1.5 x height | as specified, 1.500 | floorplan check | met |
+| Die area goal | 15,733 to 15,735 um2 (locked) | 15,734.007 um2 | sign-off goals | met |
+| Starting utilization | 48% | 47.62% | floorplan check | met |
+| Pin sides | base west edge on north, base east edge on south, vertical layers | 784 signal pins on M5, as doc/pins_south.txt lists | floorplan and pin checks | met |
+| M7 bands | a third of the M7 tracks, north to south | 4 x 12.352 = 49.408 um of 148.230 um | floorplan and layout checks | met |
+| Routing layers | signals M2 to M7, power M8 and M9 | as limited | sign-off and layout check | met |
+| Spare reach | a whole set within 15 um of any cell outside the macros | 13.52 um to a whole set, 12.48 um to the nearest spare | `make spare-reach FLOW_VARIANT=south` | met |
+| Hand-off views rebuilt | equal to handoff/south/ | 13 of 13 | sign-off rebuilt | met |
+| Project faults caught | each caught | 4 of 4 | sign-off faults | met |
+| Metal-only ECO rehearsal | frozen base layers, pins, outline; equivalence, DRC, LVS | passed, 20 spares, 33 nets | record eco-rehearsal, run eco-south-signoff | met |
+
+### dptx_south against dptx
+
+Both columns come from run signoff-1.5, which rebuilt `dptx` with the
+final DEF of release 1.4 (MD5 a7137fbf...), so the `dptx` figures are
+release 1.4's. Overflow is the total of the global router's final
+congestion report of the flow, with the gcell edges still over their
+adjusted capacity after the repair hooks in brackets (record
+south-floorplan).
+
+| Figure | dptx | dptx_south |
+|---|---|---|
+| setup, func, SS / TT / FF | +64.4 / +279.8 / +326.4 ps | +53.1 / +293.8 / +341.6 ps |
+| hold, func, SS / TT / FF | +41.9 / +19.4 / +4.7 ps | +44.8 / +20.1 / +4.4 ps |
+| setup, shift, SS / TT / FF | +910.0 / +942.2 / +959.1 ps | +897.4 / +934.9 / +951.8 ps |
+| hold, shift, SS / TT / FF | +35.6 / +16.5 / +4.0 ps | +30.5 / +14.5 / +4.0 ps |
+| ls_clk insertion SS / FF | 257.8 / 156.3 ps | 299.3 / 178.7 ps |
+| ls_clk skew SS / FF | 26.7 / 30.2 ps | 42.9 / 32.2 ps |
+| mean arrival at the port registers, SS, ls_clk / disp_clk / reg_clk | 231.8 / 230.8 / 243.2 ps | 263.5 / 256.1 / 262.5 ps |
+| static drop VDD / VSS | 1.18% / 0.98% | 1.27% / 1.34% |
+| workload power at TT | 58.69 mW | 58.85 mW |
+| wire length | 227,426 um | 222,656 um |
+| global-route overflow (after the hooks) | 29 (12) | 12 (3) |
+| hold buffers / repair buffers (cell report) | 3,659 / 1,516 | 3,650 / 1,472 |
+| hold pads certainly above the hold floor | 191 | 325 |
+| clock buffers / clock gates (cell report) | 315 / 226 | 365 / 232 |
+| taps and end caps | 3,528 | 2,322 |
+| placed cells without fill | 35,572 | 34,333 |
+| spare cells, clusters | 560, 56 | 500, 50 |
+| utilization: cells, taps and macros over the core (sign-off) | 51.60% | 51.36% |
+
+The derivative's trunk starts at the south edge and its H spans the 148
+um width, so its insertion is 41.5 ps longer at SS, and its mean clock
+arrivals at the port registers lie 19 to 32 ps later than the base
+block's (integration notes, section 8). Its worst setup path at SS
+(+53.1 ps) is the slot allocator's underrun counter, from
+`underrun_count[96]` to `underrun_count[127]`, a chain of 24 cells whose
+capture register hangs on a shorter branch of the allocator's tree and
+sees the clock 48.7 ps before the launch register does (timing report of
+run signoff-1.5). The drop is highest at the
+outer macro columns, which stand under a band at the core edge and are
+fed from one side only. Fewer rows are cut by the macros, so the block
+needs 1,206 fewer taps.
+
+### Closed and open for dptx_south
+
+| Item | State |
+|---|---|
+| Specification section 7, derived before the scripts | closed |
+| Floorplan judged at placement and global route (runs s0 to s6), the same scripts as the base block driven by the plan | closed (record south-floorplan) |
+| Sign-off of signoff/dptx_south.toml, `--release` | closed (runs signoff-1.5, release-1.5-south) |
+| Floorplan, pin, clock, cell, census, hold floor, drop map, power breakdown, spare reach, scan shift and four-state checks, each with its fault case | closed (run signoff-1.5) |
+| Hand-off views named dptx_south in handoff/south/ under the rebuilt check | closed (13 of 13) |
+| Metal-only ECO rehearsal | closed (run eco-south); power and drop of the changed layout not measured, as for the base block |
+| CI: placement, `--early`, floorplan and pin checks of the derivative with their fault cases | closed |
+
+Weaknesses of the derivative, listed rather than fixed:
+
+- The macro offsets that let the pins route (1.566 um for R0 and 0.756 um
+  for MY within the 2.16 um strap period) were taken from the base block's
+  clean layouts and one failed run (s3), not from a rule of the kit; a
+  third offset was not tried.
+- Its mean clock arrivals differ from the base block's by up to 32 ps, so
+  a top that holds both must balance each block's clocks on its own.
+- The four-state runs take the synthesized netlist and the RTL, which the
+  two blocks share; the routed netlists' scan outputs are unknown after
+  reset by design (scan flops have no reset), so the derivative's own
+  layout is not four-state checked.
+- The outer macro columns are fed from one band edge only, and their drop
+  (1.34% on VSS) is the highest of the block.
+- 325 of its 3,650 hold pads reach only endpoints that meet hold without
+  them (hold floor), against 191 in the base block; 276 of them are at
+  macro pins.
+
 ## Status
 
-Release 1.4 is **signed off**. The clean run of `make signoff` of commit
-890e6c4 (run signoff-1.4) ended SIGNOFF PASS, with rebuilt 13 of 13 and
-faults 4 of 4, and every project check passing;
-`signoff run signoff/dptx.toml --release` on the same build (run
-release-1.4) passed its release bars, record 18 of 18. An earlier clean
-run of the same layout on commit 8cffad0 (run signoff-1.4-first) also
-ended SIGNOFF PASS, but three project checks of its `make signoff` failed:
-the census did not take two CKINVDCx16 rebuffers as repair buffers, and
-the power breakdown, which needs the census, failed with it and on its own
-count of the gated macro pins. Both were mended (commit 890e6c4) and the
-release run was made again (record signoff-1.4). Releases 1.3, 1.2, 1.1
-and 1.0 are signed off as well. No item is pending.
+Release 1.5 is **signed off** for both blocks. The clean run of `make
+signoff` of commit 99fec04 (run signoff-1.5) built `dptx` and `dptx_south`
+from one netlist, ended SIGNOFF PASS for each, with rebuilt 13 of 13 and
+faults 4 of 4 for each, and every project check passing on each layout;
+`signoff run --release` on the same build passed for each configuration
+(runs release-1.5 and release-1.5-south). `dptx` is unchanged from
+release 1.4. Releases 1.4, 1.3, 1.2, 1.1 and 1.0 are signed off as well.
+No item is pending. The table below gives the state of `dptx`; that of
+`dptx_south` is in section Closed and open for dptx_south.
 
 | Item | State |
 |---|---|
@@ -303,7 +441,7 @@ and 1.0 are signed off as well. No item is pending.
 | DRC, LVS | closed |
 | Setup (aim of release 1.4: +30 ps at SS) and hold in both modes at every corner, with the ECO stage | closed (+64.4 ps, +4.0 ps) |
 | ls_clk insertion and skew at SS and FF, macro pins included (clock report) | closed |
-| Census of the cells, hold floor, power breakdown | closed |
+| Census of the cells, hold floor, power breakdown (macro accesses counted from the enables at the clock edges from release 1.5) | closed |
 | Hold pads above the floor | 191 of 3,659 still reach only endpoints that meet hold without pads |
 | Repair buffers above the floor | open since release 1.2: three attempts to take them out of the routed block failed (record repair-trials) |
 | Register commit meeting ls_rst_n, ready after a lane-count restart | specified (interface description, section 3.3) and checked in every bench run |
@@ -318,9 +456,6 @@ Weaknesses that were found and are listed rather than fixed:
   one write; no formal proof compares the two releases' macro pins. The
   mutant on a clock gate's test enable was set aside by sign-off, not
   caught.
-- The power breakdown counts macro accesses from bit 0 of the address,
-  which holds only while each pointer steps by one per access; bit 1's
-  count supports it, no report states it.
 - Every mean clock arrival at the port registers came earlier than in
   release 1.3, disp_clk by 21.5 ps at SS and 17.5 ps at FF (integration
   notes, section 3), so a top balanced to release 1.3 must move its
@@ -368,12 +503,13 @@ checks (ten jobs) beside the flow through global placement (four threads)
 with its stage checks, the equivalence of the placed netlist with the RTL,
 the early sign-off run on the placed DEF, the floorplan check and the
 four-state runs and the pin check against release 1.0, each own check with
-a fault case that it must reject. The pins are placed from the released
-list (doc/pins.txt), and the pin check holds the placed design to it. A
-clean clone of commit a4e523b, release 1.4 with its pictures and
-records, passed it in 6 min 3 s on this machine, with an empty HOME. Commit 6471f53 had taken 23 min 12 s, most of it in
-compiling the testbench for coverage, until the testbench ran each test
-in a process of its own (run bench-split).
+a fault case that it must reject. It then places the derivative
+(`FLOW_VARIANT=south`) and runs its early sign-off, its floorplan check
+and its pin check against doc/pins_south.txt, each with its fault case.
+The pins are placed from the released lists (doc/pins.txt,
+doc/pins_south.txt), and the pin check holds the placed design to them.
+A clean clone of commit CI_COMMIT passed it in CI_TIME on this machine,
+with an empty HOME.
 
 | Target | What it does |
 |---|---|
@@ -387,11 +523,11 @@ in a process of its own (run bench-split).
 | `make final` | fill, GDS, the layout picture and the placement picture by unit |
 | `make flow-all` | synthesis to GDS, all of the above in order |
 | `make clock-report` | the project's ls_clk report by regional gate at SS and FF on the final layout, with the macro clock pins against the registers of ls_clk and disp_clk |
-| `make cell-report` | placed instances of the final layout by class, and the tie cells by the pins they drive |
-| `make ir-map` | each rail's static drop on the final layout from the last sign-off run's power, heat maps by layer, the share of each grid stage and a picture; `PDN_TRIAL=file` tries another grid in memory, `IR_MACRO_MW` sets the macro power |
+| `make cell-report`, `cell-report-faults` | placed instances of the final layout by class, and the tie cells by the pins they drive; the fault case (a tie cell that drives nothing) must fail |
+| `make ir-map` | each rail's static drop on the final layout from the last sign-off run's power, heat maps by layer, the share of each grid stage and a picture; `PDN_TRIAL=file` tries another grid in memory, `IR_MACRO_MW` sets the macro power; `ir-map-faults` must fail on a power table with a row for an instance the layout lacks |
 | `make check-pins` | every pin shape against the list of release 1.0 (doc/pins.txt) |
 | `make census`, `census-faults` | cells of the final layout by class and cause, with area, leakage at TT and SS and workload power; the fault case must fail |
-| `make hold-floor` | endpoints that would miss hold plus 5 ps at FF without any hold pad, and the pads above that floor |
+| `make hold-floor`, `hold-floor-faults` | endpoints that would miss hold plus 5 ps at FF without any hold pad, and the pads above that floor; the fault case (a sign-off hold slack 1 ps off) must fail |
 | `make compare-lef LEF_REFERENCE=file`, `compare-lef-faults` | the hand-off abstract against an earlier one (equal pins, nothing open that the earlier one obstructs); the fault case must fail |
 | `make readme-image`, `readme-placement-image`, `readme-ir-image` | the README's pictures in doc/ |
 | `make check-layout` | utilization, SLVT share, taps, band and chains on the final layout |
@@ -405,7 +541,14 @@ in a process of its own (run bench-split).
 | `make eco-metal-faults FLOW_VARIANT=NAME` | the ECO must stop with each guard's own error on twelve fault cases in tests/cases, one for each guard that a patch can trip |
 | `make power-breakdown`, `power-breakdown-faults` | the last sign-off run's workload power by part, census class, macro clock pin and clock domain, each sum within 0.1 mW of sign-off's figure; the fault cases must fail |
 | `make clock-report-faults` | the clock report must fail on the final layout with the macros' read clock pins cut off |
-| `make signoff` | the whole level from a clean checkout to GDS, views and hand-off folder, then sign-off with `--record` and every check above |
+| `make macro-accesses` | the workload on the routed netlist with each macro's clock edges and enabled edges counted, which the power breakdown takes |
+| `make congestion-map [CONGESTION_STAGE=3_3_place_gp]` | the global-route congestion map of a stage by direction, with the vertical usage by column |
+| `make signoff` | both blocks from a clean checkout to GDS, views and hand-off folders side by side, then each block's sign-off with `--record` in turn and every check above on each layout |
+
+Every target of the flow and its checks takes `FLOW_VARIANT=south` for
+the derivative: its results, checks, views (build/views_south) and
+hand-off folder (build/handoff_south, committed in handoff/south/) are
+its own, and its sign-off configuration is signoff/dptx_south.toml.
 
 A metal-only ECO is judged with its own configuration, which adds the
 frozen check against the start:
@@ -421,12 +564,16 @@ start empty. Nothing under it is committed.
 
 | Release | Commit | Runs | Verdict |
 |---|---|---|---|
+| 1.5 | 99fec04 | signoff-1.5 (`make signoff`, both blocks), release-1.5 and release-1.5-south (`--release`), eco-south and eco-south-signoff (ECO rehearsal on dptx_south) | signed off |
 | 1.4 | 890e6c4 | signoff-1.4 (`make signoff`), release-1.4 (`--release`), eco14 and eco14-signoff (ECO rehearsal) | signed off |
 | 1.3 | ac2a47c | signoff-1.3 (`make signoff`), release-1.3 (`--release`), eco13 and eco13-signoff (ECO rehearsal) | signed off |
 | 1.2 | f7cfa48 | signoff-1.2 (`make signoff`), release-1.2 (`--release`) | signed off |
 | 1.1 | 02b7b06 | signoff-1.1 (`make signoff`), release-1.1 (`--release`) | signed off |
 | 1.0 | 53c8ec9 | signoff-1.0-final (`make signoff`), release-1.0-final (`--release`) | signed off |
 
+Release 1.5 adds the derivative `dptx_south` beside the unchanged `dptx`,
+from the same scripts driven by the plan's geometry, and counts the macro
+accesses of the power breakdown from the enables at the clock edges.
 Release 1.4 gates each macro clock on its accesses and stages a FIFO
 write word only when it is accepted, which takes the workload power from
 89.97 mW to 58.69 mW, places the spare clusters again on its own
@@ -445,7 +592,7 @@ abstract with fixed obstructions. Release 1.1 changed the supply grid
 a commit that meets ls_rst_n. Release 1.0's layout equals that of run
 signoff-1.0 on commit 1f5c049, whose `--release` run (run release-1.0)
 failed on the locked die-area goal alone, since the lock then allowed at
-most 15,734 um2 for an outline of 15,734.007 um2. Commits after 890e6c4
+most 15,734 um2 for an outline of 15,734.007 um2. Commits after 99fec04
 change only documents and records.
 
 ## Tools
@@ -460,10 +607,10 @@ four tools is kept in tools/.
 
 | Document | Contents |
 |---|---|
-| [doc/plan.rst](doc/plan.rst) | the specification: link format, clocks, resets, data path, floorplan and clocking, spare cells, macro clock gates |
+| [doc/plan.rst](doc/plan.rst) | the specification: link format, clocks, resets, data path, floorplan and clocking, spare cells, macro clock gates, the derivative dptx_south |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, handshakes and collisions |
 | [doc/design_review.rst](doc/design_review.rst) | faults found in the plan and how each is covered |
 | [doc/integration.rst](doc/integration.rst) | notes for the display engine top |
-| [handoff/](handoff/) | the hand-off views of the current release (section Hand-off) |
+| [handoff/](handoff/) | the hand-off views of the current release (section Hand-off), and those of dptx_south in handoff/south/ |
 | [tests/eco/](tests/eco/) | the metal-only ECO rehearsal's trial change and its gate-level form |
 | [runs/](runs/) | the table of runs and a record of each run that decided something |
