@@ -488,6 +488,15 @@ area in um2.
      - 0
      - as signoff-1.5
      - `signoff-1.5 <signoff-1.5.rst>`_
+   * - signoff-1.5-check
+     - GDS, make signoff of 99fec04 again, both blocks, for the figures of the documents
+     - as signoff-1.5
+     - 0
+     - as signoff-1.5
+     - as signoff-1.5
+     - 0
+     - as signoff-1.5
+     - `signoff-1.5 <signoff-1.5.rst>`_
    * - eco-south
      - metal-only ECO on the dptx_south build, with sign-off
      - +0.053

@@ -11,9 +11,12 @@ Release 1.5 adds the derivative ``dptx_south`` (specification, section 7)
 beside the unchanged ``dptx``, and counts the power breakdown's macro
 accesses from the enables at the clock edges. Both blocks were signed off
 from clean clones, each with build/ empty and no pending row. This record
-holds four runs: signoff-1.5-first on commit f71d358, and signoff-1.5,
+holds five runs: signoff-1.5-first on commit f71d358, signoff-1.5,
 release-1.5 and release-1.5-south on commit 99fec04, which adds fault
-cases for the cell report, the hold floor and the drop map.
+cases for the cell report, the hold floor and the drop map, and
+signoff-1.5-check, a later clean ``make signoff`` of the same commit whose
+reports give the figures that the README states and this record did not
+list.
 
 Run signoff-1.5-first
 =====================
@@ -120,3 +123,68 @@ Run release-1.5 (``dptx``) took 19 min 37 s and run release-1.5-south
 
 Neither run changed runs/signoff.csv, which is committed as run
 signoff-1.5 wrote it.
+
+Run signoff-1.5-check
+=====================
+
+The README of release 1.5 gave figures of run signoff-1.5 that this
+record did not list, and that run's build was not kept. ``make signoff
+NUM_CORES=8`` of commit 99fec04 was therefore made again in a fresh clone,
+with build/ empty and no other flow run on the machine. It took 38 min
+10 s and exited 0. Both final DEFs have the MD5 of run signoff-1.5's,
+a7137fbfdd84b478a1369bb0618140d1 for ``dptx`` and
+deedc59230775b0ce1a436c69f7377d9 for ``dptx_south``, and the handoff
+checksums are those given for releases 1.4 and 1.5: block GDS
+d9f01c41bbed551a6d1c96373bf52da9 and merged GDS
+7c4ab61bec812eb927299b3c4be8c7c8 for ``dptx``, block GDS
+30ad27ac6237e629125fdedd194126ee and merged GDS
+6477c61cceb798592a64d37497b84e62 for ``dptx_south``. The rows that its
+sign-off runs wrote into the clone's runs/signoff.csv equal the committed
+ones of both blocks. The clone stood without the locked limits beside it,
+so sign-off's lock check compared nothing and was not applicable::
+
+    SIGNOFF PASS dptx: 29 passed; not applicable: lock, frozen, antenna, levels, record
+    SIGNOFF PASS dptx_south: 29 passed; not applicable: lock, frozen, antenna, levels, record
+
+Every project check passed on each layout, each with its fault case, as
+in run signoff-1.5. The figures below were read from this run's reports:
+sign-off's report.json and timing tables, the floorplan and layout
+checks, the pin check, the clock reports, the cell report, the power
+breakdown, the spare reach and the hold floor.
+
+===============================================  ===========================  ===========================
+Figure                                           dptx                         dptx_south
+===============================================  ===========================  ===========================
+starting utilization (floorplan check)           47.91%                       47.62%
+outline, core ratio (floorplan check)            103.140 x 152.550 um, 1.500  152.550 x 103.140 um, 1.500
+M7 bands (layout check)                          1 band, 32.896 um of         4 bands, 49.408 um of
+                                                 98.820 um                    148.230 um
+SLVT cells on the final layout (layout check)    0 of 72,654                  0 of 72,727
+pins (pin check against the released list)       802 shapes of 786 pins       812 shapes of 786 pins
+signal pins on their sides (floorplan check)     784                          784
+ls_clk flip-flops behind a regional gate         4,582 of 4,864 (94.2%)       4,582 of 4,864 (94.2%)
+macro clock gate enables, setup at SS (func)     +536.8 ps, stream 0 read     +494.2 ps, stream 1 read
+                                                 gate                         gate
+macro clock gate enables, hold at FF (func)      +96.3 ps, stream 1 write     +100.0 ps, stream 2 write
+                                                 gate                         gate
+macro clock edges with an access, per us         1,293.6 of 1,293.6           1,293.6 of 1,293.6
+power: assumed macros / macro views / standard   45.00 / 4.70 / 8.99 mW       45.00 / 4.70 / 9.16 mW
+cells
+placed cells without fill / spare cells          35,572 / 560                 34,333 / 500
+spare reach, whole set / nearest                 12.48 / 11.72 um             13.52 / 12.48 um
+coverage, lines / branches                       100% (741 of 741) / 100%     100% (741 of 741) / 100%
+                                                 (280 of 280)                 (280 of 280)
+mutants caught, all / control                    29 of 30 / 20 of 20          29 of 30 / 20 of 20
+hold pads above the hold floor                   191 of 3,659                 325 of 3,650, 276 at macro
+                                                                              pins
+hold floor calibration spread, func / shift      9.0 / 10.2 ps                6.1 / 7.5 ps
+DRC: judged violations / markers of stock rules  0 / 41,837 in 13 rules       0 / 48,629 in 13 rules
+===============================================  ===========================  ===========================
+
+Sign-off's DRC for ASAP7 runs the flow's KLayout deck on 36 of the die's
+176 windows of 10 um, with the SRAM macros as black boxes taken as their
+LEF pins, and counts apart, without judging them, the markers of the 13
+rules that the kit's stock blocks break too (V2.M3.AUX.2, V5.M6.AUX.2 and
+V7.M8.AUX.2 hold most of them). Its LVS extracts no devices: it holds
+each cell's layout to the library's and traces the metal and vias to
+every pin.
