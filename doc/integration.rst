@@ -269,6 +269,18 @@ the block's flow writes it and likewise without time stamps. The
 parasitics of each corner (``dptx_ss.spef`` and the others, 36 MB each)
 are not committed; ``make views`` writes them into build/views.
 
+The merged GDS, with the kit's cell layouts, is not committed, since it
+would copy the kit's cell layouts into the repository. For release 1.4
+(record signoff-1.4) the block GDS has the MD5
+d9f01c41bbed551a6d1c96373bf52da9 before compression and the merged GDS
+7c4ab61bec812eb927299b3c4be8c7c8, both written without time stamps; run
+signoff-1.5 rebuilt the block GDS with the same MD5. handoff/south/ holds
+the same set of 13 files for ``dptx_south``, each named and its cell
+called ``dptx_south`` (section 8), under the rebuilt check of
+signoff/dptx_south.toml. Its block GDS has the MD5
+30ad27ac6237e629125fdedd194126ee before compression and its merged GDS
+6477c61cceb798592a64d37497b84e62 (run signoff-1.5).
+
 5.1 Timing views
 ----------------
 
@@ -426,10 +438,8 @@ cells in all (504 spares and 56 ties), against 46 clusters and 460 cells in
 release 1.3. Its sites were planned again with a cover of 11.5 um on the
 global placement of run g14a, an early layout of the release. They sit
 FIXED in the standard-cell rows west of the M7 band, in the channel under
-it and east of it, never on a macro. On the routed layout of run
-signoff-1.4 (``make spare-reach``) a whole set of the mix lies within
-12.48 um of every cell and the nearest spare within 11.72 um, against the
-specification's aim of 15 um. The release record gives the reach by unit.
+it and east of it, never on a macro. ``dptx_south`` has 50 clusters, 500
+cells, at sites of its own (section 8.3).
 
 A late functional fix is made on them by ``make eco-metal``, from the
 routed database of the release and the changed RTL (flow/eco.mk,
@@ -441,12 +451,107 @@ flip-flop that a fix uses joins the clock branch of the logic it serves
 and stays out of the scan chains unless the fix also stitches it, and
 the tester's patterns must then be made for the changed chains.
 
+7.1 Reach
+---------
+
+The reach is measured on the routed layout by unit (``make spare-reach``).
+The table below gives it for release 1.4 (run signoff-1.4). Nearest is
+the largest distance from a cell of the unit to the nearest spare cell,
+whole set the largest distance within which one whole set of the mix
+lies.
+
+=================  =====  ==================  ==============
+Unit               Cells  Nearest spare (um)  Whole set (um)
+=================  =====  ==================  ==============
+stream readers     6,047  11.43               12.48
+packet reader      827    11.07               11.95
+slot allocator     4,405  11.32               12.36
+crossbar stages    3,712  11.35               12.19
+RS encoders        5,251  11.03               11.92
+lanes              2,881  11.72               12.48
+FIFO control       5,438  11.00               12.05
+register port      2,647  10.15               10.98
+advance control    249    11.15               11.96
+resets and gates   17     10.55               11.41
+other              1      6.92                7.81
+=================  =====  ==================  ==============
+
+A whole set lies within 12.48 um of every cell outside the macros and the
+nearest spare within 11.72 um, against the specification's aim of 15 um.
+The one cell under "other" is one that the reach script could not trace
+to a unit by its name or its connections. On ``dptx_south`` (``make
+spare-reach FLOW_VARIANT=south``, run signoff-1.5) a whole set lies within
+13.52 um of every cell and the nearest spare within 12.48 um.
+
+7.2 Metal-only ECO
+------------------
+
+``make eco-metal`` makes a functional change on the spares of a routed
+release without adding, moving or removing any instance. It runs six
+steps:
+
+1. it reads the routed database and the changed RTL's netlist, and stops
+   unless the patch brings exactly the registers that the changed netlist
+   adds;
+2. it maps each gate of a gate-level patch onto the nearest free spare of
+   its kind;
+3. it disconnects the old connections and joins the new nets;
+4. it reroutes only the touched nets, then stops if any instance changed;
+5. it extracts the parasitics;
+6. it times both modes at the slow and fast corners.
+
+The gate-level patch is written by hand from the RTL change; no tool here
+computes it, and the equivalence of the changed layout with the changed
+RTL's netlist is what proves it. A change is judged with its own sign-off
+configuration, signoff/dptx_eco.toml (signoff/dptx_south_eco.toml for
+``dptx_south``), which adds the frozen check of the base layers, the pins
+and the outline against the start::
+
+    signoff run signoff/dptx_eco.toml -D variant=NAME -D start=base \
+      -D design=build/flow/eco/NAME/design.json -D synth=build/flow/eco/NAME/synth/dptx.v \
+      --only ... --out build/signoff/NAME
+
 Every guard of ``make eco-metal`` that a patch can trip has a fault case,
 twelve in all, and ``make eco-metal-faults`` passes only if each case stops
 the change with its own code and writes no database. The guards FLW-0976
-and FLW-0983 have no case, as no patch can reach them (Tools, section
-Guards of the metal-only ECO). Release 1.4's rehearsal of such a change is
-in the record eco-rehearsal.
+(a register without a driver) and FLW-0983 (an instance changed by the
+routing) have no case, as no patch can reach them (Tools, section Guards
+of the metal-only ECO).
+
+7.3 Rehearsals
+--------------
+
+The rehearsal takes a deliberate trial change (tests/eco/trial.patch, not
+a fix, kept outside the released RTL): each lane framer gets a register
+and leaves the first block after reset without its sync header mark, four
+flip-flops and sixteen gates in the east half. Its gate-level form is
+tests/eco/trial.eco. The record eco-rehearsal gives every run.
+
+On the release 1.4 build (run eco14) the change used 20 spares in four
+clusters by the lanes, touched 35 nets and added 90 um of wire and 134
+vias, and left every flow slack within 0.9 ps. Sign-off's frozen check
+against the release layout, with base layers, pins and outline kept,
+passed with no cell added, removed, resized or moved. Equivalence with
+the changed RTL's netlist, the RTL check against the changed RTL, slack in
+both modes at every corner, electrical, clocks, structure, crossings,
+placement, routing, DRC, LVS and the constraint checks passed too: 21
+checks (run eco14-signoff, SIGNOFF PARTIAL since the release's own checks
+were left out). Power and drop were not run: their workload is the locked
+bench, which describes the released function and fails on the changed
+one, as run eco13-signoff showed on release 1.3, so the changed layout's
+power and drop were not measured. Not run either: the bench, coverage,
+mutants and gate simulation, for the same reason, and rebuilt, faults,
+record and goals, which belong to the release. The rehearsal passed at
+the first attempt on release 1.3 and again on release 1.4, and ``make
+eco-metal-faults`` saw all twelve fault cases stop with their own codes on
+the release 1.4 build (run eco14).
+
+On ``dptx_south`` (run eco-south, on a work-tree build whose final DEF has
+the MD5 of run signoff-1.5's) the same change used 20 spares in four
+clusters by the lane framers and touched 33 nets, ``make eco-metal-faults``
+saw all twelve cases stop, and run eco-south-signoff passed the same 21
+checks, frozen, equivalence, DRC and LVS among them, with power and drop
+left out for the same reason.
 
 8 Derivative dptx_south
 =======================
@@ -549,18 +654,137 @@ power and drop are given in the README, from run signoff-1.5.
 9 Open items
 ============
 
-The clean run of ``make signoff`` for release 1.4 (run signoff-1.4) met
-every check of the layout in both modes and at all three corners, among
-them timing, IR drop, DRC and LVS, with a worst setup slack of +64.4 ps
-(func, SS) and a worst hold slack of +4.0 ps (shift, FF, and +4.7 ps in
-func), and ``make views`` and ``make handoff`` passed in it. Sign-off found
-every file of handoff/ equal to the clean build's, and its ``--release``
-run (run release-1.4) passed too. Release 1.4 has the
-pins, outline, band, grid and macro places of release 1.3, and its
-abstract equals release 1.3's (``make compare-lef``). Its scan chains and
-mean clock arrivals at the port registers differ from release 1.3, as
-sections 3 and 6 give, and the disp_clk mean moved most, 21.5 ps earlier
-at SS. The macro clock gates change nothing at the ports (section 2). No
-item of sign-off is open. Release 1.5 adds ``dptx_south`` (section 8),
-whose own sign-off (run signoff-1.5) passed as well; ``dptx`` is
-unchanged in release 1.5.
+Release 1.5 (commit 99fec04, run signoff-1.5) is signed off for both
+blocks. Each met every check of the layout in both modes and at all three
+corners, among them timing, IR drop, DRC and LVS, sign-off found every
+file of handoff/ and handoff/south/ equal to the clean build's, and the
+``--release`` runs on the same build (runs release-1.5 and
+release-1.5-south) passed too. ``dptx`` is unchanged from release 1.4
+(run signoff-1.4: worst setup slack +64.4 ps at func SS, worst hold slack
++4.0 ps at shift FF and +4.7 ps in func). Release 1.4 has the pins,
+outline, band, grid and macro places of release 1.3, and its abstract
+equals release 1.3's (``make compare-lef``). Its scan chains and mean
+clock arrivals at the port registers differ from release 1.3, as sections
+3 and 6 give. The macro clock gates change nothing at the ports (section
+2). No item of sign-off is open and none is pending.
+
+9.1 Listed weaknesses
+---------------------
+
+The weaknesses below were found and are listed rather than fixed. Items 1
+to 18 hold for ``dptx`` and, where the item says so, for ``dptx_south``
+too, since the two blocks share the RTL, the netlist, the bench and the
+flow; items 19 to 24 hold for ``dptx_south`` alone. Each gives its reason
+and the record or run behind it.
+
+1. The SRAM views are typical only, so figures on paths through the
+   macros are estimates at SS and FF, in both blocks (section 5.1).
+2. Sign-off's DRC for ASAP7 runs the flow's KLayout deck on 36 of the
+   die's 176 windows of 10 um, with the SRAM macros as black boxes, and
+   does not judge the markers of 13 rules that the kit's stock blocks
+   break too: 41,837 of them in ``dptx`` and 48,629 in ``dptx_south`` (run
+   signoff-1.5-check). Its LVS extracts no devices. No DRC of every rule
+   over the whole die was run.
+3. Most of the power saving of release 1.4 is a figure of the macro
+   views, which charge the same clock-pin energy on every edge whatever
+   the enables; a memory with its own enable-gated clock would not have
+   spent it in release 1.3 (records power-1.3 and power-1.4; releases,
+   section 3.5).
+4. That the gated macros see exactly the accesses of release 1.3 rests on
+   the locked bench, the gate simulation and the sign-off fault that
+   drops one write; no formal proof compares the two releases' macro
+   pins (record power-1.4, run signoff-1.4).
+5. The mutant on a clock gate's test enable was set aside by sign-off,
+   not caught (run signoff-1.4).
+6. The one surviving mutant is equivalent (design review, section 3), so
+   no test can catch it (run signoff-1.4: 29 of 30 caught).
+7. A commit acknowledged within 3 ls_clk plus 2 reg_clk cycles (11 ns) of
+   the fall of ls_rst_n is lost, and software must commit again after the
+   reset when it cannot order the two. The window is 1 ns shorter than
+   the specification's minimum ls_rst_n pulse of 12 ns, so the rule that
+   a commit acknowledged after ls_rst_n rose is in effect holds only while
+   that minimum holds (interface description, section 3.3; checked in
+   every bench run).
+8. A restart's flush window lets words inside it go unchecked, and stream
+   1's FIFO depth is not checked by the bench's ``fifo`` run, which needs
+   that stream empty later.
+9. The shift-mode views relate every arc to ls_clk, which makes the
+   disp_clk and reg_clk ports' hold and latest output pessimistic: 48.2 to
+   48.7 ps at SS and 25.3 to 25.5 ps at FF on release 1.4 (section 5.1,
+   after run signoff-1.4). The derivative's shift views have the same
+   cause; their figures were not measured.
+10. The repair buffers were not brought to their floor (records
+    repair-need and repair-trials), open since release 1.2: three attempts
+    to take them out of the routed block failed. Release 1.4 has 1,516
+    (740 at the ports, run signoff-1.4), ``dptx_south`` 1,472 (run
+    signoff-1.5).
+11. The hold floor rests on placement estimates corrected per endpoint,
+    with a calibration spread of up to 10.2 ps in release 1.4 and 7.5 ps
+    in ``dptx_south`` (hold floors of runs signoff-1.4 and
+    signoff-1.5-check).
+12. Hold pads above the floor: 191 of the 3,659 hold pads of release 1.4
+    still reach only endpoints that meet hold without pads, up from 124
+    in release 1.3 (runs signoff-1.3 and signoff-1.4).
+13. Every mean clock arrival at the port registers of release 1.4 came
+    earlier than in release 1.3, disp_clk by 21.5 ps at SS and 17.5 ps at
+    FF (section 3, runs signoff-1.3 and signoff-1.4), so a top balanced to
+    release 1.3 must move its clocks; the scan chains' lengths and order
+    follow the new placement (section 6).
+14. The gate-level patch of a metal-only change is written by hand from
+    the RTL change; no tool here computes it. The equivalence of the
+    changed layout with the changed RTL is what proves it (record
+    eco-rehearsal). This holds for both blocks.
+15. The guards FLW-0976 and FLW-0983 of the metal-only ECO have no fault
+    case and have not been seen to fail, as no patch can trip them
+    (Tools, section Guards of the metal-only ECO; run eco14).
+16. The rehearsal could not measure the changed layout's power and drop,
+    on either block: sign-off takes their activity from the locked
+    bench's workload, which fails on the changed function by design
+    (record eco-rehearsal, runs eco13-signoff, eco14-signoff and
+    eco-south-signoff).
+17. A spare flip-flop that a fix uses stays out of the scan chains unless
+    the fix also stitches it, so it is not tested by the scan patterns
+    (specification, section 5.5).
+18. Release 1.1's worst setup path lost 76.9 ps against release 1.0 when
+    the repairs traded eight of its LVT gates for RVT (record
+    setup-path); why the grid change altered the placement improvement
+    step that started the divergence was not found.
+19. The macro offsets of ``dptx_south`` that let the pins route (1.566 um
+    for R0 and 0.756 um for MY within the 2.16 um strap period) were taken
+    from the base block's clean layouts and one failed run (s3), not from
+    a rule of the kit; a third offset was not tried (record
+    south-floorplan).
+20. Its mean clock arrivals differ from the base block's by up to 32 ps,
+    so a top that holds both must balance each block's clocks on its own
+    (section 8.2, run signoff-1.5).
+21. The four-state runs take the synthesized netlist and the RTL, which
+    the two blocks share; the routed netlists' scan outputs are unknown
+    after reset by design (scan flops have no reset), so the derivative's
+    own layout is not four-state checked (run signoff-1.5).
+22. The outer macro columns of ``dptx_south`` are fed from one band edge
+    only, and their drop (1.34% on VSS) is the highest of the block (run
+    signoff-1.5; specification, section 7.5).
+23. 325 of its 3,650 hold pads reach only endpoints that meet hold without
+    them (hold floor), against 191 in the base block; 276 of them are at
+    macro pins (run signoff-1.5).
+24. The derivative's ECO rehearsal (runs eco-south and eco-south-signoff)
+    was made on a work-tree build whose final DEF has the MD5 of run
+    signoff-1.5's, not on the build of run signoff-1.5 itself, and was not
+    repeated there (record eco-rehearsal).
+
+9.2 Items closed by a later release
+-----------------------------------
+
+The items below were listed by an earlier release and closed by a later
+one, so they are not open.
+
+=================================================  ========  ======================================
+Item                                               Closed    How
+=================================================  ========  ======================================
+567 tie cells on the write masks, 123 tie cells    1.2       removed from the RTL and the netlist;
+without a load and five flip-flops with constant             one tie stays on each macro's write
+data (record signoff-1.0-final)                              mask (9 in all)
+A whole set of the spare mix 15.30 um from some    1.4       sites planned again on release 1.4's
+stream reader cells, over the 15 um aim (run                 placement: 12.48 um (run signoff-1.4)
+signoff-1.3)
+=================================================  ========  ======================================

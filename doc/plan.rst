@@ -550,6 +550,19 @@ A third of the M7 tracks are reserved for the top's display buses as
 full-height vertical bands whose widths add up to a third of the core width.
 No signal, clock or power shape of the block enters them.
 
+The picture below shows the placement by unit of release 1.4 (run
+signoff-1.4, 103.1 x 152.6 um), drawn by scripts/placement_image.tcl: the
+two macro columns under the grey M7 band with the stream readers in the
+channel between them, the register port and slot allocator west of the
+band, the crossbar, RS encoders and lanes to the east, and the ls_clk
+trunk in white. It does not mark the 56 spare cell clusters, whose sites
+flow/spare_sites.txt lists. The README shows the routed layout, drawn by
+scripts/layout_image.tcl.
+
+.. image:: placement.png
+   :width: 300
+   :alt: Placement of dptx by unit
+
 5.3 Clock trunk and regional gates
 ----------------------------------
 
@@ -716,7 +729,8 @@ cell outside the macros. A set spreads up to about 3.5 um from its site
 in crowded rows, and the logic moves by up to a micrometre when the sites
 change, so the cover takes 11.5 um. Release 1.3's sites, planned at 12 um
 on release 1.2's placement, left a whole set 15.30 um from some stream
-reader cells (run signoff-1.3). The reach of each release is measured on
+reader cells (run signoff-1.3), and 16.41 um on the global placement of
+run g14a. The reach of each release is measured on
 its routed layout by unit, with the mix found within the distance, and
 stated in its record.
 
@@ -912,6 +926,22 @@ whose write data run north to south, and the crossbar and lanes in the
 centre keep all of M7. This arrangement was chosen on the congestion map
 of the first placement and global route (section 7.8).
 
+The pictures below show the derivative as built in release 1.5 (run
+signoff-1.5, 152.6 x 103.1 um). On the left the placement by unit: the
+macro blocks under the grey bands with the FIFO logic in their channels
+and the north strip, the register port and slot allocator under the north
+pins, the crossbar, the two RS encoders and the lanes above the south
+pins, and the ls_clk trunk in white. On the right the routed layout
+without the supply grid.
+
+.. image:: placement_south.png
+   :width: 420
+   :alt: Placement of dptx_south by unit
+
+.. image:: layout_south.png
+   :width: 420
+   :alt: Routed layout of dptx_south
+
 Each macro's x keeps the offset from the 2.16 um period of the M5 straps,
 and so from the M3 and M5 tracks, that the base block's macros of the same
 orientation have: 1.566 um for R0 and 0.756 um for MY. An R0 column
@@ -997,6 +1027,8 @@ detailed routing, on the placement picture by unit, the congestion map,
 the overflow and the placed slack at SS with scan, clock gates, OCV and
 uncertainty in, each against the base block at the same stage. Detailed
 routing starts only with no overflow and placed timing nearly met.
+The runs that decided the floorplan, s0 to s6, and their congestion maps
+are in the record south-floorplan.
 
 7.9 Hand-off
 ------------

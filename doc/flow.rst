@@ -1,0 +1,157 @@
+.. ======================================================================
+.. flow.rst
+.. Build, test and check targets of aquamarine-dptx
+.. ======================================================================
+
+===================================
+aquamarine-dptx build and checks
+===================================
+
+This document gives the test command that CI runs, the make targets of
+the flow and its checks, and how the derivative and a metal-only change
+are built with them. The tools behind each step and their versions are
+in tools/README.rst.
+
+1 Test command
+==============
+
+The test command, which CI runs through ``.ci/run``, is::
+
+    make ci
+
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks (ten jobs) beside the flow through global placement (four threads)
+with its stage checks, the equivalence of the placed netlist with the RTL,
+the early sign-off run on the placed DEF, the floorplan check and the
+four-state runs and the pin check against release 1.0, each own check with
+a fault case that it must reject. It then places the derivative
+(``FLOW_VARIANT=south``) and runs its early sign-off, its floorplan check
+and its pin check against doc/pins_south.txt, each with its fault case.
+The pins are placed from the released lists (doc/pins.txt,
+doc/pins_south.txt), and the pin check holds the placed design to them.
+The README gives CI's time and the commit that it was measured on.
+
+2 Make targets
+==============
+
+The table below lists every make target of the flow and its checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - What it does
+   * - ``make synth``
+     - synthesis into build/flow/synth
+   * - ``make place``
+     - floorplan at the frozen outline, pins at their released shapes
+       (doc/pins.txt), macros, taps, grid, scan swap and global placement
+   * - ``make check-floorplan``
+     - floorplan, outline and scan targets on the placed design
+   * - ``make early``
+     - ``signoff run --early`` on the placed DEF
+   * - ``make equiv``
+     - equivalence of the placed netlist with the RTL
+   * - ``make cts``, ``grt``, ``route``
+     - clock tree, global and detailed routing, each from the stage before
+   * - ``make eco``
+     - on the routed, extracted block: removal of hold pads that routing left
+       without a need, hold repair in both modes, one tie cell for each
+       macro's write mask, and routing of the changed nets
+   * - ``make final``
+     - fill, GDS, the layout picture and the placement picture by unit
+   * - ``make flow-all``
+     - synthesis to GDS, all of the above in order
+   * - ``make clock-report``
+     - the project's ls_clk report by regional gate at SS and FF on the final
+       layout, with the macro clock pins against the registers of ls_clk and
+       disp_clk
+   * - ``make cell-report``, ``cell-report-faults``
+     - placed instances of the final layout by class, and the tie cells by the
+       pins they drive; the fault case (a tie cell that drives nothing) must
+       fail
+   * - ``make ir-map``
+     - each rail's static drop on the final layout from the last sign-off
+       run's power, heat maps by layer, the share of each grid stage and a
+       picture; ``PDN_TRIAL=file`` tries another grid in memory,
+       ``IR_MACRO_MW`` sets the macro power; ``ir-map-faults`` must fail on a
+       power table with a row for an instance the layout lacks
+   * - ``make check-pins``
+     - every pin shape against the list of release 1.0 (doc/pins.txt)
+   * - ``make census``, ``census-faults``
+     - cells of the final layout by class and cause, with area, leakage at TT
+       and SS and workload power; the fault case must fail
+   * - ``make hold-floor``, ``hold-floor-faults``
+     - endpoints that would miss hold plus 5 ps at FF without any hold pad,
+       and the pads above that floor; the fault case (a sign-off hold slack 1
+       ps off) must fail
+   * - ``make compare-lef LEF_REFERENCE=file``, ``compare-lef-faults``
+     - the hand-off abstract against an earlier one (equal pins, nothing open
+       that the earlier one obstructs); the fault case must fail
+   * - ``make readme-image``, ``readme-placement-image``, ``readme-ir-image``
+     - the pictures of the README and the documents in doc/: the routed
+       layout, the placement by unit and the drop map
+   * - ``make check-layout``
+     - utilization, SLVT share, taps, band and chains on the final layout
+   * - ``make four-state``
+     - four-state power-up and ls_clk reset runs on the RTL and the netlist
+   * - ``make scan-shift``
+     - a pattern through every scan chain of the routed netlist
+   * - ``make views``
+     - GDS, LEF, Liberty for each corner and mode, netlist, SPEF, SDC for the
+       top, clock reports, in build/views, with the port comparison
+   * - ``make handoff``, ``handoff-update``
+     - the hand-off folder written from the views into build/handoff;
+       ``handoff-update`` copies it over handoff/
+   * - ``make check-views-faults``
+     - the port comparison must reject a view with four shifted arcs
+   * - ``make spare-reach``, ``spare-reach-faults``
+     - the spare clusters' reach by unit on the final layout; the check must
+       fail with a 5 um aim and on a layout without spares
+   * - ``make eco-metal FLOW_VARIANT=NAME [ECO_START=base]``
+     - the metal-only ECO of tests/eco/trial.patch and trial.eco (or
+       ``ECO_RTL_PATCH``, ``ECO_GATES``) on the spares of ECO_START's routed
+       layout, with final report and GDS
+   * - ``make eco-metal-faults FLOW_VARIANT=NAME``
+     - the ECO must stop with each guard's own error on twelve fault cases in
+       tests/cases, one for each guard that a patch can trip
+   * - ``make power-breakdown``, ``power-breakdown-faults``
+     - the last sign-off run's workload power by part, census class, macro
+       clock pin and clock domain, each sum within 0.1 mW of sign-off's
+       figure; the fault cases must fail
+   * - ``make clock-report-faults``
+     - the clock report must fail on the final layout with the macros' read
+       clock pins cut off
+   * - ``make macro-accesses``
+     - the workload on the routed netlist with each macro's clock edges and
+       enabled edges counted, which the power breakdown takes
+   * - ``make congestion-map [CONGESTION_STAGE=3_3_place_gp]``
+     - the global-route congestion map of a stage by direction, with the
+       vertical usage by column
+   * - ``make signoff``
+     - both blocks from a clean checkout to GDS, views and hand-off folders
+       side by side, then each block's sign-off with ``--record`` in turn and
+       every check above on each layout
+
+3 The derivative
+================
+
+Every target of the flow and its checks takes ``FLOW_VARIANT=south`` for
+the derivative: its results, checks, views (build/views_south) and
+hand-off folder (build/handoff_south, committed in handoff/south/) are
+its own, and its sign-off configuration is signoff/dptx_south.toml.
+
+4 Metal-only changes
+====================
+
+``make eco-metal`` and ``make eco-metal-faults`` make and guard a change
+on the spare cells of a routed release. The integration notes, section 7,
+give the procedure, the sign-off configuration that judges a change with
+the frozen check against its start, and the rehearsals.
+
+5 Build folder
+==============
+
+``build/`` may be a link to a folder elsewhere, so that CI and a release
+run start empty. Nothing under it is committed.
