@@ -262,19 +262,19 @@ The GDS holds the block's own shapes: its wiring, vias, pins and the
 placements of its cells. The kit's standard cells stand in it as empty
 cells of their own names, so that the top fills them from its own copy of
 the kit when it streams out, as the block's own merge does; the hand-off
-thus copies none of the kit's cell layouts. It is written without time
-stamps, so that a rebuild of the same layout gives the same bytes. The
-release record gives the MD5 of the merged GDS, kit cells included, as
-the block's flow writes it and likewise without time stamps. The
+thus copies none of the kit's cell layouts, and the merged GDS, kit cells
+included, is not committed. It is written without time stamps, so that a
+rebuild of the same layout gives the same bytes. The
 parasitics of each corner (``dptx_ss.spef`` and the others, 36 MB each)
 are not committed; ``make views`` writes them into build/views.
 
-The merged GDS, with the kit's cell layouts, is not committed, since it
-would copy the kit's cell layouts into the repository. For release 1.4
-(record signoff-1.4) the block GDS has the MD5
+``make handoff`` (scripts/gds_block.py) also writes the merged GDS once
+without time stamps and gives the MD5 of both in
+build/handoff/gds_checksums.txt; the flow's own merged GDS carries time
+stamps. For release 1.4 (record signoff-1.4) the block GDS has the MD5
 d9f01c41bbed551a6d1c96373bf52da9 before compression and the merged GDS
-7c4ab61bec812eb927299b3c4be8c7c8, both written without time stamps; run
-signoff-1.5 rebuilt the block GDS with the same MD5. handoff/south/ holds
+7c4ab61bec812eb927299b3c4be8c7c8; run signoff-1.5 rebuilt the block GDS
+with the same MD5, and run signoff-1.5-check both. handoff/south/ holds
 the same set of 13 files for ``dptx_south``, each named and its cell
 called ``dptx_south`` (section 8), under the rebuilt check of
 signoff/dptx_south.toml. Its block GDS has the MD5
@@ -500,9 +500,8 @@ steps:
 5. it extracts the parasitics;
 6. it times both modes at the slow and fast corners.
 
-The gate-level patch is written by hand from the RTL change; no tool here
-computes it, and the equivalence of the changed layout with the changed
-RTL's netlist is what proves it. A change is judged with its own sign-off
+The gate-level patch is written by hand from the RTL change (section 9.1,
+item 14). A change is judged with its own sign-off
 configuration, signoff/dptx_eco.toml (signoff/dptx_south_eco.toml for
 ``dptx_south``), which adds the frozen check of the base layers, the pins
 and the outline against the start::
@@ -515,8 +514,7 @@ Every guard of ``make eco-metal`` that a patch can trip has a fault case,
 twelve in all, and ``make eco-metal-faults`` passes only if each case stops
 the change with its own code and writes no database. The guards FLW-0976
 (a register without a driver) and FLW-0983 (an instance changed by the
-routing) have no case, as no patch can reach them (Tools, section Guards
-of the metal-only ECO).
+routing) have none (section 9.1, item 15).
 
 7.3 Rehearsals
 --------------
@@ -536,10 +534,9 @@ the changed RTL's netlist, the RTL check against the changed RTL, slack in
 both modes at every corner, electrical, clocks, structure, crossings,
 placement, routing, DRC, LVS and the constraint checks passed too: 21
 checks (run eco14-signoff, SIGNOFF PARTIAL since the release's own checks
-were left out). Power and drop were not run: their workload is the locked
-bench, which describes the released function and fails on the changed
-one, as run eco13-signoff showed on release 1.3, so the changed layout's
-power and drop were not measured. Not run either: the bench, coverage,
+were left out). Power and drop were not run, since their workload is the
+locked bench, which fails on the changed function (run eco13-signoff;
+section 9.1, item 16). Not run either: the bench, coverage,
 mutants and gate simulation, for the same reason, and rebuilt, faults,
 record and goals, which belong to the release. The rehearsal passed at
 the first attempt on release 1.3 and again on release 1.4, and ``make
@@ -654,28 +651,26 @@ power and drop are given in the README, from run signoff-1.5.
 9 Open items
 ============
 
-Release 1.5 (commit 99fec04, run signoff-1.5) is signed off for both
-blocks. Each met every check of the layout in both modes and at all three
-corners, among them timing, IR drop, DRC and LVS, sign-off found every
-file of handoff/ and handoff/south/ equal to the clean build's, and the
-``--release`` runs on the same build (runs release-1.5 and
-release-1.5-south) passed too. ``dptx`` is unchanged from release 1.4
-(run signoff-1.4: worst setup slack +64.4 ps at func SS, worst hold slack
-+4.0 ps at shift FF and +4.7 ps in func). Release 1.4 has the pins,
-outline, band, grid and macro places of release 1.3, and its abstract
-equals release 1.3's (``make compare-lef``). Its scan chains and mean
-clock arrivals at the port registers differ from release 1.3, as sections
-3 and 6 give. The macro clock gates change nothing at the ports (section
-2). No item of sign-off is open and none is pending.
+Both blocks of release 1.5 are signed off (releases, section 2.1). In
+run signoff-1.5 each met every check of the layout in both modes and at
+all three corners, ``make views`` and ``make handoff`` passed for each,
+and sign-off found every file of handoff/ and handoff/south/ equal to the
+clean build's. ``dptx`` is unchanged from release 1.4. Release 1.4 has
+the pins, outline, band, grid and macro places of release 1.3, and its
+abstract equals release 1.3's (``make compare-lef``). Its scan chains and
+mean clock arrivals at the port registers differ from release 1.3, as
+sections 3 and 6 give. The macro clock gates change nothing at the ports
+(section 2). No item of sign-off is open and none is pending.
 
 9.1 Listed weaknesses
 ---------------------
 
 The weaknesses below were found and are listed rather than fixed. Items 1
-to 18 hold for ``dptx`` and, where the item says so, for ``dptx_south``
-too, since the two blocks share the RTL, the netlist, the bench and the
-flow; items 19 to 24 hold for ``dptx_south`` alone. Each gives its reason
-and the record or run behind it.
+to 18 hold for both blocks, which share the RTL, the netlist, the bench,
+the flow and the views' writer, except items 3, 12, 13 and 18, which
+concern ``dptx`` and its earlier releases; items 19 to 24 hold for
+``dptx_south`` alone. Each gives its reason and the record or run behind
+it.
 
 1. The SRAM views are typical only, so figures on paths through the
    macros are estimates at SS and FF, in both blocks (section 5.1).
@@ -685,8 +680,8 @@ and the record or run behind it.
    break too: 41,837 of them in ``dptx`` and 48,629 in ``dptx_south`` (run
    signoff-1.5-check). Its LVS extracts no devices. No DRC of every rule
    over the whole die was run.
-3. Most of the power saving of release 1.4 is a figure of the macro
-   views, which charge the same clock-pin energy on every edge whatever
+3. Most of the power saving of release 1.4, 30.60 mW of the 31.28 mW, is
+   a figure of the macro views, which charge the same clock-pin energy on every edge whatever
    the enables; a memory with its own enable-gated clock would not have
    spent it in release 1.3 (records power-1.3 and power-1.4; releases,
    section 3.5).
@@ -719,9 +714,8 @@ and the record or run behind it.
     (740 at the ports, run signoff-1.4), ``dptx_south`` 1,472 (run
     signoff-1.5).
 11. The hold floor rests on placement estimates corrected per endpoint,
-    with a calibration spread of up to 10.2 ps in release 1.4 and 7.5 ps
-    in ``dptx_south`` (hold floors of runs signoff-1.4 and
-    signoff-1.5-check).
+    with a calibration spread of up to 10.2 ps on release 1.4's layout and
+    7.5 ps on ``dptx_south``'s (hold floors of run signoff-1.5-check).
 12. Hold pads above the floor: 191 of the 3,659 hold pads of release 1.4
     still reach only endpoints that meet hold without pads, up from 124
     in release 1.3 (runs signoff-1.3 and signoff-1.4).
@@ -778,13 +772,20 @@ and the record or run behind it.
 The items below were listed by an earlier release and closed by a later
 one, so they are not open.
 
-=================================================  ========  ======================================
-Item                                               Closed    How
-=================================================  ========  ======================================
-567 tie cells on the write masks, 123 tie cells    1.2       removed from the RTL and the netlist;
-without a load and five flip-flops with constant             one tie stays on each macro's write
-data (record signoff-1.0-final)                              mask (9 in all)
-A whole set of the spare mix 15.30 um from some    1.4       sites planned again on release 1.4's
-stream reader cells, over the 15 um aim (run                 placement: 12.48 um (run signoff-1.4)
-signoff-1.3)
-=================================================  ========  ======================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 10 45
+
+   * - Item
+     - Closed
+     - How
+   * - 567 tie cells on the write masks, 123 tie cells without a load and five
+       flip-flops with constant data (record signoff-1.0-final)
+     - 1.2
+     - removed from the RTL and the netlist; one tie stays on each macro's
+       write mask (9 in all)
+   * - A whole set of the spare mix 15.30 um from some stream reader cells,
+       over the 15 um aim (run signoff-1.3)
+     - 1.4
+     - sites planned again on release 1.4's placement: 12.48 um (run
+       signoff-1.4)

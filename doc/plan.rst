@@ -945,7 +945,8 @@ without the supply grid.
 Each macro's x keeps the offset from the 2.16 um period of the M5 straps,
 and so from the M3 and M5 tracks, that the base block's macros of the same
 orientation have: 1.566 um for R0 and 0.756 um for MY. An R0 column
-0.054 um off that offset left its pins unroutable (section 7.8).
+0.054 um off that offset left its pins unroutable (record
+south-floorplan, run s3).
 
 7.4 Pins
 --------

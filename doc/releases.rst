@@ -36,9 +36,6 @@ Release  Commit   Runs                                                          
                   (``--release``)
 =======  =======  ============================================================  ==========
 
-Commits after 99fec04 change only documents and records: the README,
-doc/ and runs/.
-
 2 Release 1.5
 =============
 
@@ -49,8 +46,7 @@ Release 1.5 adds the derivative ``dptx_south`` beside the unchanged
 ``dptx``, from the same scripts driven by the plan's geometry, and counts
 the macro accesses of the power breakdown from the enables at the clock
 edges. ``dptx_south`` is specified in the specification, section 7, and
-described for the top in the integration notes, section 8; record
-south-floorplan gives the runs that decided its floorplan.
+described for the top in the integration notes, section 8.
 
 Release 1.5 leaves ``dptx`` as released in 1.4. Its clean ``make
 signoff`` (run signoff-1.5, commit 99fec04) rebuilt the block with a final
@@ -70,68 +66,109 @@ The table below gives the state of each item of the derivative at
 release 1.5. Its listed weaknesses are items 19 to 24 of the integration
 notes, section 9.
 
-==================================================  =============================================
-Item                                                State
-==================================================  =============================================
-Specification section 7, derived before the         closed
-scripts
-Floorplan judged at placement and global route      closed (record south-floorplan)
-(runs s0 to s6), the same scripts as the base
-block driven by the plan
-Sign-off of signoff/dptx_south.toml, ``--release``  closed (runs signoff-1.5, release-1.5-south)
-Floorplan, pin, clock, cell, census, hold floor,    closed (run signoff-1.5)
-drop map, power breakdown, spare reach, scan shift
-and four-state checks, each with its fault case
-Hand-off views named dptx_south in handoff/south/   closed (13 of 13)
-under the rebuilt check
-Metal-only ECO rehearsal                            closed (run eco-south); power and drop of the
-                                                    changed layout not measured, as for the base
-                                                    block
-CI: placement, ``--early``, floorplan and pin       closed
-checks of the derivative with their fault cases
-==================================================  =============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - State
+   * - Specification section 7, derived before the scripts
+     - closed
+   * - Floorplan judged at placement and global route (runs s0 to s6), the
+       same scripts as the base block driven by the plan
+     - closed (record south-floorplan)
+   * - Sign-off of signoff/dptx_south.toml, ``--release``
+     - closed (runs signoff-1.5, release-1.5-south)
+   * - Floorplan, pin, clock, cell, census, hold floor, drop map, power
+       breakdown, spare reach, scan shift and four-state checks, each with its
+       fault case
+     - closed (run signoff-1.5)
+   * - Hand-off views named dptx_south in handoff/south/ under the rebuilt
+       check
+     - closed (13 of 13)
+   * - Metal-only ECO rehearsal
+     - closed (run eco-south); power and drop of the changed layout not
+       measured, as for the base block
+   * - CI: placement, ``--early``, floorplan and pin checks of the derivative
+       with their fault cases
+     - closed
 
 2.3 dptx_south against dptx
 ---------------------------
 
-Both columns of the table below come from run signoff-1.5, which rebuilt
-``dptx`` with the final DEF of release 1.4 (MD5 a7137fbf...), so the
-``dptx`` figures are release 1.4's. Overflow is the total of the global
+Both columns of the table below come from run signoff-1.5, so the
+``dptx`` figures are release 1.4's (section 2.1). Overflow is the total of the global
 router's final congestion report of the flow, with the gcell edges still
 over their adjusted capacity after the repair hooks in brackets (record
 south-floorplan).
 
-============================================  ===========================  ===========================
-Figure                                        dptx                         dptx_south
-============================================  ===========================  ===========================
-setup, func, SS / TT / FF                     +64.4 / +279.8 / +326.4 ps   +53.1 / +293.8 / +341.6 ps
-hold, func, SS / TT / FF                      +41.9 / +19.4 / +4.7 ps      +44.8 / +20.1 / +4.4 ps
-setup, shift, SS / TT / FF                    +910.0 / +942.2 / +959.1 ps  +897.4 / +934.9 / +951.8 ps
-hold, shift, SS / TT / FF                     +35.6 / +16.5 / +4.0 ps      +30.5 / +14.5 / +4.0 ps
-ls_clk insertion SS / FF                      257.8 / 156.3 ps             299.3 / 178.7 ps
-ls_clk skew SS / FF                           26.7 / 30.2 ps               42.9 / 32.2 ps
-mean arrival at the port registers, SS,       231.8 / 230.8 / 243.2 ps     263.5 / 256.1 / 262.5 ps
-ls_clk / disp_clk / reg_clk
-static drop VDD / VSS                         1.18% / 0.98%                1.27% / 1.34%
-workload power at TT                          58.69 mW                     58.85 mW
-wire length                                   227,426 um                   222,656 um
-global-route overflow (after the hooks)       29 (12)                      12 (3)
-hold buffers / repair buffers (cell report)   3,659 / 1,516                3,650 / 1,472
-hold pads certainly above the hold floor      191                          325
-clock buffers / clock gates (cell report)     315 / 226                    365 / 232
-taps and end caps                             3,528                        2,322
-placed cells without fill                     35,572                       34,333
-spare cells, clusters                         560, 56                      500, 50
-utilization: cells, taps and macros over the  51.60%                       51.36%
-core (sign-off)
-============================================  ===========================  ===========================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - dptx
+     - dptx_south
+   * - setup, func, SS / TT / FF
+     - +64.4 / +279.8 / +326.4 ps
+     - +53.1 / +293.8 / +341.6 ps
+   * - hold, func, SS / TT / FF
+     - +41.9 / +19.4 / +4.7 ps
+     - +44.8 / +20.1 / +4.4 ps
+   * - setup, shift, SS / TT / FF
+     - +910.0 / +942.2 / +959.1 ps
+     - +897.4 / +934.9 / +951.8 ps
+   * - hold, shift, SS / TT / FF
+     - +35.6 / +16.5 / +4.0 ps
+     - +30.5 / +14.5 / +4.0 ps
+   * - ls_clk insertion SS / FF
+     - 257.8 / 156.3 ps
+     - 299.3 / 178.7 ps
+   * - ls_clk skew SS / FF
+     - 26.7 / 30.2 ps
+     - 42.9 / 32.2 ps
+   * - mean arrival at the port registers, SS, ls_clk / disp_clk / reg_clk
+     - 231.8 / 230.8 / 243.2 ps
+     - 263.5 / 256.1 / 262.5 ps
+   * - static drop VDD / VSS
+     - 1.18% / 0.98%
+     - 1.27% / 1.34%
+   * - workload power at TT
+     - 58.69 mW
+     - 58.85 mW
+   * - wire length
+     - 227,426 um
+     - 222,656 um
+   * - global-route overflow (after the hooks)
+     - 29 (12)
+     - 12 (3)
+   * - hold buffers / repair buffers (cell report)
+     - 3,659 / 1,516
+     - 3,650 / 1,472
+   * - hold pads certainly above the hold floor
+     - 191
+     - 325
+   * - clock buffers / clock gates (cell report)
+     - 315 / 226
+     - 365 / 232
+   * - taps and end caps
+     - 3,528
+     - 2,322
+   * - placed cells without fill
+     - 35,572
+     - 34,333
+   * - spare cells, clusters
+     - 560, 56
+     - 500, 50
+   * - utilization: cells, taps and macros over the core (sign-off)
+     - 51.60%
+     - 51.36%
 
 The derivative's trunk starts at the south edge and its H spans the 148
 um width, so its insertion is 41.5 ps longer at SS, and its mean clock
 arrivals at the port registers lie 19 to 32 ps later than the base
 block's (integration notes, section 8). The drop is highest at the outer
-macro columns, which stand under a band at the core edge and are fed from
-one side only. Fewer rows are cut by the macros, so the block needs 1,206
+macro columns (integration notes, section 9.1, item 22). Fewer rows are cut by the macros, so the block needs 1,206
 fewer taps.
 
 2.4 Worst setup path of dptx_south
@@ -175,24 +212,39 @@ checks.
 The cell report of run signoff-1.4 by class (``make cell-report``) is
 given below.
 
-==============================================================  =========
-Class                                                           Instances
-==============================================================  =========
-spare cells (56 clusters, their ties included)                  560
-taps and end caps                                               3,528
-ties (one on each macro's write mask)                           9
-macros                                                          9
-clock gates (17 regional, 10 macro, 123 inferred, 76 clones of  226
-inferred gates)
-clock buffers (trunk, tree, balance)                            315
-hold buffers                                                    3,659
-scan enable buffers                                             299
-repair buffers (740 of them at the ports)                       1,516
-flip-flops                                                      6,079
-logic                                                           19,372
-placed, without fill                                            35,572
-fill and decap                                                  40,619
-==============================================================  =========
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Class
+     - Instances
+   * - spare cells (56 clusters, their ties included)
+     - 560
+   * - taps and end caps
+     - 3,528
+   * - ties (one on each macro's write mask)
+     - 9
+   * - macros
+     - 9
+   * - clock gates (17 regional, 10 macro, 123 inferred, 76 clones of inferred
+       gates)
+     - 226
+   * - clock buffers (trunk, tree, balance)
+     - 315
+   * - hold buffers
+     - 3,659
+   * - scan enable buffers
+     - 299
+   * - repair buffers (740 of them at the ports)
+     - 1,516
+   * - flip-flops
+     - 6,079
+   * - logic
+     - 19,372
+   * - placed, without fill
+     - 35,572
+   * - fill and decap
+     - 40,619
 
 The specification's estimate of about 50,000 counts placed instances, so
 it compares with the cell report's "placed, without fill" figure, which
@@ -213,45 +265,57 @@ The table below gives the state of each item of ``dptx``, which release
 1.5 left unchanged. Its listed weaknesses are items 1 to 18 of the
 integration notes, section 9.
 
-==================================================  =================================================
-Item                                                State
-==================================================  =================================================
-RTL, model, bench (locked), coverage, mutants       closed
-Equivalence, structure, crossings, gate             closed
-simulation from random starts
-Macro clock gates: specification, RTL, clocking,    closed (specification, section 5.6; record
-a fault that drops one write caught by the bench    power-1.4)
-Workload power at TT, at most 70.0 mW               closed (58.69 mW; 30.60 mW of the 31.28 mW saved
-                                                    is a figure of the macro views)
-Floorplan, frozen outline, pins placed from the     closed
-released list, scan chains (16), taps, M7 band
-Spare cells: rule, insertion, reach by unit,        closed (560 cells; a whole set within 12.48 um)
-census class
-Metal-only ECO: script, trial change, rehearsal     closed (12 of 12 guards; record eco-rehearsal);
-on the release build, every guard a patch can trip  FLW-0976 and FLW-0983 cannot be tripped by a
-seen to fail                                        patch (tools/README.rst); the changed layout's
-                                                    power and drop were not measured, since their
-                                                    workload is the locked bench
-Hand-off views in the repository under sign-off's   closed (13 of 13, 4 of 4)
-rebuilt check; project checks as sign-off faults
-Supply grid and static drop, with the aim of 2.4%   closed (1.18% VDD, 0.98% VSS)
-a rail
-DRC, LVS                                            closed
-Setup (aim of release 1.4: +30 ps at SS) and hold   closed (+64.4 ps, +4.0 ps)
-in both modes at every corner, with the ECO stage
-ls_clk insertion and skew at SS and FF, macro pins  closed
-included (clock report)
-Census of the cells, hold floor, power breakdown    closed
-(macro accesses counted from the enables at the
-clock edges from release 1.5)
-Hold pads above the floor                           191 of 3,659 still reach only endpoints that meet
-                                                    hold without pads
-Repair buffers above the floor                      open since release 1.2: three attempts to take
-                                                    them out of the routed block failed (record
-                                                    repair-trials)
-Register commit meeting ls_rst_n, ready after a     specified (interface description, section 3.3)
-lane-count restart                                  and checked in every bench run
-==================================================  =================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - State
+   * - RTL, model, bench (locked), coverage, mutants
+     - closed
+   * - Equivalence, structure, crossings, gate simulation from random starts
+     - closed
+   * - Macro clock gates: specification, RTL, clocking, a fault that drops one
+       write caught by the bench
+     - closed (specification, section 5.6; record power-1.4)
+   * - Workload power at TT, at most 70.0 mW
+     - closed (58.69 mW; 30.60 mW of the 31.28 mW saved is a figure of the
+       macro views)
+   * - Floorplan, frozen outline, pins placed from the released list, scan
+       chains (16), taps, M7 band
+     - closed
+   * - Spare cells: rule, insertion, reach by unit, census class
+     - closed (560 cells; a whole set within 12.48 um)
+   * - Metal-only ECO: script, trial change, rehearsal on the release build,
+       every guard a patch can trip seen to fail
+     - closed (12 of 12 guards; record eco-rehearsal); FLW-0976 and FLW-0983
+       cannot be tripped by a patch (tools/README.rst); the changed layout's
+       power and drop were not measured, since their workload is the locked
+       bench
+   * - Hand-off views in the repository under sign-off's rebuilt check;
+       project checks as sign-off faults
+     - closed (13 of 13, 4 of 4)
+   * - Supply grid and static drop, with the aim of 2.4% a rail
+     - closed (1.18% VDD, 0.98% VSS)
+   * - DRC, LVS
+     - closed
+   * - Setup (aim of release 1.4: +30 ps at SS) and hold in both modes at
+       every corner, with the ECO stage
+     - closed (+64.4 ps, +4.0 ps)
+   * - ls_clk insertion and skew at SS and FF, macro pins included (clock
+       report)
+     - closed
+   * - Census of the cells, hold floor, power breakdown (macro accesses
+       counted from the enables at the clock edges from release 1.5)
+     - closed
+   * - Hold pads above the floor
+     - 191 of 3,659 still reach only endpoints that meet hold without pads
+   * - Repair buffers above the floor
+     - open since release 1.2: three attempts to take them out of the routed
+       block failed (record repair-trials)
+   * - Register commit meeting ls_rst_n, ready after a lane-count restart
+     - specified (interface description, section 3.3) and checked in every
+       bench run
 
 3.4 Release 1.4 against release 1.3
 -----------------------------------
@@ -259,62 +323,120 @@ lane-count restart                                  and checked in every bench r
 The table below compares the two releases, each figure from the named
 run.
 
-=====================================================================  ===========================  ===========================
-Figure                                                                 Release 1.3 (signoff-1.3)    Release 1.4 (signoff-1.4)
-=====================================================================  ===========================  ===========================
-workload power at TT, sign-off power_mw                                89.97 mW                     58.69 mW
-assumed macro power (the specification's 5 mW                          45.00 mW                     45.00 mW
-a macro)
-macro_power_mw (assumed and the macros' own                            80.30 mW                     49.70 mW
-views)
-the macros' own views: clock pins / other pins                         34.08 / 0.06 / 1.16 mW       3.48 / 0.06 / 1.16 mW
-and switching / leakage
-standard cells (census)                                                9.66 mW                      8.99 mW
-clock_power_mw / sequential_power_mw /                                 3.05 / 3.49 / 3.13 mW        2.62 / 3.22 / 3.15 mW
-combinational_power_mw
-internal / switching / leakage_power_mw                                39.83 / 3.97 / 1.17 mW       8.76 / 3.77 / 1.17 mW
-census: flip-flops / logic                                             3.49 / 2.74 mW               3.22 / 2.75 mW
-census: clock tree, balance and trunk buffers                          2.69 mW, 348 cells           2.33 mW, 315 cells
-census: inferred / regional / macro clock gates 0.30 / 0.06 / none mW                               0.20 / 0.07 / 0.02 mW
-census: hold / repair buffers                                          0.07 / 0.32 mW               0.08 / 0.32 mW
-standard cells by domain: ls_clk / disp_clk /                          8.19 / 1.30 / 0.13 mW        8.08 / 0.75 / 0.12 mW
-reg_clk (power breakdown)
-macro clock edges per us, all 18 pins / with                           12,669.0 / 1,293.6           1,293.6 / 1,293.6
-an access
-macro write clock edges per us, each stream                            799.9 / 799.9                52.3 to 71.4 / 144.3
-macro / packet macro
-macro read clock edges per us, each stream                             607.8 / 607.8                52.3 to 71.4 / 144.3
-macro / packet macro
-setup, func, SS / TT / FF                                              +59.1 / +285.5 / +334.1 ps   +64.4 / +279.8 / +326.4 ps
-hold, func, SS / TT / FF                                               +44.2 / +20.0 / +3.1 ps      +41.9 / +19.4 / +4.7 ps
-setup, shift, SS / TT / FF                                             +906.0 / +939.4 / +957.4 ps  +910.0 / +942.2 / +959.1 ps
-hold, shift, SS / TT / FF                                              +26.9 / +11.2 / +3.1 ps      +35.6 / +16.5 / +4.0 ps
-ls_clk insertion SS / FF (clock report,                                271.2 / 168.3 ps             257.8 / 156.3 ps
-flip-flops and macro pins)
-ls_clk skew SS / FF                                                    34.0 / 24.1 ps               26.7 / 30.2 ps
-ls_clk macro pins against the ls_clk                                   among the sinks, not listed  231.2 to 245.9 ps against
-registers, SS                                                          apart                        231.9 to 257.8 ps
-ls_clk macro pins against the ls_clk                                   among the sinks, not listed  126.2 to 140.1 ps against
-registers, FF                                                          apart                        136.5 to 156.3 ps
-disp_clk macro pins against the disp_clk                               not listed                   191.0 to 224.1 against
-registers, SS / FF                                                                                  238.5 to 248.8 ps /
-                                                                                                    113.9 to 127.6 against
-                                                                                                    135.6 to 143.7 ps
-mean arrival at the port registers, SS,                                246.4 / 252.3 / 245.8 ps     231.8 / 230.8 / 243.2 ps
-ls_clk / disp_clk / reg_clk
-gated share of the ls_clk flops                                        94.2%                        94.2%
-static drop VDD / VSS                                                  1.91% / 1.61%                1.18% / 0.98%
-standard-cell area, census (sign-off)                                  5,115.4 um2 (5,012.6)        5,077.8 um2 (4,975.0)
-utilization: cells, taps and macros over the                           51.86%, 51.49% without the   51.60%, 51.16% without the
-core (sign-off)                                                        spares                       spares
-placed cells without fill (cell report)                                36,105                       35,572
-hold buffers (census), of them at macro pins                           3,769, 645                   3,659, 637
-hold floor: endpoints short of hold plus 5 ps                          3,395, 79.7 ns               3,203, 77.5 ns
-at FF without pads, their need
-hold pads certainly above that floor                                   124                          191
-spare cells, clusters, reach to a whole set                            460, 46, 15.30 um            560, 56, 12.48 um
-wire length (sign-off)                                                 229,716 um                   227,426 um
-=====================================================================  ===========================  ===========================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.3 (signoff-1.3)
+     - Release 1.4 (signoff-1.4)
+   * - workload power at TT, sign-off power_mw
+     - 89.97 mW
+     - 58.69 mW
+   * - assumed macro power (the specification's 5 mW a macro)
+     - 45.00 mW
+     - 45.00 mW
+   * - macro_power_mw (assumed and the macros' own views)
+     - 80.30 mW
+     - 49.70 mW
+   * - the macros' own views: clock pins / other pins and switching / leakage
+     - 34.08 / 0.06 / 1.16 mW
+     - 3.48 / 0.06 / 1.16 mW
+   * - standard cells (census)
+     - 9.66 mW
+     - 8.99 mW
+   * - clock_power_mw / sequential_power_mw / combinational_power_mw
+     - 3.05 / 3.49 / 3.13 mW
+     - 2.62 / 3.22 / 3.15 mW
+   * - internal / switching / leakage_power_mw
+     - 39.83 / 3.97 / 1.17 mW
+     - 8.76 / 3.77 / 1.17 mW
+   * - census: flip-flops / logic
+     - 3.49 / 2.74 mW
+     - 3.22 / 2.75 mW
+   * - census: clock tree, balance and trunk buffers
+     - 2.69 mW, 348 cells
+     - 2.33 mW, 315 cells
+   * - census: inferred / regional / macro clock gates
+     - 0.30 / 0.06 / none mW
+     - 0.20 / 0.07 / 0.02 mW
+   * - census: hold / repair buffers
+     - 0.07 / 0.32 mW
+     - 0.08 / 0.32 mW
+   * - standard cells by domain: ls_clk / disp_clk / reg_clk (power breakdown)
+     - 8.19 / 1.30 / 0.13 mW
+     - 8.08 / 0.75 / 0.12 mW
+   * - macro clock edges per us, all 18 pins / with an access
+     - 12,669.0 / 1,293.6
+     - 1,293.6 / 1,293.6
+   * - macro write clock edges per us, each stream macro / packet macro
+     - 799.9 / 799.9
+     - 52.3 to 71.4 / 144.3
+   * - macro read clock edges per us, each stream macro / packet macro
+     - 607.8 / 607.8
+     - 52.3 to 71.4 / 144.3
+   * - setup, func, SS / TT / FF
+     - +59.1 / +285.5 / +334.1 ps
+     - +64.4 / +279.8 / +326.4 ps
+   * - hold, func, SS / TT / FF
+     - +44.2 / +20.0 / +3.1 ps
+     - +41.9 / +19.4 / +4.7 ps
+   * - setup, shift, SS / TT / FF
+     - +906.0 / +939.4 / +957.4 ps
+     - +910.0 / +942.2 / +959.1 ps
+   * - hold, shift, SS / TT / FF
+     - +26.9 / +11.2 / +3.1 ps
+     - +35.6 / +16.5 / +4.0 ps
+   * - ls_clk insertion SS / FF (clock report, flip-flops and macro pins)
+     - 271.2 / 168.3 ps
+     - 257.8 / 156.3 ps
+   * - ls_clk skew SS / FF
+     - 34.0 / 24.1 ps
+     - 26.7 / 30.2 ps
+   * - ls_clk macro pins against the ls_clk registers, SS
+     - among the sinks, not listed apart
+     - 231.2 to 245.9 ps against 231.9 to 257.8 ps
+   * - ls_clk macro pins against the ls_clk registers, FF
+     - among the sinks, not listed apart
+     - 126.2 to 140.1 ps against 136.5 to 156.3 ps
+   * - disp_clk macro pins against the disp_clk registers, SS / FF
+     - not listed
+     - 191.0 to 224.1 against 238.5 to 248.8 ps / 113.9 to 127.6 against 135.6
+       to 143.7 ps
+   * - mean arrival at the port registers, SS, ls_clk / disp_clk / reg_clk
+     - 246.4 / 252.3 / 245.8 ps
+     - 231.8 / 230.8 / 243.2 ps
+   * - gated share of the ls_clk flops
+     - 94.2%
+     - 94.2%
+   * - static drop VDD / VSS
+     - 1.91% / 1.61%
+     - 1.18% / 0.98%
+   * - standard-cell area, census (sign-off)
+     - 5,115.4 um2 (5,012.6)
+     - 5,077.8 um2 (4,975.0)
+   * - utilization: cells, taps and macros over the core (sign-off)
+     - 51.86%, 51.49% without the spares
+     - 51.60%, 51.16% without the spares
+   * - placed cells without fill (cell report)
+     - 36,105
+     - 35,572
+   * - hold buffers (census), of them at macro pins
+     - 3,769, 645
+     - 3,659, 637
+   * - hold floor: endpoints short of hold plus 5 ps at FF without pads, their
+       need
+     - 3,395, 79.7 ns
+     - 3,203, 77.5 ns
+   * - hold pads certainly above that floor
+     - 124
+     - 191
+   * - spare cells, clusters, reach to a whole set
+     - 460, 46, 15.30 um
+     - 560, 56, 12.48 um
+   * - wire length (sign-off)
+     - 229,716 um
+     - 227,426 um
 
 3.5 Split of the power saving
 -----------------------------
@@ -376,9 +498,8 @@ the repairs, and wrote the abstract with fixed obstructions.
 
 Release 1.1 changed the supply grid (specification, section 5.4) and the
 interface description and bench for a commit that meets ls_rst_n. Its
-worst setup path lost 76.9 ps against release 1.0 (record setup-path),
-and why the grid change started that divergence was not found
-(integration notes, section 9.1, item 18).
+worst setup path lost 76.9 ps against release 1.0 (record setup-path;
+integration notes, section 9.1, item 18).
 
 7 Release 1.0
 =============

@@ -168,8 +168,8 @@ macro clock gate enables, setup at SS (func)     +536.8 ps, stream 0 read     +4
 macro clock gate enables, hold at FF (func)      +96.3 ps, stream 1 write     +100.0 ps, stream 2 write
                                                  gate                         gate
 macro clock edges with an access, per us         1,293.6 of 1,293.6           1,293.6 of 1,293.6
-power: assumed macros / macro views / standard   45.00 / 4.70 / 8.99 mW       45.00 / 4.70 / 9.16 mW
-cells
+power: assumed macros / views / cells (TT)       45.00 / 4.70 / 8.99 mW       45.00 / 4.70 / 9.16 mW
+spare flip-flops out of the chains (layout)      56                           50
 placed cells without fill / spare cells          35,572 / 560                 34,333 / 500
 spare reach, whole set / nearest                 12.48 / 11.72 um             13.52 / 12.48 um
 coverage, lines / branches                       100% (741 of 741) / 100%     100% (741 of 741) / 100%

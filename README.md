@@ -22,55 +22,54 @@ supply grid, with the two macro columns under the M7 band west of the centre.
 The `dptx` column comes from run signoff-1.4 (commit 890e6c4), which
 run signoff-1.5 rebuilt with the same final DEF; the `dptx_south` column
 from run signoff-1.5 (commit 99fec04). Rows that name another run come
-from it. Figures that the records of those runs do not list were read
-again from run signoff-1.5-check, a clean `make signoff` of 99fec04 that
-rebuilt both final DEFs with the same MD5. The records are in
+from it. A cell marked [c] holds a figure that the record of its
+column's run does not list; its figures were read again from run
+signoff-1.5-check, a clean `make signoff` of 99fec04 that rebuilt both
+final DEFs with the same MD5 (record signoff-1.5). The records are in
 [runs/](runs/). The SRAM views are typical only, so figures on paths
 through the macros are estimates. Every target is met by both blocks.
 
 | Target | Limit | dptx (signoff-1.4) | dptx_south (signoff-1.5) | Source |
 |---|---|---|---|---|
-| ls_clk setup, func, SS | >= 0 at 1.0 GHz, release aim +30 ps | +64.4 ps, TNS 0 | +53.1 ps, TNS 0 | sign-off slack |
+| ls_clk setup, func, SS | >= 0 at 1.0 GHz; +30 ps kept since release 1.4, required for dptx_south | +64.4 ps, TNS 0 | +53.1 ps, TNS 0 | sign-off slack |
 | Hold, func, SS / TT / FF | >= 0 | +41.9 / +19.4 / +4.7 ps | +44.8 / +20.1 / +4.4 ps | sign-off slack |
 | Hold, shift, SS / TT / FF | >= 0 | +35.6 / +16.5 / +4.0 ps | +30.5 / +14.5 / +4.0 ps | sign-off slack |
-| Workload power at TT | <= 70.0 mW | 58.69 mW: 45.00 assumed for the macros, 4.70 their views, 8.99 standard cells | 58.85 mW: 45.00, 4.70, 9.16 | sign-off power, power breakdown |
+| Workload power at TT | <= 70.0 mW | 58.69 mW: 45.00 assumed for the macros, 4.70 their views, 8.99 standard cells [c] | 58.85 mW: 45.00, 4.70, 9.16 [c] | sign-off power, power breakdown |
 | Coded rate at UHBR20 | >= 77.57 Gb/s | 77.576 Gb/s | 77.576 Gb/s | bench, `+test=workload` |
 | Grant-to-PHY latency | <= 24 cycles | 12 cycles | 12 cycles | bench, every run |
 | ls_clk insertion, SS / FF | <= 350 ps | 257.8 / 156.3 ps | 299.3 / 178.7 ps | clock report |
 | ls_clk skew, SS / FF | <= 80 ps | 26.7 / 30.2 ps | 42.9 / 32.2 ps | clock report |
-| ls_clk flops behind a regional gate | >= 85% | 94.2% | 94.2% | clock report |
-| Macro clock gate enables, setup SS / hold FF | >= 0 | +536.8 / +96.3 ps | +494.2 / +100.0 ps | sign-off timing tables |
-| Macro clock edges with an access | every edge | 1,293.6 of 1,293.6 per us | 1,293.6 of 1,293.6 per us | power breakdown |
-| SLVT cells | <= 25% | 0% | 0% | layout check |
-| Starting utilization | 48% | 47.91% | 47.62% | floorplan check |
-| Outline | 103.140 x 152.550 um (dptx), 152.550 x 103.140 um (dptx_south) | as frozen, ratio 1.500 | as specified, ratio 1.500 | floorplan check |
-| Die area goal | 15,733 to 15,735 um2 | 15,734.007 um2 | 15,734.007 um2 | sign-off goals |
-| M7 bands for the top | a third of the core width | one band of 32.896 um | four bands of 12.352 um, 49.408 um | floorplan, layout checks |
-| Pins | dptx: as released in 1.0; dptx_south: west-edge pins on the north, east-edge pins on the south, vertical layers | 786 pins, 802 shapes as released | 786 pins, 812 shapes as doc/pins_south.txt lists; 784 signal pins on their sides | pin check, floorplan check |
+| ls_clk flops behind a regional gate | >= 85% | 94.2% | 94.2% [c] | clock report |
+| Macro clock gate enables, setup SS / hold FF | >= 0 | +536.8 / +96.3 ps | +494.2 / +100.0 ps [c] | sign-off timing tables |
+| Macro clock edges with an access | every edge | 1,293.6 of 1,293.6 per us [c] | 1,293.6 of 1,293.6 per us [c] | power breakdown |
+| SLVT cells | <= 25% | 0% [c] | 0% [c] | layout check |
+| Starting utilization | 48% | 47.91% [c] | 47.62% [c] | floorplan check |
+| Outline | 103.140 x 152.550 um (dptx), 152.550 x 103.140 um (dptx_south) | as frozen, ratio 1.500 [c] | as specified, ratio 1.500 [c] | floorplan check |
+| Die area goal | 15,733 to 15,735 um2 | 15,734 um2 | 15,734 um2 | sign-off goals |
+| M7 bands for the top | a third of the core width | one band, 32.896 um [c] | four bands, 49.408 um in all [c] | floorplan, layout checks |
+| Pins | dptx: as released in 1.0; dptx_south: west-edge pins on the north, east-edge pins on the south, vertical layers | 786 pins, 802 shapes as released | 786 pins, 812 shapes as doc/pins_south.txt lists; 784 signal pins on their sides [c] | pin check, floorplan check |
 | Abstract against the last release | equal pins | equal to release 1.3's but for the writer's stamp line | does not apply: first release of the block | `make compare-lef` |
 | Static IR drop per rail, 5 mW a macro | <= 3%, aim 2.4% | 1.18% VDD, 0.98% VSS | 1.27% VDD, 1.34% VSS | sign-off ir |
 | Routing layers | signals M2 to M7, power M8, M9 | as limited | as limited | sign-off, layout check |
 | DRC, LVS | clean | 0 judged violations, clean | 0 judged violations, clean | sign-off |
-| Cells | <= 100,000; estimate 50,000 placed | 25,633 synthesized, 35,572 placed | 25,633 synthesized, 34,333 placed | synthesis, cell report |
-| Spare cells | about 400, about 1.5% of logic and flip-flops | 560 in 56 clusters, 2.0% | 500 in 50 clusters, 1.8% | cell report |
-| Spare reach, whole set / nearest | <= 15 um | 12.48 / 11.72 um | 13.52 / 12.48 um | `make spare-reach` |
+| Cells | <= 100,000; estimate 50,000 placed | 25,633 synthesized, 35,572 placed [c] | 25,633 synthesized, 34,333 placed [c] | synthesis, cell report |
+| Spare cells | about 400, about 1.5% of logic and flip-flops | 560 in 56 clusters [c], 2.0% | 500 in 50 clusters [c], 1.8% | cell report |
+| Spare reach, whole set / nearest | <= 15 um | 12.48 / 11.72 um [c] | 13.52 / 12.48 um | `make spare-reach` |
 | Hand-off views rebuilt | equal to handoff/ | 13 of 13 | 13 of 13 (handoff/south/) | sign-off rebuilt |
-| Project faults caught | each caught | 4 of 4 | 4 of 4 | sign-off faults |
+| Project faults caught | each caught | 4 of 4: three hand-off faults, a dropped macro write | 4 of 4, the same four [c] | sign-off faults |
 | ECO guards seen to fail | every guard a patch can trip | 12 of 12 (run eco14) | 12 of 12 (run eco-south) | `make eco-metal-faults` |
-| Metal-only ECO rehearsal | base layers, pins, outline frozen | passed, 0 changes (run eco14-signoff) | passed, 0 changes, 20 spares, 33 nets (run eco-south-signoff) | record eco-rehearsal |
-| Coverage, lines / branches | >= 90% | 100% / 100% | 100% / 100% | sign-off coverage |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
+| Metal-only ECO rehearsal | base layers, pins, outline frozen | passed, 0 changes; power and drop not measured (run eco14-signoff) | passed, frozen check kept; 20 spares, 33 nets (runs eco-south, eco-south-signoff) | record eco-rehearsal |
+| Coverage, lines / branches | >= 90% | 100% / 100% [c] | 100% / 100% [c] | sign-off coverage |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 [c] | sign-off mutants |
 
 Both blocks are under the estimate of 50,000 placed instances at the
 sizing parameter of four slots per advance; section 3.2 Cells by class of
 [doc/releases.rst](doc/releases.rst) gives the reasons. The spare shares
 count against the logic and flip-flop cells of each block's reference
-placement (27,991 and 27,977; specification, section 5.5, and record
-south-floorplan). Sign-off's DRC
-runs its deck on 36 of the 176 windows of each die and leaves the markers
-of 13 rules that the kit's stock blocks break too unjudged. The ECO
-rehearsals did not measure the changed layouts' power and drop, since
-their workload is the locked bench.
+placement: 560 of 27,991 (specification, section 5.5) and 500 of 27,977
+(record south-floorplan). Sign-off's DRC judges 36 of the 176 windows of
+each die, and not the markers of rules that the kit's stock blocks break
+too (integration notes, section 9.1, item 2).
 
 ## Status
 
@@ -90,8 +89,9 @@ and the comparisons are in [doc/releases.rst](doc/releases.rst).
 The test command, which CI runs through `.ci/run`, is `make ci`. It runs
 the sign-off command's lock, design, bench, coverage and mutant checks
 beside the flow through global placement with its own checks and their
-fault cases, for both blocks. A clean clone of commit 87d0ae0 passed it
-in 6 min 20 s on this machine with an empty HOME. `make signoff` builds
+fault cases, for both blocks. A clean clone of commit efb0a59 passed it
+in 5 min 29 s on this machine, with no other flow or sign-off run beside
+it and an empty HOME. `make signoff` builds
 both blocks from a clean checkout to GDS, views and hand-off folders, and
 runs each block's sign-off with `--record` and every project check.
 The main targets are below; [doc/flow.rst](doc/flow.rst) lists all of
