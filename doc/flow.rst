@@ -7,8 +7,8 @@
 aquamarine-dptx build and checks
 ===================================
 
-This document gives the test command that CI runs, the make targets of
-the flow and its checks, and how the derivative and a metal-only change
+This document gives the test command that CI runs and its times, the make
+targets of the flow and its checks, and how the derivative and a metal-only change
 are built with them. The tools behind each step and their versions are
 in tools/README.rst.
 
@@ -29,7 +29,17 @@ a fault case that it must reject. It then places the derivative
 and its pin check against doc/pins_south.txt, each with its fault case.
 The pins are placed from the released lists (doc/pins.txt,
 doc/pins_south.txt), and the pin check holds the placed design to them.
-The README gives CI's time and the commit that it was measured on.
+The table below gives the times of ``.ci/run`` on clean clones, each with
+an empty HOME on this machine and no other flow or sign-off run beside
+it.
+
+=======  ===========  ==========================================
+Commit   Time         Note
+=======  ===========  ==========================================
+87d0ae0  6 min 20 s   release 1.5 with its records
+efb0a59  5 min 29 s   the short README, documents only
+3a6cb5b  5 min 1 s    documents only
+=======  ===========  ==========================================
 
 2 Make targets
 ==============
@@ -133,6 +143,57 @@ The table below lists every make target of the flow and its checks.
      - both blocks from a clean checkout to GDS, views and hand-off folders
        side by side, then each block's sign-off with ``--record`` in turn and
        every check above on each layout
+
+The targets below are run by the ones above, or on request for a part
+of their work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - What it does
+   * - ``make ci-function``, ``ci-layout``, ``ci-flow``, ``ci-south``
+     - the parts of ``make ci``, which runs ``ci-function`` (the sign-off
+       command's function checks) beside ``ci-layout``; ``ci-layout`` runs
+       ``ci-flow`` (the flow through global placement of ``dptx`` with its
+       stage checks, equivalence and early sign-off), ``ci-south`` (the
+       derivative's placement, floorplan and pin checks and early sign-off)
+       and the four-state runs
+   * - ``make check-constraints``, ``check-constraints-faults``
+     - both modes' constraints on the placed design, each in a fresh session;
+       the fault case, constraints with known gaps, must fail
+   * - ``make check-place-faults``
+     - the stage checks after global placement must stop the flow on an
+       illegal macro and an open supply pin
+   * - ``make check-floorplan-faults``, ``check-pins-faults``
+     - the fault cases of ``check-floorplan`` (a placed design with known
+       faults, each of which must be reported) and ``check-pins`` (a list with
+       one pin moved by a pitch)
+   * - ``make equiv-run``
+     - the equivalence run behind ``make equiv``, with scan outputs taken off
+       both sides and scan_en held at 0
+   * - ``make four-state-rtl``, ``four-state-netlist``, ``four-state-faults``
+     - the two four-state runs of ``make four-state``, and its fault case:
+       unknown outputs must be reported once ls_rst_n no longer reaches its
+       synchronizer, in the RTL and in the netlist
+   * - ``make scan-shift-faults``
+     - the fault cases of ``make scan-shift``: a scan-in pin cut from its
+       chain and a flop whose scan enable is tied low must each fail
+   * - ``make views-check``, ``views-compare``
+     - the checks of each written view, and the comparison of the views with
+       the routed block (``COMPARE_MODES="func shift"`` takes the shift
+       views in too)
+   * - ``make eco-rtl``, ``eco-synth``
+     - the first steps of ``make eco-metal``: the patched RTL with a design
+       description that lists it, and its synthesis
+   * - ``make layout-image``, ``placement-image``
+     - the layout picture and the placement picture by unit in build/flow
+   * - ``make signoff-block``
+     - one block's part of ``make signoff``, its stages one at a time, then
+       its views, hand-off folder, sign-off and checks
+   * - ``make clean-flow``
+     - removes the flow's results, logs, reports, objects and checks
 
 3 The derivative
 ================

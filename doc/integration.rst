@@ -263,8 +263,8 @@ placements of its cells. The kit's standard cells stand in it as empty
 cells of their own names, so that the top fills them from its own copy of
 the kit when it streams out, as the block's own merge does; the hand-off
 thus copies none of the kit's cell layouts, and the merged GDS, kit cells
-included, is not committed. It is written without time stamps, so that a
-rebuild of the same layout gives the same bytes. The
+included, is not committed. The block GDS is written without time
+stamps, so that a rebuild of the same layout gives the same bytes. The
 parasitics of each corner (``dptx_ss.spef`` and the others, 36 MB each)
 are not committed; ``make views`` writes them into build/views.
 
@@ -279,7 +279,8 @@ the same set of 13 files for ``dptx_south``, each named and its cell
 called ``dptx_south`` (section 8), under the rebuilt check of
 signoff/dptx_south.toml. Its block GDS has the MD5
 30ad27ac6237e629125fdedd194126ee before compression and its merged GDS
-6477c61cceb798592a64d37497b84e62 (run signoff-1.5).
+6477c61cceb798592a64d37497b84e62 (run signoff-1.5; the record gives them
+for run signoff-1.5-check, which rebuilt the same final DEF).
 
 5.1 Timing views
 ----------------
@@ -711,14 +712,14 @@ it.
 10. The repair buffers were not brought to their floor (records
     repair-need and repair-trials), open since release 1.2: three attempts
     to take them out of the routed block failed. Release 1.4 has 1,516
-    (740 at the ports, run signoff-1.4), ``dptx_south`` 1,472 (run
-    signoff-1.5).
+    (740 at the ports), ``dptx_south`` 1,472 (740 at the ports; runs
+    signoff-1.5 and signoff-1.5-check).
 11. The hold floor rests on placement estimates corrected per endpoint,
     with a calibration spread of up to 10.2 ps on release 1.4's layout and
     7.5 ps on ``dptx_south``'s (hold floors of run signoff-1.5-check).
-12. Hold pads above the floor: 191 of the 3,659 hold pads of release 1.4
-    still reach only endpoints that meet hold without pads, up from 124
-    in release 1.3 (runs signoff-1.3 and signoff-1.4).
+12. Hold buffers above the floor: 191 of the 3,659 hold buffers of
+    release 1.4 still reach only endpoints that meet hold without them, up
+    from 124 in release 1.3 (runs signoff-1.3 and signoff-1.4).
 13. Every mean clock arrival at the port registers of release 1.4 came
     earlier than in release 1.3, disp_clk by 21.5 ps at SS and 17.5 ps at
     FF (section 3, runs signoff-1.3 and signoff-1.4), so a top balanced to
@@ -758,9 +759,9 @@ it.
 22. The outer macro columns of ``dptx_south`` are fed from one band edge
     only, and their drop (1.34% on VSS) is the highest of the block (run
     signoff-1.5; specification, section 7.5).
-23. 325 of its 3,650 hold pads reach only endpoints that meet hold without
-    them (hold floor), against 191 in the base block; 276 of them are at
-    macro pins (run signoff-1.5).
+23. 325 of its 3,650 hold buffers reach only endpoints that meet hold
+    without them (hold floor), against 191 in the base block; 276 of them
+    are at macro pins (runs signoff-1.5 and signoff-1.5-check).
 24. The derivative's ECO rehearsal (runs eco-south and eco-south-signoff)
     was made on a work-tree build whose final DEF has the MD5 of run
     signoff-1.5's, not on the build of run signoff-1.5 itself, and was not

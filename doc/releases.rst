@@ -48,23 +48,27 @@ the macro accesses of the power breakdown from the enables at the clock
 edges. ``dptx_south`` is specified in the specification, section 7, and
 described for the top in the integration notes, section 8.
 
-Release 1.5 leaves ``dptx`` as released in 1.4. Its clean ``make
-signoff`` (run signoff-1.5, commit 99fec04) rebuilt the block with a final
-DEF of release 1.4's MD5 (a7137fbf...), found every file of handoff/
-equal to the build and passed sign-off with the figures of release 1.4,
-so the figures of ``dptx`` keep naming run signoff-1.4, the run that first
-measured them. The clean run of ``make signoff`` of commit 99fec04 built
-``dptx`` and ``dptx_south`` from one netlist, ended SIGNOFF PASS for each,
-with rebuilt 13 of 13 and faults 4 of 4 for each, and every project check
-passing on each layout; ``signoff run --release`` on the same build passed
-for each configuration (runs release-1.5 and release-1.5-south).
+The clean run of ``make signoff`` of commit 99fec04 (run signoff-1.5)
+built ``dptx`` and ``dptx_south`` from one netlist, ended SIGNOFF PASS for
+each, with rebuilt 13 of 13 and faults 4 of 4 for each, and every project
+check passing on each layout; ``signoff run --release`` on the same build
+passed for each configuration (runs release-1.5 and release-1.5-south).
+Release 1.5 leaves ``dptx`` as released in 1.4: run signoff-1.5 rebuilt
+it with a final DEF of release 1.4's MD5 (a7137fbf...), found every file
+of handoff/ equal to the build and passed sign-off with the figures of
+release 1.4, so the figures of ``dptx`` keep naming run signoff-1.4, the
+run that first measured them. Run signoff-1.5-check, a second clean
+``make signoff`` of 99fec04, rebuilt both final DEFs with the same MD5
+and gives the figures that the earlier records did not list (record
+signoff-1.5).
 
 2.2 State of dptx_south by item
 -------------------------------
 
 The table below gives the state of each item of the derivative at
-release 1.5. Its listed weaknesses are items 19 to 24 of the integration
-notes, section 9.
+release 1.5. Its listed weaknesses are items 1 to 24 of the integration
+notes, section 9.1, but for items 3, 12, 13 and 18, which concern
+``dptx`` alone.
 
 .. list-table::
    :header-rows: 1
@@ -164,8 +168,8 @@ south-floorplan).
      - 51.60%
      - 51.36%
 
-The derivative's trunk starts at the south edge and its H spans the 148
-um width, so its insertion is 41.5 ps longer at SS, and its mean clock
+The derivative's trunk starts at the south edge and its H-tree spans the
+148 um width, so its insertion is 41.5 ps longer at SS, and its mean clock
 arrivals at the port registers lie 19 to 32 ps later than the base
 block's (integration notes, section 8). The drop is highest at the outer
 macro columns (integration notes, section 9.1, item 22). Fewer rows are cut by the macros, so the block needs 1,206
@@ -263,7 +267,7 @@ hold-cells, clock-closure and hold-margins), and to 3,659 in release 1.4.
 
 The table below gives the state of each item of ``dptx``, which release
 1.5 left unchanged. Its listed weaknesses are items 1 to 18 of the
-integration notes, section 9.
+integration notes, section 9.1.
 
 .. list-table::
    :header-rows: 1
@@ -314,8 +318,9 @@ integration notes, section 9.
      - open since release 1.2: three attempts to take them out of the routed
        block failed (record repair-trials)
    * - Register commit meeting ls_rst_n, ready after a lane-count restart
-     - specified (interface description, section 3.3) and checked in every
-       bench run
+     - specified (interface description, section 3.3); the bench checks the
+       11 ns bound in every run and the 27.75 ns bound after every
+       lane-count restart that no reset meets
 
 3.4 Release 1.4 against release 1.3
 -----------------------------------
@@ -481,8 +486,7 @@ sign-off's rebuilt check; its RTL, pins, outline, band, grid and macro
 places are those of release 1.2. Its figures stand beside release 1.4's
 in section 3.4. Its worst setup path was the slot allocator's
 ``remaining[13]`` to ``source_count[7]`` carry (+59.1 ps, run
-signoff-1.3), like release 1.4's a chain of the allocator, above the
-30 ps that the release keeps.
+signoff-1.3), like release 1.4's a chain of the allocator.
 
 5 Release 1.2
 =============

@@ -169,16 +169,18 @@ macro clock gate enables, hold at FF (func)      +96.3 ps, stream 1 write     +1
                                                  gate                         gate
 macro clock edges with an access, per us         1,293.6 of 1,293.6           1,293.6 of 1,293.6
 power: assumed macros / views / cells (TT)       45.00 / 4.70 / 8.99 mW       45.00 / 4.70 / 9.16 mW
-spare flip-flops out of the chains (layout)      56                           50
+spare clusters (flip-flops out of the chains)    56                           50
 placed cells without fill / spare cells          35,572 / 560                 34,333 / 500
+repair buffers, of them at the ports             1,516, 740                   1,472, 740
 spare reach, whole set / nearest                 12.48 / 11.72 um             13.52 / 12.48 um
 coverage, lines / branches                       100% (741 of 741) / 100%     100% (741 of 741) / 100%
                                                  (280 of 280)                 (280 of 280)
 mutants caught, all / control                    29 of 30 / 20 of 20          29 of 30 / 20 of 20
-hold pads above the hold floor                   191 of 3,659                 325 of 3,650, 276 at macro
+hold buffers above the hold floor                191 of 3,659                 325 of 3,650, 276 at macro
                                                                               pins
 hold floor calibration spread, func / shift      9.0 / 10.2 ps                6.1 / 7.5 ps
 DRC: judged violations / markers of stock rules  0 / 41,837 in 13 rules       0 / 48,629 in 13 rules
+sign-off faults (the four cases of signoff-1.4)  4 of 4                       4 of 4, the same four
 ===============================================  ===========================  ===========================
 
 Sign-off's DRC for ASAP7 runs the flow's KLayout deck on 36 of the die's

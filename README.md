@@ -25,13 +25,14 @@ from run signoff-1.5 (commit 99fec04). Rows that name another run come
 from it. A cell marked [c] holds a figure that the record of its
 column's run does not list; its figures were read again from run
 signoff-1.5-check, a clean `make signoff` of 99fec04 that rebuilt both
-final DEFs with the same MD5 (record signoff-1.5). The records are in
+final DEFs with the same MD5 and whose lock check, with no locked copy
+beside the clone, compared nothing (record signoff-1.5). The records are in
 [runs/](runs/). The SRAM views are typical only, so figures on paths
 through the macros are estimates. Every target is met by both blocks.
 
 | Target | Limit | dptx (signoff-1.4) | dptx_south (signoff-1.5) | Source |
 |---|---|---|---|---|
-| ls_clk setup, func, SS | >= 0 at 1.0 GHz; +30 ps kept since release 1.4, required for dptx_south | +64.4 ps, TNS 0 | +53.1 ps, TNS 0 | sign-off slack |
+| ls_clk setup, func, SS | >= 0 at 1.0 GHz; aim +30 ps since release 1.4, a requirement for dptx_south | +64.4 ps, TNS 0 | +53.1 ps, TNS 0 | sign-off slack |
 | Hold, func, SS / TT / FF | >= 0 | +41.9 / +19.4 / +4.7 ps | +44.8 / +20.1 / +4.4 ps | sign-off slack |
 | Hold, shift, SS / TT / FF | >= 0 | +35.6 / +16.5 / +4.0 ps | +30.5 / +14.5 / +4.0 ps | sign-off slack |
 | Workload power at TT | <= 70.0 mW | 58.69 mW: 45.00 assumed for the macros, 4.70 their views, 8.99 standard cells [c] | 58.85 mW: 45.00, 4.70, 9.16 [c] | sign-off power, power breakdown |
@@ -44,14 +45,14 @@ through the macros are estimates. Every target is met by both blocks.
 | Macro clock edges with an access | every edge | 1,293.6 of 1,293.6 per us [c] | 1,293.6 of 1,293.6 per us [c] | power breakdown |
 | SLVT cells | <= 25% | 0% [c] | 0% [c] | layout check |
 | Starting utilization | 48% | 47.91% [c] | 47.62% [c] | floorplan check |
-| Outline | 103.140 x 152.550 um (dptx), 152.550 x 103.140 um (dptx_south) | as frozen, ratio 1.500 [c] | as specified, ratio 1.500 [c] | floorplan check |
+| Outline | 103.140 x 152.550 um (dptx), 152.550 x 103.140 um (dptx_south) | as frozen, core ratio 1.500 [c] | as specified, core ratio 1.500 [c] | floorplan check |
 | Die area goal | 15,733 to 15,735 um2 | 15,734 um2 | 15,734 um2 | sign-off goals |
 | M7 bands for the top | a third of the core width | one band, 32.896 um [c] | four bands, 49.408 um in all [c] | floorplan, layout checks |
 | Pins | dptx: as released in 1.0; dptx_south: west-edge pins on the north, east-edge pins on the south, vertical layers | 786 pins, 802 shapes as released | 786 pins, 812 shapes as doc/pins_south.txt lists; 784 signal pins on their sides [c] | pin check, floorplan check |
 | Abstract against the last release | equal pins | equal to release 1.3's but for the writer's stamp line | does not apply: first release of the block | `make compare-lef` |
 | Static IR drop per rail, 5 mW a macro | <= 3%, aim 2.4% | 1.18% VDD, 0.98% VSS | 1.27% VDD, 1.34% VSS | sign-off ir |
 | Routing layers | signals M2 to M7, power M8, M9 | as limited | as limited | sign-off, layout check |
-| DRC, LVS | clean | 0 judged violations, clean | 0 judged violations, clean | sign-off |
+| DRC, LVS | clean | 0 judged violations [c], clean | 0 judged violations [c], clean | sign-off |
 | Cells | <= 100,000; estimate 50,000 placed | 25,633 synthesized, 35,572 placed [c] | 25,633 synthesized, 34,333 placed [c] | synthesis, cell report |
 | Spare cells | about 400, about 1.5% of logic and flip-flops | 560 in 56 clusters [c], 2.0% | 500 in 50 clusters [c], 1.8% | cell report |
 | Spare reach, whole set / nearest | <= 15 um | 12.48 / 11.72 um [c] | 13.52 / 12.48 um | `make spare-reach` |
@@ -77,8 +78,11 @@ Release 1.5, commit 99fec04, is **signed off** for both blocks: run
 signoff-1.5 (`make signoff` of a clean clone) ended SIGNOFF PASS for
 `dptx` and for `dptx_south`, and the `--release` runs release-1.5 and
 release-1.5-south passed. No item is pending. The figures of this README
-come from commit 99fec04; the commits after it (87d0ae0, 49f39f1 and
-those that follow) change documents and records only. Twenty-four
+are those of release 1.5, commit 99fec04, whose clean `make signoff`
+rebuilt `dptx` with the final DEF of release 1.4 (commit 890e6c4); the
+commits after 99fec04 (87d0ae0, 49f39f1 and those that follow) change
+documents and records only, and CI's time below was measured on one of
+them. Twenty-four
 weaknesses are listed rather than fixed, and two items of earlier releases
 are closed; both lists are in the integration notes, section 9 Open items
 ([doc/integration.rst](doc/integration.rst)). The history of each release
@@ -89,13 +93,13 @@ and the comparisons are in [doc/releases.rst](doc/releases.rst).
 The test command, which CI runs through `.ci/run`, is `make ci`. It runs
 the sign-off command's lock, design, bench, coverage and mutant checks
 beside the flow through global placement with its own checks and their
-fault cases, for both blocks. A clean clone of commit efb0a59 passed it
-in 5 min 29 s on this machine, with no other flow or sign-off run beside
+fault cases, for both blocks. A clean clone of commit 3a6cb5b passed it
+in 5 min 1 s on this machine, with no other flow or sign-off run beside
 it and an empty HOME. `make signoff` builds
 both blocks from a clean checkout to GDS, views and hand-off folders, and
 runs each block's sign-off with `--record` and every project check.
 The main targets are below; [doc/flow.rst](doc/flow.rst) lists all of
-them.
+them and the earlier CI times.
 
 | Target | What it does |
 |---|---|
@@ -121,7 +125,7 @@ each runs, in [tools/README.rst](tools/README.rst).
 | [doc/design_review.rst](doc/design_review.rst) | faults found in the plan and how each is covered |
 | [doc/integration.rst](doc/integration.rst) | notes for the display engine top: placement, clocks, timing, power, views, scan, spare cells and ECO, the derivative, open items |
 | [doc/releases.rst](doc/releases.rst) | each release, its figures and worst path, release 1.4 against 1.3, dptx_south against dptx |
-| [doc/flow.rst](doc/flow.rst) | the test command and every make target |
+| [doc/flow.rst](doc/flow.rst) | the test command, its times on CI, and the make targets |
 | [handoff/](handoff/) | the hand-off views of `dptx`, and those of `dptx_south` in handoff/south/ |
 | [tests/eco/](tests/eco/) | the metal-only ECO rehearsal's trial change and its gate-level form |
 | [runs/](runs/) | the table of runs and a record of each run that decided something |
