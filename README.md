@@ -59,7 +59,7 @@ through the macros are estimates. Every target is met by both blocks.
 | Hand-off views rebuilt | equal to handoff/ | 13 of 13 | 13 of 13 (handoff/south/) | sign-off rebuilt |
 | Project faults caught | each caught | 4 of 4: three hand-off faults, a dropped macro write | 4 of 4, the same four [c] | sign-off faults |
 | ECO guards seen to fail | every guard a patch can trip | 12 of 12 (run eco14) | 12 of 12 (run eco-south) | `make eco-metal-faults` |
-| Metal-only ECO rehearsal | base layers, pins, outline frozen | passed, 0 changes; power and drop not measured (run eco14-signoff) | passed, frozen check kept; 20 spares, 33 nets (runs eco-south, eco-south-signoff) | record eco-rehearsal |
+| Metal-only ECO rehearsal | base layers, pins, outline frozen | passed, 0 changes; power and drop not measured (run eco14-signoff) | passed, base layers, pins and outline kept; 20 spares, 33 nets (runs eco-south, eco-south-signoff) | record eco-rehearsal |
 | Coverage, lines / branches | >= 90% | 100% / 100% [c] | 100% / 100% [c] | sign-off coverage |
 | Mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 [c] | sign-off mutants |
 
