@@ -119,7 +119,9 @@ is acknowledged after the active copy has been loaded at a frame boundary,
 and COMMIT_STATUS is cleared. A commit that changes the lane count restarts
 the link.
 
-The restart flushes all five FIFOs. ``ready`` falls on every stream and
+The restart flushes all five FIFOs, and the words that reach the PHY across
+it, as across a disp_rst_n or ls_rst_n pulse, are those that section 3.4 of
+the specification gives. ``ready`` falls on every stream and
 packet port within 2 ls_clk plus 3 disp_clk cycles (5.75 ns) of the advance
 edge that applies the commit, and is 1 again at most 25 ls_clk plus 3
 disp_clk cycles (28.75 ns) after that edge. The data path is held in reset

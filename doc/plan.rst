@@ -305,6 +305,70 @@ allocator's byte count of that source take the reset on the same advance
 edge. The stream word in flight through crossbar stage 1 at that edge is
 still sent, and the source has no bytes from the next grant on.
 
+3.4 Words across a flush
+------------------------
+
+A flush is what a disp_rst_n pulse, an ls_rst_n pulse or a lane-count
+restart (section 4.6) does to the five FIFOs. Its event is the fall of the
+reset input, or for a restart the advance edge that applies the commit,
+one ls_clk cycle before ``phy_lane_active`` falls. For each source the
+flush splits the words taken at the port into old words, taken before the
+port's ``ready`` fell for the flush, and new words, taken after ``ready``
+rose again. No word is taken in between, since ``ready`` stays 0 until both
+sides of the FIFO are out of reset. Which words reach the PHY follows:
+
+* Certainly arrive: every old word that the link carried before the event,
+  and every new word, in order, its first 4-byte group directly after the
+  last old group carried.
+* Certainly lost: every old word that has not started on the PHY by the
+  flush's bound in the table below.
+* In between: the old words that the link carries after the event continue
+  the old words in order. No word is carried twice, changed or out of
+  order, and the old words carried are a prefix of the old words, cut at a
+  4-byte boundary. That prefix is an in-order subsequence with no gap, so
+  every old word after the first one lost is lost too.
+
+The bounds come from the synchronizer and register depths of the RTL.
+Edges are counted from the event; a PHY cycle is the cycle in which the
+PHY output register holds the word, counted from the cycle in which the
+event falls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Event
+     - ``ready`` certainly 0
+     - last old group starts on the PHY
+   * - disp_rst_n falls
+     - from the 4th disp_clk edge: two reset-synchronizer stages, then the
+       ready register clears at the 3rd edge
+     - within 26 ls_clk cycles: the write side's request register is set at
+       the 3rd disp_clk edge, the ls_clk side sees it after two
+       synchronizer stages and sets the source reset at the 3rd ls_clk edge
+       after it, at most 6.75 ns after the fall, so the last grant is at
+       most 7 cycles after it; a slot then starts on the PHY within the 14
+       cycles of section 4.1 and 5 more for the last slot of an advance on
+       one lane (12 bytes behind byte 0)
+   * - ls_rst_n falls
+     - from the 8th disp_clk edge: the source reset is set at the 5th ls_clk
+       edge, and the write side sees it after two synchronizer stages and
+       clears ready at the 3rd disp_clk edge after it, at most 8.75 ns after
+       the fall
+     - within 4 ls_clk cycles: free_reset after two edges, reset_lead at the
+       3rd, the data-path reset at the 4th, and the PHY output register is
+       cleared from the 5th edge on
+   * - lane-count restart
+     - within 2 ls_clk plus 3 disp_clk cycles (5.75 ns) of the applying edge
+       (interface description, section 3.3)
+     - within 1 ls_clk cycle: reset_lead is set at the applying edge, the
+       data-path reset one edge later, and the PHY output register is
+       cleared from the second edge on
+
+The testbench checks this rule for every source and every flush in every
+run: the word order across each flush, the three bounds on the last old
+group, and ``ready`` at 0 at the times in the second column.
+
 4 Data path
 ===========
 
@@ -433,6 +497,21 @@ every slot of an advance (16 bytes) is never short while its FIFO holds
 data, and reports to the allocator the words it fetches. The allocator keeps
 the exact byte count of each source and applies it to the grants of the
 same advance. This is a one-cycle loop inside the allocator.
+
+With no grants a stream port takes exactly 132 words before ``ready``
+falls, 128 in the FIFO and 4 in the reader (the word at its pointer and
+three ahead), and the packet port exactly 68, 64 and 4. ``ready`` is a
+register set from the occupancy, the write side's accept pointer less the
+read pointer that it sees: room for two words while a word is taken, else
+for one. With no grants the read pointer stands still during the fill, so
+``ready`` is 0 from the edge that takes the last word that fits. With
+grants the count is not exact. A popped word reaches the occupancy through
+the read pointer's Gray register, two synchronizer stages and the write
+side's pointer register, 3 disp_clk edges (3.75 ns), and until then counts
+as held, so ``ready`` can be 0 with up to 4 words free, one for each
+ls_clk edge of that time, and rises again within those edges. The
+testbench checks the exact counts for all four stream FIFOs and the packet
+FIFO in its ``fifo`` run, stream 1 last, once it is empty again.
 
 4.6 Configuration
 -----------------
