@@ -235,3 +235,38 @@ needs   = ["build/flow/results/asap7/dptx/base/6_final.odb", "build/views/dptx_s
 name  = "macro_write_gate_drops_one_write"
 patch = "tests/cases/macro_write_gate_fault.patch"
 fails = "bench"
+
+# The bench's word order and FIFO depth checks (specification, sections
+# 3.3 and 4.5). Three faults feed the order check a wrong view of the
+# words that the link carries just after a disp_rst_n fall; the others
+# plant a defect in the RTL or shorten the bench's bound by one cycle.
+
+[[fault]]
+name  = "flush_window_word_twice"
+patch = "tests/cases/flush_window_word_twice_fault.patch"
+fails = "bench:run/test=disp_reset"
+
+[[fault]]
+name  = "flush_window_word_corrupted"
+patch = "tests/cases/flush_window_word_corrupted_fault.patch"
+fails = "bench:run/test=disp_reset"
+
+[[fault]]
+name  = "flush_window_words_swapped"
+patch = "tests/cases/flush_window_words_swapped_fault.patch"
+fails = "bench:run/test=disp_reset"
+
+[[fault]]
+name  = "flush_bound_one_cycle_short"
+patch = "tests/cases/flush_bound_one_cycle_short_fault.patch"
+fails = "bench:run/test=ls_reset"
+
+[[fault]]
+name  = "ready_falls_one_cycle_late"
+patch = "tests/cases/ready_falls_one_cycle_late_fault.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+name  = "stream1_fifo_one_word_shallower"
+patch = "tests/cases/stream1_fifo_shallow_fault.patch"
+fails = "bench:run/test=fifo"
