@@ -376,3 +376,65 @@ before the release run. The findings are listed below.
        and every obstruction of release 1.1 lies inside the new ones
        (abstract comparison).
      - ``make compare-lef`` against release 1.1
+
+6 Release 1.6 bench changes
+===========================
+
+Release 1.6 closes two holes of the testbench: the words inside a flush
+window went unchecked, and stream 1's FIFO depth was not checked. The
+rule that the bench now applies is the specification's, section 3.4 for
+the words across a flush and section 4.5 for the depths. The changes
+add 281 lines to tb/ and change or remove none (``git diff 99fec04 --
+tb/``), so every check of release 1.5 stays as it was. The table below
+names each new check, the fault case of sign-off that plants a bad input
+for it, and the run that the fault must fail. Each fault was first run on
+a local build of the bench with sign-off's compile options, where it
+failed its run with the new check's message; run signoff-1.6 repeated
+them for both blocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - New check
+     - Fault case (``[[fault]]``)
+     - Must fail
+   * - Old words carried after a flush's event continue the old words in
+       order, and the first new word carried is exactly the first word
+       taken after ``ready`` returned (model class ``WordOrder``)
+     - ``flush_window_word_twice``: the check sees the third old group
+       after a disp_rst_n fall twice; ``flush_window_word_corrupted``:
+       one bit of the fourth inverted; ``flush_window_words_swapped``:
+       the fourth and fifth in swapped order
+     - run ``disp_reset``, each
+   * - The last old group starts on the PHY within 26, 4 and 1 ls_clk
+       cycles of a disp_rst_n fall, an ls_rst_n fall and a restart's
+       applying edge
+     - ``flush_bound_one_cycle_short``: the bench's ls_rst_n bound set to
+       3 cycles, one under the specification's
+     - run ``ls_reset``
+   * - ``ready`` is 0 at 5.75 ns after a restart's applying edge on every
+       port
+     - ``ready_falls_one_cycle_late``: in the RTL, each stream FIFO's
+       ready falls one disp_clk edge after its write side enters reset
+     - run ``registers``, where no check of release 1.5 fails on it
+   * - Ready falls at exactly 132 words taken on each stream port and 68
+       on the packet port with no grants; stream 1 fills last, once empty
+       again, to exactly 132
+     - ``stream1_fifo_one_word_shallower``: in the RTL, stream 1's FIFO
+       holds 127 words
+     - run ``fifo``
+   * - The runs built around flushes (``disp_reset``, ``ls_reset``,
+       ``lanes``, ``commits``) judge words across them: old words carried
+       after an event and each source's first new word, in minimum counts
+     - none: a bench that judged no flush would fail these counts in
+       every such run
+     - does not apply
+
+The first three fault cases feed the order check a wrong view of what the
+link carries rather than plant a defect in the RTL: they show that the
+check fails on such a word, not that some RTL defect makes one. No RTL
+defect that carries a word twice, changed or swapped inside the window was
+built. The last two plant RTL defects; the late ready also lets the ``ls_reset`` run's port take a word
+that the flush drops, which the order check reports as a new word that
+never arrived.

@@ -280,7 +280,8 @@ called ``dptx_south`` (section 8), under the rebuilt check of
 signoff/dptx_south.toml. Its block GDS has the MD5
 30ad27ac6237e629125fdedd194126ee before compression and its merged GDS
 6477c61cceb798592a64d37497b84e62 (run signoff-1.5; the record gives them
-for run signoff-1.5-check, which rebuilt the same final DEF).
+for run signoff-1.5-check, which rebuilt the same final DEF). Run
+signoff-1.6 rebuilt all four with the same MD5s.
 
 5.1 Timing views
 ----------------
@@ -652,11 +653,13 @@ power and drop are given in the README, from run signoff-1.5.
 9 Open items
 ============
 
-Both blocks of release 1.5 are signed off (releases, section 2.1). In
-run signoff-1.5 each met every check of the layout in both modes and at
-all three corners, ``make views`` and ``make handoff`` passed for each,
-and sign-off found every file of handoff/ and handoff/south/ equal to the
-clean build's. ``dptx`` is unchanged from release 1.4. Release 1.4 has
+Both blocks of release 1.6 are signed off (releases, section 2). Release
+1.6 changes the bench and not the layouts: run signoff-1.6 rebuilt both
+with release 1.5's final DEFs. In run signoff-1.6 each met every check of
+the layout in both modes and at all three corners, ``make views`` and
+``make handoff`` passed for each, and sign-off found every file of
+handoff/ and handoff/south/ equal to the clean build's. ``dptx`` is
+unchanged from release 1.4. Release 1.4 has
 the pins, outline, band, grid and macro places of release 1.3, and its
 abstract equals release 1.3's (``make compare-lef``). Its scan chains and
 mean clock arrivals at the port registers differ from release 1.3, as
@@ -701,9 +704,17 @@ it.
    a commit acknowledged after ls_rst_n rose is in effect holds only while
    that minimum holds (interface description, section 3.3; checked in
    every bench run).
-8. A restart's flush window lets words inside it go unchecked, and stream
-   1's FIFO depth is not checked by the bench's ``fifo`` run, which needs
-   that stream empty later.
+8. Narrowed in release 1.6 to two derived bounds that the bench does not
+   test tightly. The bench now checks every word across a flush by the
+   rule of the specification, section 3.4, and the depth of all five
+   FIFOs, stream 1 included (specification, section 4.5), so the two holes
+   of release 1.5 are closed (section 9.2). What remains: the bound of 26
+   cycles on the last old word after a disp_rst_n fall is derived with
+   margin, and the runs' latest was 16 cycles (run signoff-1.6), so a
+   defect that delays such a word by up to 10 cycles passes; and the
+   spread of up to 4 free words at a ready fall with grants
+   (specification, section 4.5) is derived from the RTL and not checked,
+   since the bench's exact counts are taken with no grants.
 9. The shift-mode views relate every arc to ls_clk, which makes the
    disp_clk and reg_clk ports' hold and latest output pessimistic: 48.2 to
    48.7 ps at SS and 25.3 to 25.5 ps at FF on release 1.4 (section 5.1,
@@ -790,3 +801,10 @@ one, so they are not open.
      - 1.4
      - sites planned again on release 1.4's placement: 12.48 um (run
        signoff-1.4)
+   * - A restart's flush window let the words inside it go unchecked, and
+       stream 1's FIFO depth was not checked (item 8 of release 1.5)
+     - 1.6
+     - the bench judges every word across each flush and ready's fall at
+       the exact depth of all five FIFOs, each check with a fault case
+       (design review, section 6; run signoff-1.6); item 8 keeps what
+       remains

@@ -11,8 +11,9 @@ Every run that decided something is listed below, failed ones too, with a
 record of its own. runs/signoff.csv holds the main figures of the last
 whole sign-off run of each block, written by ``signoff run
 signoff/dptx.toml --record`` and ``signoff run signoff/dptx_south.toml
---record`` inside ``make signoff`` in run signoff-1.5, against which the
-release runs on the same build held every figure within 2%. Slack is setup at SS in ns (ideal clocks before the tree),
+--record`` inside ``make signoff`` in run signoff-1.5; run signoff-1.6
+wrote the same rows again, and the release runs on its build held every
+figure within 2%. Slack is setup at SS in ns (ideal clocks before the tree),
 hold is the worst hold slack at FF, overflow is the global-route overflow
 (gcell edges over their adjusted capacity) and area is the standard-cell
 area in um2.
@@ -497,6 +498,24 @@ area in um2.
      - 0
      - as signoff-1.5
      - `signoff-1.5 <signoff-1.5.rst>`_
+   * - signoff-1.6
+     - GDS, make signoff of 201dff9, both blocks; the bench's flush and FIFO depth checks
+     - dptx +0.064, dptx_south +0.053
+     - 0
+     - +0.004 (shift)
+     - as signoff-1.5
+     - 0
+     - 4,975, 4,975
+     - `signoff-1.6 <signoff-1.6.rst>`_
+   * - release-1.6, release-1.6-south
+     - sign-off, --release of each block
+     - as signoff-1.6
+     - 0
+     - as signoff-1.6
+     - as signoff-1.5
+     - 0
+     - as signoff-1.6
+     - `signoff-1.6 <signoff-1.6.rst>`_
    * - eco-south
      - metal-only ECO on the dptx_south build, with sign-off
      - +0.053

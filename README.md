@@ -19,16 +19,15 @@ supply grid, with the two macro columns under the M7 band west of the centre.
 
 ## Targets and results
 
-The `dptx` column comes from run signoff-1.4 (commit 890e6c4), which
-run signoff-1.5 rebuilt with the same final DEF; the `dptx_south` column
-from run signoff-1.5 (commit 99fec04). Rows that name another run come
-from it. A cell marked [c] holds a figure that the record of its
-column's run does not list; its figures were read again from run
-signoff-1.5-check, a clean `make signoff` of 99fec04 that rebuilt both
-final DEFs with the same MD5 and whose lock check, with no locked copy
-beside the clone, compared nothing (record signoff-1.5). The records are in
-[runs/](runs/). The SRAM views are typical only, so figures on paths
-through the macros are estimates. Every target is met by both blocks.
+The `dptx` column comes from run signoff-1.4 (commit 890e6c4), the
+`dptx_south` column from run signoff-1.5 (commit 99fec04); runs
+signoff-1.5 and signoff-1.6 rebuilt both with the same final DEFs. Rows
+that name another run come from it. A cell marked [c] holds a figure that
+its column's record does not list, read from run signoff-1.5-check, a
+clean `make signoff` of 99fec04 with the same final DEFs (record
+signoff-1.5). Records are in [runs/](runs/). The SRAM views are typical
+only, so figures on paths through the macros are estimates. Every target
+is met by both blocks.
 
 | Target | Limit | dptx (signoff-1.4) | dptx_south (signoff-1.5) | Source |
 |---|---|---|---|---|
@@ -57,14 +56,16 @@ through the macros are estimates. Every target is met by both blocks.
 | Spare cells | about 400, about 1.5% of logic and flip-flops | 560 in 56 clusters [c], 2.0% | 500 in 50 clusters [c], 1.8% | cell report |
 | Spare reach, whole set / nearest | <= 15 um | 12.48 / 11.72 um [c] | 13.52 / 12.48 um | `make spare-reach` |
 | Hand-off views rebuilt | equal to handoff/ | 13 of 13 | 13 of 13 (handoff/south/) | sign-off rebuilt |
-| Project faults caught | each caught | 4 of 4: three hand-off faults, a dropped macro write | 4 of 4, the same four [c] | sign-off faults |
+| Project faults caught | each caught | 10 of 10: three hand-off, a dropped macro write, six bench faults (run signoff-1.6) | 10 of 10, the same | sign-off faults |
 | ECO guards seen to fail | every guard a patch can trip | 12 of 12 (run eco14) | 12 of 12 (run eco-south) | `make eco-metal-faults` |
 | Metal-only ECO rehearsal | base layers, pins, outline frozen | passed, 0 changes; power and drop not measured (run eco14-signoff) | passed, base layers, pins and outline kept; 20 spares, 33 nets (runs eco-south, eco-south-signoff) | record eco-rehearsal |
-| Coverage, lines / branches | >= 90% | 100% / 100% [c] | 100% / 100% [c] | sign-off coverage |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 [c] | sign-off mutants |
+| Words across a flush, last old word after disp_rst_n / ls_rst_n / restart | a prefix of the old words, then every new word; within 26 / 4 / 1 cycles | 16 / 4 / 1 cycles (run signoff-1.6) | the same | bench, every run |
+| FIFO depth, words taken with no grants | 132 a stream, 68 packets | exact on all five (run signoff-1.6) | the same | bench, `+test=fifo` |
+| Coverage, lines / branches | >= 90% | 100% / 100% (run signoff-1.6) | the same | sign-off coverage |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (run signoff-1.6) | the same | sign-off mutants |
 
 Both blocks are under the estimate of 50,000 placed instances at the
-sizing parameter of four slots per advance; section 3.2 Cells by class of
+sizing parameter of four slots per advance; section 4.2 Cells by class of
 [doc/releases.rst](doc/releases.rst) gives the reasons. The spare shares
 count against the logic and flip-flop cells of each block's reference
 placement: 560 of 27,991 (specification, section 5.5) and 500 of 27,977
@@ -74,19 +75,18 @@ too (integration notes, section 9.1, item 2).
 
 ## Status
 
-Release 1.5, commit 99fec04, is **signed off** for both blocks: run
-signoff-1.5 (`make signoff` of a clean clone) ended SIGNOFF PASS for
-`dptx` and for `dptx_south`, and the `--release` runs release-1.5 and
-release-1.5-south passed. No item is pending. The figures of this README
-are those of release 1.5, commit 99fec04, whose clean `make signoff`
-rebuilt `dptx` with the final DEF of release 1.4 (commit 890e6c4); the
-commits after 99fec04 (87d0ae0, 49f39f1 and those that follow) change
-documents and records only, and CI's time below was measured on one of
-them. Twenty-four
-weaknesses are listed rather than fixed, and two items of earlier releases
-are closed; both lists are in the integration notes, section 9 Open items
-([doc/integration.rst](doc/integration.rst)). The history of each release
-and the comparisons are in [doc/releases.rst](doc/releases.rst).
+Release 1.6, commit 201dff9, is **signed off** for both blocks: run
+signoff-1.6 (`make signoff` of a clean clone) ended SIGNOFF PASS for
+`dptx` and for `dptx_south`, and the `--release` runs release-1.6 and
+release-1.6-south passed. No item is pending. Release 1.6 closes the
+bench's two holes of release 1.5, the unchecked words of a flush window
+and stream 1's FIFO depth, and keeps release 1.5's layouts, final DEFs
+and hand-off files. The figures of this README come from the runs that
+each row names; the commits after 201dff9 change documents and records
+only. Twenty-four weaknesses are listed rather than fixed, item 8 now
+narrowed, and three items of earlier releases are closed; both lists are
+in the integration notes, section 9 Open items
+([doc/integration.rst](doc/integration.rst)).
 
 ## Use
 
@@ -120,10 +120,10 @@ each runs, in [tools/README.rst](tools/README.rst).
 
 | Document | Contents |
 |---|---|
-| [doc/plan.rst](doc/plan.rst) | the specification: link format, clocks, resets, data path, floorplan and clocking, spare cells, macro clock gates, the derivative dptx_south |
+| [doc/plan.rst](doc/plan.rst) | the specification: link format, clocks, resets and flushes, data path, floorplan, clocking, spare cells, macro clock gates, dptx_south |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, handshakes and collisions |
-| [doc/design_review.rst](doc/design_review.rst) | faults found in the plan and how each is covered |
-| [doc/integration.rst](doc/integration.rst) | notes for the display engine top: placement, clocks, timing, power, views, scan, spare cells and ECO, the derivative, open items |
+| [doc/design_review.rst](doc/design_review.rst) | faults found in the plan and how each is covered; the bench checks of release 1.6 |
+| [doc/integration.rst](doc/integration.rst) | notes for the top: placement, clocks, timing, power, views, scan, spare cells and ECO, the derivative, open items |
 | [doc/releases.rst](doc/releases.rst) | each release, its figures and worst path, release 1.4 against 1.3, dptx_south against dptx |
 | [doc/flow.rst](doc/flow.rst) | the test command, its times on CI, and the make targets |
 | [handoff/](handoff/) | the hand-off views of `dptx`, and those of `dptx_south` in handoff/south/ |
