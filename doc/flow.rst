@@ -39,6 +39,7 @@ Commit   Time         Note
 87d0ae0  6 min 20 s   release 1.5 with its records
 efb0a59  5 min 29 s   the short README, documents only
 3a6cb5b  5 min 1 s    documents only
+724161b  5 min 7 s    release 1.6 with its records: the bench's new checks
 =======  ===========  ==========================================
 
 2 Make targets
