@@ -18,6 +18,7 @@ SDC_FUNC     := $(PROJECT_DIR)/constraints/dptx_func.sdc
 .DEFAULT_GOAL := ci-flow
 
 include $(PROJECT_DIR)/tools/tools.mk
+include $(PROJECT_DIR)/tools/proof.mk
 
 # ----------------------------------------------------------------------
 # Flow
@@ -328,6 +329,7 @@ signoff-block:
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) ir-map || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) ir-map-faults || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) check-views-faults || status=1; \
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) macro-proof || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) spare-reach || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) spare-reach-faults || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) compare-lef-faults || status=1; \
@@ -495,6 +497,43 @@ early:
 	cd $(PROJECT_DIR) && signoff run signoff/$(SIGNOFF_NAME).toml --early $(PLACED_DEF)
 
 equiv: equiv-run
+
+# ----------------------------------------------------------------------
+# Macro access proof
+# ----------------------------------------------------------------------
+
+# The gated macros of release 1.4 and later are compared with release
+# 1.3, whose macro clocks ran free. Release 1.4 also staged a write word
+# only when accepted, so the proof passes through the staged version:
+# release 1.3 with that change alone. A property proof compares the two
+# FIFO modules whose staging changed, and equivalence legs compare the
+# staged version with the RTL and with this variant's final netlist.
+PROOF_RELEASE := ac2a47c
+PROOF_STAGING := 2112041 2a715af
+PROOF_STAGING_FAULT := $(PROJECT_DIR)/tests/cases/staging_back_to_back_fault.patch
+
+.PHONY: macro-proof
+macro-proof:
+	git -C $(PROJECT_DIR) cat-file -e $(PROOF_RELEASE)^{commit}
+	for commit in $(PROOF_STAGING); do git -C $(PROJECT_DIR) cat-file -e $$commit^{commit} || exit 1; done
+	rm -rf $(FLOW_DIR)/proof/$(FLOW_VARIANT)
+	mkdir -p $(FLOW_DIR)/proof/$(FLOW_VARIANT)/release $(FLOW_DIR)/proof/$(FLOW_VARIANT)/staged_fault
+	git -C $(PROJECT_DIR) archive $(PROOF_RELEASE) rtl | tar -x -C $(FLOW_DIR)/proof/$(FLOW_VARIANT)/release
+	cp -r $(FLOW_DIR)/proof/$(FLOW_VARIANT)/release $(FLOW_DIR)/proof/$(FLOW_VARIANT)/staged
+	git -C $(PROJECT_DIR) diff $(PROOF_STAGING) -- rtl | patch -s -d $(FLOW_DIR)/proof/$(FLOW_VARIANT)/staged -p1
+	cp -r $(FLOW_DIR)/proof/$(FLOW_VARIANT)/staged/rtl $(FLOW_DIR)/proof/$(FLOW_VARIANT)/staged_fault/rtl
+	patch -s -d $(FLOW_DIR)/proof/$(FLOW_VARIANT)/staged_fault -p1 < $(PROOF_STAGING_FAULT)
+	cd $(FLOW_DIR)/proof/$(FLOW_VARIANT) && for module in stream_fifo packet_fifo; do \
+	  $(PYTHON_EXE) $(PROJECT_DIR)/scripts/staging_proof.py --module $$module --golden release/rtl \
+	    --candidate staged/rtl --work staging/$$module > staging_$$module.txt; status=$$?; \
+	  cat staging_$$module.txt | tee -a staging.txt; test $$status -eq 0 || exit 1; \
+	done
+	cd $(FLOW_DIR)/proof/$(FLOW_VARIANT) && $(PYTHON_EXE) $(PROJECT_DIR)/scripts/staging_proof.py \
+	  --module stream_fifo --golden release/rtl --candidate staged_fault/rtl --work staging/fault \
+	  > staging_fault.txt; status=$$?; cat staging_fault.txt | tee -a staging.txt; \
+	  test $$status -eq 1 || { echo "staging fault: not found"; exit 1; }
+	@echo "the staging proof failed on its fault, as it must"
+	$(MAKE) --no-print-directory macro-proof-equiv
 
 ci-flow: synth place check-constraints-faults check-place-faults check-floorplan check-floorplan-faults check-pins check-pins-faults early equiv
 

@@ -140,6 +140,10 @@ The table below lists every make target of the flow and its checks.
    * - ``make congestion-map [CONGESTION_STAGE=3_3_place_gp]``
      - the global-route congestion map of a stage by direction, with the
        vertical usage by column
+   * - ``make macro-proof [FLOW_VARIANT=south]``
+     - the macro access proof against release 1.3 on the RTL and on the
+       variant's final netlist, with its two fault cases, which must fail
+       (design review, section 7)
    * - ``make signoff``
      - both blocks from a clean checkout to GDS, views and hand-off folders
        side by side, then each block's sign-off with ``--record`` in turn and
@@ -193,6 +197,9 @@ of their work.
    * - ``make signoff-block``
      - one block's part of ``make signoff``, its stages one at a time, then
        its views, hand-off folder, sign-off and checks
+   * - ``make macro-proof-equiv``
+     - the equivalence legs of ``make macro-proof``, after its property
+       proof of the staged write word
    * - ``make clean-flow``
      - removes the flow's results, logs, reports, objects and checks
 
