@@ -270,3 +270,18 @@ fails = "bench:run/test=registers"
 name  = "stream1_fifo_one_word_shallower"
 patch = "tests/cases/stream1_fifo_shallow_fault.patch"
 fails = "bench:run/test=fifo"
+
+[[fault]]
+name  = "flush_rtl_word_twice"
+patch = "tests/cases/flush_rtl_word_twice_fault.patch"
+fails = "bench:run/test=disp_reset"
+
+[[fault]]
+name  = "flush_rtl_word_corrupted"
+patch = "tests/cases/flush_rtl_word_corrupted_fault.patch"
+fails = "bench:run/test=disp_reset"
+
+[[fault]]
+name  = "flush_rtl_words_swapped"
+patch = "tests/cases/flush_rtl_words_swapped_fault.patch"
+fails = "bench:run/test=lanes"
