@@ -343,13 +343,18 @@ event falls.
    * - disp_rst_n falls
      - from the 4th disp_clk edge: two reset-synchronizer stages, then the
        ready register clears at the 3rd edge
-     - within 26 ls_clk cycles: the write side's request register is set at
-       the 3rd disp_clk edge, the ls_clk side sees it after two
-       synchronizer stages and sets the source reset at the 3rd ls_clk edge
-       after it, at most 6.75 ns after the fall, so the last grant is at
-       most 7 cycles after it; a slot then starts on the PHY within the 14
-       cycles of section 4.1 and 5 more for the last slot of an advance on
-       one lane (12 bytes behind byte 0)
+     - within 18 ls_clk cycles. The write side's request register is set
+       at the 3rd disp_clk edge, at most 3.75 ns after the fall, and the
+       ls_clk side sets the source reset at the 3rd ls_clk edge after
+       that, at most 7 cycles after the event. The allocator grants the
+       source no slot after that edge. Stage F takes a granted advance
+       five advance edges later, 8 or 9 cycles, and the PHY output
+       register one cycle after that. Byte 0 of slot 3 at four lanes lies
+       24 bits into the lane word, plus the 4-bit sync header of a block's
+       first word, and the gearbox holds at most 16 bits ahead of the
+       word, or 4 when the word arrives 10 cycles after the grant. The
+       last old slot therefore starts on the PHY at most 11 cycles after
+       the last grant (10 at one lane), 18 after the event
    * - ls_rst_n falls
      - from the 8th disp_clk edge: the source reset is set at the 5th ls_clk
        edge, and the write side sees it after two synchronizer stages and
@@ -367,7 +372,12 @@ event falls.
 
 The testbench checks this rule for every source and every flush in every
 run: the word order across each flush, the three bounds on the last old
-group, and ``ready`` at 0 at the times in the second column.
+group, and ``ready`` at 0 at the times in the second column. The
+disp_rst_n bound is reached only when the last disp_clk edge before the
+fall lies in the fall's ls_clk cycle, more than 0.25 ns after its start,
+and the last grant meets the worst phase of the advance pattern. The
+``disp_reset`` run steps its falls through every such phase and must reach
+18 cycles.
 
 4 Data path
 ===========
@@ -504,14 +514,30 @@ three ahead), and the packet port exactly 68, 64 and 4. ``ready`` is a
 register set from the occupancy, the write side's accept pointer less the
 read pointer that it sees: room for two words while a word is taken, else
 for one. With no grants the read pointer stands still during the fill, so
-``ready`` is 0 from the edge that takes the last word that fits. With
-grants the count is not exact. A popped word reaches the occupancy through
-the read pointer's Gray register, two synchronizer stages and the write
-side's pointer register, 3 disp_clk edges (3.75 ns), and until then counts
-as held, so ``ready`` can be 0 with up to 4 words free, one for each
-ls_clk edge of that time, and rises again within those edges. The
-testbench checks the exact counts for all four stream FIFOs and the packet
-FIFO in its ``fifo`` run, stream 1 last, once it is empty again.
+``ready`` is 0 from the edge that takes the last word that fits.
+
+With grants the count depends on the reads. A word read out of the FIFO
+reaches the occupancy through the read pointer's Gray register, two
+synchronizer stages and the write side's pointer register, so at each
+disp_clk edge the write side sees the reads made up to 3 edges (3.75 ns)
+earlier and counts the later ones as held. At the edge that takes the last
+word before ``ready`` falls, the words taken less the words read out of the
+FIFO are therefore the depth less the reads of those 3.75 ns. The FIFO is
+read only on advance edges, at most one word on each, and 3.75 ns span at
+most four ls_clk edges. A word reaches a gearbox only while it holds fewer
+than 20 bits, and after two words in a row it holds at least 24, so two
+advance edges in a row are followed by an edge without one, and at most
+three of the four edges read. Taken less read out lies from 125 to 128 for
+a stream FIFO and from 61 to 64 for the packet FIFO, and ``ready`` rises
+again once the reads have crossed.
+
+While its FIFO holds data, a reader holds four words and reads the next one
+at the second advance edge after the grant that takes the last group of a
+word. The testbench finds the reads from the grants that the link shows and
+checks the band at every fall of ``ready`` in every run, away from
+flushes. Its ``fifo`` run checks the exact counts for all four stream FIFOs
+and the packet FIFO, stream 1 last, once it is empty again, and reaches both
+ends of the band for all five.
 
 4.6 Configuration
 -----------------
