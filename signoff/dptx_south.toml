@@ -235,10 +235,11 @@ name  = "macro_write_gate_drops_one_write"
 patch = "tests/cases/macro_write_gate_fault.patch"
 fails = "bench"
 
-# The bench's word order and FIFO depth checks (specification, sections
-# 3.3 and 4.5). Three faults feed the order check a wrong view of the
-# words that the link carries just after a disp_rst_n fall; the others
-# plant a defect in the RTL or shorten the bench's bound by one cycle.
+# The bench's word order, flush bound, FIFO depth and spread checks
+# (specification, sections 3.4 and 4.5). Three faults feed the order check
+# a wrong view of the words that the link carries just after a disp_rst_n
+# fall, and one shortens the bench's ls_rst_n bound by a cycle; the others
+# plant a defect in the RTL, three of them across a flush.
 
 [[fault]]
 name  = "flush_window_word_twice"
@@ -284,3 +285,23 @@ fails = "bench:run/test=disp_reset"
 name  = "flush_rtl_words_swapped"
 patch = "tests/cases/flush_rtl_words_swapped_fault.patch"
 fails = "bench:run/test=lanes"
+
+[[fault]]
+name  = "disp_flush_request_one_cycle_late"
+patch = "tests/cases/bound_disp_request_one_cycle_late_fault.patch"
+fails = "bench:run/test=disp_reset"
+
+[[fault]]
+name  = "ls_flush_phy_clear_one_cycle_late"
+patch = "tests/cases/bound_ls_phy_clear_one_cycle_late_fault.patch"
+fails = "bench:run/test=ls_reset"
+
+[[fault]]
+name  = "packet_fifo_one_word_shallower"
+patch = "tests/cases/spread_packet_fifo_shallow_fault.patch"
+fails = "bench:run/test=packets"
+
+[[fault]]
+name  = "read_pointer_seen_one_edge_late"
+patch = "tests/cases/spread_read_pointer_one_edge_late_fault.patch"
+fails = "bench:run/test=fifo"
