@@ -15,6 +15,13 @@ PROOF_LIBS     = $(filter-out %/fakeregfile_128x64.lib %/fakeregfile_64x64.lib,$
 PROOF_BOXES   := --blackbox access_record_128x64 --blackbox access_record_64x64 --blackbox stored_word
 PROOF_LEGS    := rtl_forward rtl_reverse final gate_fault
 
+# The search of a final leg found no relation in about a third of the
+# runs on the same inputs at four threads, after 8 to 29 min, and passed in
+# 1 to 2 min in most others (record signoff-1.7). A leg that ends with no
+# answer therefore runs again, up to five times with 7 min each. Every
+# attempt is kept and listed, and only a verdict passes.
+PROOF_ATTEMPTS ?= 5
+
 # $(call proof_reference,LEG,OPTIONS,SOURCES)
 proof_reference = $(SYNTH_EXE) ref --top $(DESIGN_NAME) $(foreach lib,$(PROOF_LIBS),--lib $(lib)) \
   $(PROOF_BOXES) $(2) --findings $(PROOF_DIR)/$(1)/in/ref.findings -o $(PROOF_DIR)/$(1)/in/ref.v \
@@ -68,7 +75,13 @@ macro-proof-equiv:
 	$(call proof_job,final,net.v fakeregfile_128x64.v fakeregfile_64x64.v,)
 	$(call proof_job,gate_fault,net.v,$(PROOF_DIR)/synth_fault/hints)
 	for leg in $(PROOF_LEGS); do \
-	  ( cd $(PROOF_DIR)/$$leg && start=$$(date +%s) && $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1; \
-	    echo $$? > exit; echo $$(( $$(date +%s) - start )) > seconds ); \
+	  cd $(PROOF_DIR)/$$leg || exit 1; rm -f attempts; \
+	  for attempt in $$(seq $(PROOF_ATTEMPTS)); do \
+	    start=$$(date +%s); $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1; code=$$?; \
+	    echo $$code > exit; echo $$(( $$(date +%s) - start )) > seconds; \
+	    echo "$$attempt $$code $$(cat seconds)" >> attempts; \
+	    cp equiv.log equiv.$$attempt.log; cp report.json report.$$attempt.json; \
+	    test $$code -eq 2 || break; \
+	  done; \
 	done
 	$(PYTHON_EXE) $(PROJECT_DIR)/tools/proof_summary.py $(PROOF_DIR) $(PROOF_LEGS)

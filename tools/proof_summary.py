@@ -8,7 +8,8 @@
 named *_fault must end NOT-EQUIVALENT (exit 1) with a difference at a
 macro's access record, and its first difference is placed on the clock
 edges of the trace. Every other leg must end EQUIVALENT (exit 0). A
-missing file, another exit code or an unread report fails the summary."""
+missing file, another exit code or an unread report fails the summary.
+A leg with several attempts names the ones before the last."""
 
 import json
 import os
@@ -43,6 +44,10 @@ def judge(folder, leg):
         return False, '%-12s FAIL  no exit code or no report' % leg
     code = int(open(exit_file).read().strip())
     seconds = open(os.path.join(folder, leg, 'seconds')).read().strip()
+    attempts = [line.split() for line in open(os.path.join(folder, leg, 'attempts'))]
+    if len(attempts) > 1:
+        seconds += ', after %s' % ', '.join('attempt %s ended with exit %s in %s s' % tuple(a)
+                                           for a in attempts[:-1])
     report = json.load(open(report_file))
     verdict = report.get('verdict', 'none')
     counted = report.get('counted', {})
