@@ -15,12 +15,12 @@ PROOF_LIBS     = $(filter-out %/fakeregfile_128x64.lib %/fakeregfile_64x64.lib,$
 PROOF_BOXES   := --blackbox access_record_128x64 --blackbox access_record_64x64 --blackbox stored_word
 PROOF_LEGS    := rtl_forward rtl_reverse final gate_fault
 
-# The search of a final leg found no relation in about a third of the
-# runs on the same inputs at four threads, after 8 to 29 min, and passed in
-# 1 to 2 min in most others (record signoff-1.7). A leg that ends with no
-# answer therefore runs again, up to five times with 7 min each. Every
+# The budget steers the search as well as ending it: the final leg of
+# dptx found no relation in three attempts of 7 min each and then passed
+# in 55 s with 30 min, on the same inputs (record signoff-1.7). The jobs
+# therefore keep 30 min, and a leg with no answer runs once more. Every
 # attempt is kept and listed, and only a verdict passes.
-PROOF_ATTEMPTS ?= 5
+PROOF_ATTEMPTS ?= 2
 
 # $(call proof_reference,LEG,OPTIONS,SOURCES)
 proof_reference = $(SYNTH_EXE) ref --top $(DESIGN_NAME) $(foreach lib,$(PROOF_LIBS),--lib $(lib)) \
