@@ -438,3 +438,182 @@ defect that carries a word twice, changed or swapped inside the window was
 built. The last two plant RTL defects; the late ready also lets the ``ls_reset`` run's port take a word
 that the flush drops, which the order check reports as a new word that
 never arrived.
+
+7 Release 1.7 proof and flush checks
+====================================
+
+7.1 Macro access proof
+----------------------
+
+Since release 1.4 each macro takes its write and read clocks through a
+clock gate opened by its own enable. Release 1.7 proves the following
+statement for both blocks:
+
+    For every input sequence from any power-up, with ``scan_en`` held at
+    0, the block gives the outputs of release 1.3 (commit ac2a47c), and
+    each of the nine macros gets, in the same ls_clk or disp_clk tick as
+    in release 1.3, a write with the same address, data and mask and a
+    read with the same address.
+
+Release 1.4 also changed one other thing: the write word of each FIFO is
+staged only when it is accepted, where release 1.3 loaded it on every
+edge with ``ready`` high. The staged word therefore differs between the
+releases while no write is staged, and the statement holds at the macro
+pins, where the write data counts only with the write enable. No other
+RTL differs (``git diff ac2a47c 201dff9 -- rtl``: the two FIFO modules and
+the test enable of their gates in ``dptx``). ``make macro-proof`` proves
+the statement in two steps through the staged version, release 1.3 with
+the staging change alone (``git diff 2112041 2a715af``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Step
+     - Designs
+     - Method
+   * - Staged write word
+     - ``stream_fifo`` and ``packet_fifo`` of release 1.3 against the
+       staged version
+     - property proof (SBY, PDR) of a miter with the macros cut out and
+       their read data shared: outputs, registers and macro pins equal at
+       every step, the write data while the write enable is high and the
+       staged word while it is valid, with the three clocks free
+   * - Gated macros, RTL
+     - staged version against this release's RTL, in both directions,
+       each through its synthesis
+     - equivalence check, mode replace, with the macros replaced by an
+       access model
+   * - Gated macros, layout
+     - staged version against the final netlist of ``dptx`` and of
+       ``dptx_south``
+     - the same check
+
+The two versions of the first step differ in these two modules alone, so
+equal outputs and equal macro accesses of each module, for any read data,
+give equal outputs and accesses of the block. The access model
+(tests/cases/macro_access_model.v) takes each macro's place in both
+designs. It keeps the last write and the last read with a mark that
+toggles on each access, and drives them into a box whose pins are
+compared at every tick. A read returns the word of a second box, which
+can be any value but is the same in both designs. The proof relies on
+the following from the macro's own view, the simulation model that
+sign-off uses (models/fakeregfile_128x64.v and fakeregfile_64x64.v):
+
+* a write happens only at a rising ``wclk`` edge with ``wen_in`` high,
+  which the kit's Liberty also states (``memory_write`` clocked on
+  ``wclk``);
+* the read data changes only at a rising ``rclk`` edge with ``ren_in``
+  high and holds otherwise. The kit's Liberty names only the address and
+  the rising-edge arc of the read, not the enable, and the kit's Verilog
+  model of that name has one port with other pins and drives its output
+  unknown on an edge without its enable, so it does not describe this
+  two-port view. The hold rests on the project's model alone;
+* an edge without an enable changes nothing else, and the mask is tied
+  high in both releases.
+
+The keys that let something off are the matched power-up of mode
+replace, ``scan_en`` held at 0 (shift mode, in which every gate is open,
+is not compared), no check of glitches on clocks and resets, and the
+decap and filler cells of a final netlist, which have no output and are
+dropped (Tools, section Macro access proof). The first step assumes the
+registers of both versions equal at the start, the staged word only while
+valid, which is the matched power-up of the other steps.
+
+Each step has a fault case that must fail. A stream FIFO's write gate
+shut on one disp_clk edge in eight
+(tests/cases/macro_gate_misses_write_fault.patch) must end the RTL leg
+NOT-EQUIVALENT with a difference at a macro's record; the back-to-back
+word left unstaged (tests/cases/staging_back_to_back_fault.patch) must
+fail the property proof at the macro's write data.
+
+7.2 Exact flush bounds and the spread
+-------------------------------------
+
+The bound on the last old word after a disp_rst_n fall is now the exact
+worst case of the RTL, 18 ls_clk cycles (specification, section 3.4),
+where release 1.6 derived 26 with margin and reached 16. It is reached
+only when the last disp_clk edge before the fall lies more than 0.25 ns
+into the fall's ls_clk cycle and the last grant meets the worst phase of
+the advance pattern, which the old stimulus never gave. The ls_rst_n
+bound (4) and the restart bound (1) were derived again and stand. The
+spread of section 4.5 is exact too: at the edge that takes the last word
+before ``ready`` falls, the words taken less the words read out of the
+FIFO lie from 125 to 128 for a stream and from 61 to 64 for packets,
+where release 1.6 gave up to 4 free words. The bench changes are
+additions, apart from the bound lowered from 26 to 18 (``git diff 201dff9
+-- tb/``), and the runs stay at 12. The table below names each new check,
+its fault case and the run that the fault must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - New check
+     - Fault case (``[[fault]]``)
+     - Must fail
+   * - The last old group starts on the PHY within 18 cycles of a
+       disp_rst_n fall, and ``disp_reset`` reaches 18: 99 more falls,
+       each just after a disp_clk edge, step through the 165 phases of
+       the two clocks and the advance pattern
+     - ``disp_flush_request_one_cycle_late``: in the RTL, the ls_clk side
+       of each stream FIFO sees the write request one cycle late, so an
+       old word arrives 19 cycles after the fall
+     - run ``disp_reset``
+   * - The ls_rst_n bound of 4 cycles, against a defect in the design
+       rather than the bench
+     - ``ls_flush_phy_clear_one_cycle_late``: each lane's PHY register
+       clears one edge after the data-path reset
+     - run ``ls_reset``
+   * - At every fall of ``ready`` away from a flush, the words taken less
+       the words read out lie in the band; the reads are found from the
+       grants that the link shows, through the reader's timing
+     - ``packet_fifo_one_word_shallower``: the packet FIFO holds 63
+       words; ``read_pointer_seen_one_edge_late``: the write side of each
+       stream FIFO sees the read pointer one edge late, which the counts
+       with no grants cannot see
+     - runs ``packets`` and ``fifo``
+   * - The ``fifo`` run reaches both ends of the band for all five FIFOs,
+       each full and busy, first read densely, then sparsely
+     - none: a bench that missed an end would fail this count
+     - does not apply
+
+7.3 RTL defects across a flush
+------------------------------
+
+The three fault cases of section 6 that feed the order check a wrong view
+stay. Three RTL defects now test the check's reach into the design. Each
+sits where a designer could plausibly put it, and each acts across a
+flush only:
+
+* ``flush_rtl_word_twice``: the allocator's slot count no longer masks
+  itself with the source reset. The count is a register that the source
+  reset clears one advance edge late, so trusting that clear and dropping
+  the combinational term leaves one grant in the first cycle of a
+  disp_rst_n flush, after the reader has gone back to offset 0, and the
+  old groups at the head of its word go out twice. It fails ``disp_reset``
+  and the three ``mixed`` runs.
+* ``flush_rtl_word_corrupted``: the stream reader forces its window to zero
+  while its source is in reset, a plausible way to keep unknowns off the
+  crossbar, since the reader's word queue has no reset. The crossbar
+  samples the last grant before the flush in the first reset cycle, so
+  those old groups come out as zeros, which changes every bit that was 1
+  rather than a single bit. No realistic flush-only path that flips one
+  bit ahead of the RS encoder was found. It fails ``disp_reset`` and the ``mixed``
+  runs.
+* ``flush_rtl_words_swapped``: each stream FIFO clears its write pointers
+  on the disp_clk side's own reset request instead of ``write_in_reset``,
+  so after an ls_rst_n flush or a restart the read side starts again at
+  address 0 while the write side keeps its count, and old words at the
+  low addresses go out ahead of older ones above them. Runs of old words
+  trade places rather than two single words: in this RTL every old word
+  carried after a disp_rst_n fall was granted before the source reset, and
+  across an ls_rst_n fall or a restart only gearbox and PHY bits are in
+  flight, so no realistic slip that transposes exactly two old words was
+  found. It fails eight runs, ``lanes`` first at a restart.
+
+The word order check gives the first error in 15 of the 16 failing runs;
+in the other, ``mixed`` seed 3 under the third defect, the check that
+``ready`` returns after ls_rst_n fires first. The figures come from local
+builds of the release 1.6 bench with sign-off's compile options; run
+signoff-1.7 repeated every fault case for both blocks.

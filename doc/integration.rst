@@ -550,7 +550,9 @@ the MD5 of run signoff-1.5's) the same change used 20 spares in four
 clusters by the lane framers and touched 33 nets, ``make eco-metal-faults``
 saw all twelve cases stop, and run eco-south-signoff passed the same 21
 checks, frozen, equivalence, DRC and LVS among them, with power and drop
-left out for the same reason.
+left out for the same reason. Runs eco-south-1.7 and eco-south-1.7-signoff
+repeated it in the clone of run signoff-1.7, on the sign-off build itself,
+with the same clusters, nets and timing and the same 21 checks passed.
 
 8 Derivative dptx_south
 =======================
@@ -653,9 +655,10 @@ power and drop are given in the README, from run signoff-1.5.
 9 Open items
 ============
 
-Both blocks of release 1.6 are signed off (releases, section 2). Release
-1.6 changes the bench and not the layouts: run signoff-1.6 rebuilt both
-with release 1.5's final DEFs. In run signoff-1.6 each met every check of
+Both blocks of release 1.7 are signed off (releases, section 2). Releases
+1.6 and 1.7 change the bench, the fault cases and the proofs and not the
+layouts: run signoff-1.7 rebuilt both with release 1.5's final DEFs. In
+run signoff-1.7 each met every check of
 the layout in both modes and at all three corners, ``make views`` and
 ``make handoff`` passed for each, and sign-off found every file of
 handoff/ and handoff/south/ equal to the clean build's. ``dptx`` is
@@ -670,10 +673,11 @@ sections 3 and 6 give. The macro clock gates change nothing at the ports
 ---------------------
 
 The weaknesses below were found and are listed rather than fixed. Items 1
-to 18 hold for both blocks, which share the RTL, the netlist, the bench,
-the flow and the views' writer, except items 3, 12, 13 and 18, which
-concern ``dptx`` and its earlier releases; items 19 to 24 hold for
-``dptx_south`` alone. Each gives its reason and the record or run behind
+to 18 and 25 to 29 hold for both blocks, which share the RTL, the
+netlist, the bench, the flow and the views' writer, except items 3, 12, 13
+and 18, which concern ``dptx`` and its earlier releases; items 19 to 24
+hold for ``dptx_south`` alone. Items 4, 8 and 24 were closed by release
+1.7 and keep their numbers. Each gives its reason and the record or run behind
 it.
 
 1. The SRAM views are typical only, so figures on paths through the
@@ -688,11 +692,8 @@ it.
    a figure of the macro views, which charge the same clock-pin energy on every edge whatever
    the enables; a memory with its own enable-gated clock would not have
    spent it in release 1.3 (records power-1.3 and power-1.4; releases,
-   section 3.5).
-4. That the gated macros see exactly the accesses of release 1.3 rests on
-   the locked bench, the gate simulation and the sign-off fault that
-   drops one write; no formal proof compares the two releases' macro
-   pins (record power-1.4, run signoff-1.4).
+   section 5.5).
+4. Closed in release 1.7 (section 9.2).
 5. The mutant on a clock gate's test enable was set aside by sign-off,
    not caught (run signoff-1.4).
 6. The one surviving mutant is equivalent (design review, section 3), so
@@ -704,17 +705,7 @@ it.
    a commit acknowledged after ls_rst_n rose is in effect holds only while
    that minimum holds (interface description, section 3.3; checked in
    every bench run).
-8. Narrowed in release 1.6 to two derived bounds that the bench does not
-   test tightly. The bench now checks every word across a flush by the
-   rule of the specification, section 3.4, and the depth of all five
-   FIFOs, stream 1 included (specification, section 4.5), so the two holes
-   of release 1.5 are closed (section 9.2). What remains: the bound of 26
-   cycles on the last old word after a disp_rst_n fall is derived with
-   margin, and the runs' latest was 16 cycles (run signoff-1.6), so a
-   defect that delays such a word by up to 10 cycles passes; and the
-   spread of up to 4 free words at a ready fall with grants
-   (specification, section 4.5) is derived from the RTL and not checked,
-   since the bench's exact counts are taken with no grants.
+8. Closed in release 1.7 (section 9.2).
 9. The shift-mode views relate every arc to ls_clk, which makes the
    disp_clk and reg_clk ports' hold and latest output pessimistic: 48.2 to
    48.7 ps at SS and 25.3 to 25.5 ps at FF on release 1.4 (section 5.1,
@@ -773,10 +764,36 @@ it.
 23. 325 of its 3,650 hold buffers reach only endpoints that meet hold
     without them (hold floor), against 191 in the base block; 276 of them
     are at macro pins (runs signoff-1.5 and signoff-1.5-check).
-24. The derivative's ECO rehearsal (runs eco-south and eco-south-signoff)
-    was made on a work-tree build whose final DEF has the MD5 of run
-    signoff-1.5's, not on the build of run signoff-1.5 itself, and was not
-    repeated there (record eco-rehearsal).
+24. Closed in release 1.7 (section 9.2).
+25. The macro access proof (design review, section 7.1) rests on the
+    macro's simulation model for one fact that the kit does not state:
+    the read data holds on a read clock edge without ``ren_in``. The
+    kit's Liberty names no enable for the read, and its Verilog model of
+    that name has other pins. The proof also compares functional mode
+    only (``scan_en`` at 0) and does not look for glitches on the gated
+    clocks (Tools, section Macro access proof).
+26. The proof's final legs are not reliable. On the same inputs the
+    equivalence search passes in under 2 min in most runs and finds no
+    relation in others, after up to 29 min, and a budget under 30 min
+    makes that likelier. In run signoff-1.7 ``dptx``'s final leg found
+    none in its one complete attempt and passed only in a rerun of ``make
+    macro-proof`` on the same build, and ``dptx_south``'s passed at its
+    second attempt. A release's proof can therefore need a rerun, and
+    each leg's attempts are kept (record signoff-1.7).
+27. The flush bound of 18 cycles after a disp_rst_n fall and the spread
+    of 125 to 128 words are exact for ideal synchronizers at the clock
+    periods of the specification; a synchronizer that resolves an edge
+    late in silicon can add an edge to either (specification, sections
+    3.4 and 4.5).
+28. The spread check finds the reads out of a FIFO from the grants on the
+    link through a model of the reader's timing, since the bench reads no
+    internal signal. Falls of ``ready`` within 64 cycles of a flush are
+    left out, and falls that the model cannot settle are counted as not
+    judged, up to about 100 a source in some runs (run signoff-1.7).
+29. Two of the three RTL defects across a flush are broader than their
+    names: ``flush_rtl_word_corrupted`` zeroes whole groups rather than
+    flipping one bit, and ``flush_rtl_words_swapped`` swaps runs of old
+    words rather than two single words (design review, section 7.3).
 
 9.2 Items closed by a later release
 -----------------------------------
@@ -808,3 +825,23 @@ one, so they are not open.
        the exact depth of all five FIFOs, each check with a fault case
        (design review, section 6; run signoff-1.6); item 8 keeps what
        remains
+   * - The gated macros' accesses rested on simulation and one fault; no
+       proof compared them with release 1.3 (item 4)
+     - 1.7
+     - ``make macro-proof``, a step of ``make signoff``, proves them equal
+       at the macro pins, with the block's outputs, on the RTL and on both
+       final netlists, with two fault cases (design review, section 7.1;
+       run signoff-1.7)
+   * - The disp_rst_n flush bound of 26 cycles was derived with margin and
+       the runs reached 16, and the spread with grants was not checked
+       (item 8)
+     - 1.7
+     - the bound is the exact 18 and ``disp_reset`` reaches it; the spread
+       is exact and checked at every fall of ``ready``, both ends reached
+       in ``fifo``; each with a fault case, and three RTL defects across a
+       flush are caught (design review, sections 7.2 and 7.3)
+   * - The derivative's ECO rehearsal was made on a work-tree build with
+       the release's final DEF, not on the clean sign-off build (item 24)
+     - 1.7
+     - repeated on run signoff-1.7's own build (runs eco-south-1.7 and
+       eco-south-1.7-signoff, record eco-rehearsal)

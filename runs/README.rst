@@ -11,9 +11,9 @@ Every run that decided something is listed below, failed ones too, with a
 record of its own. runs/signoff.csv holds the main figures of the last
 whole sign-off run of each block, written by ``signoff run
 signoff/dptx.toml --record`` and ``signoff run signoff/dptx_south.toml
---record`` inside ``make signoff`` in run signoff-1.5; run signoff-1.6
-wrote the same rows again, and the release runs on its build held every
-figure within 2%. Slack is setup at SS in ns (ideal clocks before the tree),
+--record`` inside ``make signoff`` in run signoff-1.5; runs signoff-1.6
+and signoff-1.7 wrote the same rows again, and the release runs on their
+builds held every figure within 2%. Slack is setup at SS in ns (ideal clocks before the tree),
 hold is the worst hold slack at FF, overflow is the global-route overflow
 (gcell edges over their adjusted capacity) and area is the standard-cell
 area in um2.
@@ -518,6 +518,55 @@ area in um2.
      - `signoff-1.6 <signoff-1.6.rst>`_
    * - eco-south
      - metal-only ECO on the dptx_south build, with sign-off
+     - +0.053
+     - 0
+     - +0.004
+     - n/a
+     - 0
+     - 4,975
+     - `eco-rehearsal <eco-rehearsal.rst>`_
+   * - proof-trials
+     - the macro access proof's final leg on the release 1.6 layouts, by
+       budget, hints and threads
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `signoff-1.7 <signoff-1.7.rst>`_
+   * - signoff-1.7-first
+     - GDS, make signoff of 8b4a2a2, both blocks, SIGNOFF PASS for each;
+       stopped in the proof, whose final leg of dptx found no relation in
+       three attempts of 7 min
+     - as signoff-1.6
+     - 0
+     - as signoff-1.6
+     - as signoff-1.5
+     - 0
+     - as signoff-1.6
+     - `signoff-1.7 <signoff-1.7.rst>`_
+   * - signoff-1.7
+     - GDS, make signoff of 4685940, both blocks; the macro access proof,
+       exact flush bound, spread check and 17 fault cases
+     - dptx +0.064, dptx_south +0.053
+     - 0
+     - +0.004 (shift)
+     - as signoff-1.5
+     - 0
+     - 4,975, 4,975
+     - `signoff-1.7 <signoff-1.7.rst>`_
+   * - release-1.7, release-1.7-south
+     - sign-off, --release of each block
+     - as signoff-1.7
+     - 0
+     - as signoff-1.7
+     - as signoff-1.5
+     - 0
+     - as signoff-1.7
+     - `signoff-1.7 <signoff-1.7.rst>`_
+   * - eco-south-1.7
+     - metal-only ECO on run signoff-1.7's dptx_south build, with sign-off
      - +0.053
      - 0
      - +0.004

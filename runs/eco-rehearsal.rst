@@ -1,6 +1,6 @@
 .. ======================================================================
 .. eco-rehearsal.rst
-.. Metal-only ECO rehearsed on the spare cells: sp1eco, eco13, eco14, eco-south
+.. Metal-only ECO rehearsed on the spare cells: sp1eco, eco13, eco14, eco-south, eco-south-1.7
 .. ======================================================================
 
 =============
@@ -338,3 +338,52 @@ It took 22 min 37 s beside other runs, and every check it ran passed::
 The frozen check kept the base layers, the pins and the outline of the
 derivative's start. Its power and drop were not measured, for the reason
 given for run eco14.
+
+Run eco-south-1.7: rehearsal on the sign-off build
+==================================================
+
+Run eco-south was made on a work-tree build whose final DEF had the MD5
+of run signoff-1.5's, not on a clean sign-off build (integration notes,
+section 9.1, item 24). Run eco-south-1.7 repeats it in the clone of run
+signoff-1.7 itself, after its ``make signoff``, on the variant south,
+whose final DEF is deedc592..., as in release 1.5. ``make eco-metal
+FLOW_VARIANT=south_eco ECO_START=south NUM_CORES=4`` took 26 s with the
+synthesis of the changed RTL and mapped the trial change onto the same
+clusters, 42, 41, 39 and 48, 0.3 to 8.0 um from the places each gate
+connects to::
+
+    ECO metal: 20 spares used, 48 inputs connected, 4 register pins moved, 33 nets touched
+    ECO metal: 13 wires taken up and routed again
+    ECO metal: base layers kept, 75058 instances as at the start
+    ECO metal func slow: setup 48.2 ps, hold 46.0 ps
+    ECO metal func fast: setup 336.2 ps, hold 5.1 ps
+    ECO metal shift slow: setup 894.9 ps, hold 34.8 ps
+    ECO metal shift fast: setup 950.6 ps, hold 4.8 ps
+
+Every figure equals run eco-south's. The changed layout's final DEF has
+the MD5 42268c44be289d32190d5fcf22708037. ``make eco-metal-faults
+FLOW_VARIANT=south_eco`` ran its twelve cases in 30 s, and each stopped
+with its own code and wrote no database::
+
+    eco_spares_exhausted.eco     FLW-0981  pass  stopped, no 6_1_fill.odb
+    eco_unknown_pin.eco          FLW-0982  pass  stopped, no 6_1_fill.odb
+    the ECO stopped with the expected error on all 12 fault cases
+
+Run eco-south-1.7-signoff ran the command of run eco-south-signoff in the
+same clone, with ``--out build/signoff/south_eco``, beside run
+release-1.7. It took 8 min 21 s, and every check it ran passed::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       3 of 3 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    figures: synth_cells=25894 ... cell_area_um2=4974.8 wire_length_um=2.2276e+05 ... setup_slack_ns=0.053075 hold_slack_ns=0.004048
+    SIGNOFF PARTIAL dptx_south (not signed off): 21 passed; not applicable: antenna; not run: design, bench, coverage, mutants, gatesim, power, ir, rebuilt, levels, goals, faults, record
+
+The figures are run eco-south-signoff's, and the frozen check kept the
+base layers, the pins and the outline of run signoff-1.7's final DEF of
+``dptx_south``. Power, drop and the function checks were left out for the
+reason given for run eco14. The derivative's rehearsal now stands on the
+sign-off build itself, and integration notes item 24 is closed.

@@ -21,7 +21,7 @@ supply grid, with the two macro columns under the M7 band west of the centre.
 
 The `dptx` column comes from run signoff-1.4 (commit 890e6c4), the
 `dptx_south` column from run signoff-1.5 (commit 99fec04); runs
-signoff-1.5 and signoff-1.6 rebuilt both with the same final DEFs. Rows
+signoff-1.5 to signoff-1.7 rebuilt both with the same final DEFs. Rows
 that name another run come from it. A cell marked [c] holds a figure that
 its column's record does not list, read from run signoff-1.5-check, a
 clean `make signoff` of 99fec04 with the same final DEFs (record
@@ -56,16 +56,17 @@ is met by both blocks.
 | Spare cells | about 400, about 1.5% of logic and flip-flops | 560 in 56 clusters [c], 2.0% | 500 in 50 clusters [c], 1.8% | cell report |
 | Spare reach, whole set / nearest | <= 15 um | 12.48 / 11.72 um [c] | 13.52 / 12.48 um | `make spare-reach` |
 | Hand-off views rebuilt | equal to handoff/ | 13 of 13 | 13 of 13 (handoff/south/) | sign-off rebuilt |
-| Project faults caught | each caught | 10 of 10: three hand-off, a dropped macro write, six bench faults (run signoff-1.6) | 10 of 10, the same | sign-off faults |
+| Project faults caught | each caught | 17 of 17: three hand-off, a dropped macro write, 13 bench faults (run signoff-1.7) | 17 of 17, the same | sign-off faults |
 | ECO guards seen to fail | every guard a patch can trip | 12 of 12 (run eco14) | 12 of 12 (run eco-south) | `make eco-metal-faults` |
-| Metal-only ECO rehearsal | base layers, pins, outline frozen | passed, 0 changes; power and drop not measured (run eco14-signoff) | passed, base layers, pins and outline kept; 20 spares, 33 nets (runs eco-south, eco-south-signoff) | record eco-rehearsal |
-| Words across a flush, last old word after disp_rst_n / ls_rst_n / restart | a prefix of the old words, then every new word; within 26 / 4 / 1 cycles | 16 / 4 / 1 cycles (run signoff-1.6) | the same | bench, every run |
-| FIFO depth, words taken with no grants | 132 a stream, 68 packets | exact on all five (run signoff-1.6) | the same | bench, `+test=fifo` |
-| Coverage, lines / branches | >= 90% | 100% / 100% (run signoff-1.6) | the same | sign-off coverage |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (run signoff-1.6) | the same | sign-off mutants |
+| Metal-only ECO rehearsal | base layers, pins, outline frozen | passed, 0 changes; power and drop not measured (run eco14-signoff) | passed on run signoff-1.7's build; 20 spares, 33 nets (runs eco-south-1.7, eco-south-1.7-signoff) | record eco-rehearsal |
+| Words across a flush, last old word after disp_rst_n / ls_rst_n / restart | old words a prefix, then every new word; within 18 / 4 / 1 cycles | 18 / 4 / 1 cycles (run signoff-1.7) | the same | bench, every run |
+| FIFO depth with no grants; taken less read at a ready fall with grants | 132 / 68; 125-128 a stream, 61-64 packets | exact; both ends, all five FIFOs (run signoff-1.7) | the same | bench |
+| Macro accesses and outputs against release 1.3 | equal | proved on RTL and final netlist (run signoff-1.7, rerun) | the same | `make macro-proof` |
+| Coverage, lines / branches | >= 90% | 100% / 100% (run signoff-1.7) | the same | sign-off coverage |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (run signoff-1.7) | the same | sign-off mutants |
 
 Both blocks are under the estimate of 50,000 placed instances at the
-sizing parameter of four slots per advance; section 4.2 Cells by class of
+sizing parameter of four slots per advance; section 5.2 Cells by class of
 [doc/releases.rst](doc/releases.rst) gives the reasons. The spare shares
 count against the logic and flip-flop cells of each block's reference
 placement: 560 of 27,991 (specification, section 5.5) and 500 of 27,977
@@ -75,25 +76,23 @@ too (integration notes, section 9.1, item 2).
 
 ## Status
 
-Release 1.6, commit 201dff9, is **signed off** for both blocks: run
-signoff-1.6 (`make signoff` of a clean clone) ended SIGNOFF PASS for
-`dptx` and for `dptx_south`, and the `--release` runs release-1.6 and
-release-1.6-south passed. No item is pending. Release 1.6 closes the
-bench's two holes of release 1.5, the unchecked words of a flush window
-and stream 1's FIFO depth, and keeps release 1.5's layouts, final DEFs
-and hand-off files. The figures of this README come from the runs that
-each row names; the commits after 201dff9 change documents and records
-only. Twenty-four weaknesses are listed rather than fixed, item 8 now
-narrowed, and three items of earlier releases are closed; both lists are
-in the integration notes, section 9 Open items
+Release 1.7, commit 4685940, is **signed off** for both blocks: run
+signoff-1.7, a `make signoff` of a clean clone, ended SIGNOFF PASS for
+`dptx` and `dptx_south`, and the `--release` runs release-1.7 and
+release-1.7-south passed. No item is pending. Release 1.7 proves the gated
+macros' accesses equal to release 1.3's, makes the disp_rst_n flush bound
+exact, checks the spread and adds seven fault cases, with
+release 1.5's layouts and hand-off files. Commits after 4685940 change
+documents and records only; record signoff-1.7 explains the run's
+exit code. Of the 29 listed weaknesses, items 4, 8 and 24 are closed;
+both lists are in the integration notes, section 9
 ([doc/integration.rst](doc/integration.rst)).
 
 ## Use
 
 The test command, which CI runs through `.ci/run`, is `make ci`. It runs
-the sign-off command's lock, design, bench, coverage and mutant checks
-beside the flow through global placement with its own checks and their
-fault cases, for both blocks. A clean clone of commit 724161b passed it
+sign-off's function checks beside the flow through global placement, with
+its own checks and their fault cases, for both blocks. A clean clone of commit 724161b passed it
 in 5 min 7 s on this machine, with no other flow or sign-off run beside
 it and an empty HOME. `make signoff` builds
 both blocks from a clean checkout to GDS, views and hand-off folders, and
@@ -122,7 +121,7 @@ each runs, in [tools/README.rst](tools/README.rst).
 |---|---|
 | [doc/plan.rst](doc/plan.rst) | the specification: link format, clocks, resets and flushes, data path, floorplan, clocking, spare cells, macro clock gates, dptx_south |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, handshakes and collisions |
-| [doc/design_review.rst](doc/design_review.rst) | faults found in the plan and how each is covered; the bench checks of release 1.6 |
+| [doc/design_review.rst](doc/design_review.rst) | faults found in the plan and how each is covered; the bench checks of 1.6 and 1.7; the macro access proof |
 | [doc/integration.rst](doc/integration.rst) | notes for the top: placement, clocks, timing, power, views, scan, spare cells and ECO, the derivative, open items |
 | [doc/releases.rst](doc/releases.rst) | each release, its figures and worst path, release 1.4 against 1.3, dptx_south against dptx |
 | [doc/flow.rst](doc/flow.rst) | the test command, its times on CI, and the make targets |
