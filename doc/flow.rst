@@ -40,6 +40,7 @@ Commit   Time         Note
 efb0a59  5 min 29 s   the short README, documents only
 3a6cb5b  5 min 1 s    documents only
 724161b  5 min 7 s    release 1.6 with its records: the bench's new checks
+0e08d64  3 min 59 s   release 1.7 with its records: the longer disp_reset and fifo runs
 =======  ===========  ==========================================
 
 2 Make targets
