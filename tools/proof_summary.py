@@ -9,7 +9,8 @@ named *_fault must end NOT-EQUIVALENT (exit 1) with a difference at a
 macro's access record, and its first difference is placed on the clock
 edges of the trace. Every other leg must end EQUIVALENT (exit 0). A
 missing file, another exit code or an unread report fails the summary.
-A leg with several attempts names the ones before the last."""
+A leg that read the flow's netlist names its SHA-256, which sign-off's
+report lists under its inputs."""
 
 import json
 import os
@@ -44,10 +45,6 @@ def judge(folder, leg):
         return False, '%-12s FAIL  no exit code or no report' % leg
     code = int(open(exit_file).read().strip())
     seconds = open(os.path.join(folder, leg, 'seconds')).read().strip()
-    attempts = [line.split() for line in open(os.path.join(folder, leg, 'attempts'))]
-    if len(attempts) > 1:
-        seconds += ', after %s' % ', '.join('attempt %s ended with exit %s in %s s' % tuple(a)
-                                           for a in attempts[:-1])
     report = json.load(open(report_file))
     verdict = report.get('verdict', 'none')
     counted = report.get('counted', {})
@@ -58,6 +55,12 @@ def judge(folder, leg):
             leg, 'PASS' if good else 'FAIL', verdict, code, seconds, compared)
         if good:
             line += '\n             claim: ' + report.get('claim', '')
+        digest = os.path.join(folder, leg, 'netlist.sha256')
+        if os.path.exists(digest):
+            fields = open(digest).read().split()
+            if len(fields) != 2:
+                return False, line + '\n             FAIL  unread netlist digest'
+            line += '\n             netlist: %s sha256 %s' % (fields[1], fields[0])
         return good, line
     differences = report.get('comparison', {}).get('differences', [])
     at_macro = [d for d in differences if '.u_macro.u_record.' in d.get('candidate', '')]

@@ -34,20 +34,24 @@ SYNTH_SOURCES := $(FLOW_DIR)/synth_sources.txt
 $(shell mkdir -p $(FLOW_DIR); echo "$(abspath $(RTL_FILES))" | cmp -s - $(SYNTH_SOURCES) \
   || echo "$(abspath $(RTL_FILES))" > $(SYNTH_SOURCES))
 
+# $(call synth_run,FOLDER,SOURCES), the flow's synthesis of SOURCES into
+# FOLDER, also used for the macro access proof's gate fault
+synth_run = env DESIGN_NAME=$(DESIGN_NAME) \
+    SYNTH_RTL_FILES="$(2)" \
+    SYNTH_LIB_FILES="$(SLOW_LIB_FILES)" \
+    SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+    SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
+    SYNTH_THREADS=$(NUM_CORES) \
+    SYNTH_OUT_DIR=$(1) \
+    SDC_FILE=$(SDC_FUNC) \
+    EDA_NO_STAMP=1 \
+    $(SYNTH_EXE) --run-record $(1)/run.json $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 \
+  || { tail -40 $(1)/synth.log; exit 1; }
+
 $(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SOURCES) $(SDC_FUNC) $(SYNTH_SCRIPT) $(PROJECT_DIR)/flow/config.mk
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
-	env DESIGN_NAME=$(DESIGN_NAME) \
-	    SYNTH_RTL_FILES="$(abspath $(RTL_FILES))" \
-	    SYNTH_LIB_FILES="$(SLOW_LIB_FILES)" \
-	    SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	    SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
-	    SYNTH_THREADS=$(NUM_CORES) \
-	    SYNTH_OUT_DIR=$(SYNTH_DIR) \
-	    SDC_FILE=$(SDC_FUNC) \
-	    EDA_NO_STAMP=1 \
-	    $(SYNTH_EXE) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(call synth_run,$(SYNTH_DIR),$(abspath $(RTL_FILES)))
 	grep -E "FLOW-04[012]|PROOF-001" $(SYNTH_DIR)/synth.log || true
 
 # ----------------------------------------------------------------------
