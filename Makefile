@@ -507,7 +507,8 @@ equiv: equiv-run
 # only when accepted, so the proof passes through the staged version:
 # release 1.3 with that change alone. A property proof compares the two
 # FIFO modules whose staging changed, and equivalence legs compare the
-# staged version with the RTL and with this variant's final netlist.
+# staged version with the RTL and with the flow's synthesized netlist,
+# which sign-off's equiv compares with each block's final netlist.
 PROOF_RELEASE := ac2a47c
 PROOF_STAGING := 2112041 2a715af
 PROOF_STAGING_FAULT := $(PROJECT_DIR)/tests/cases/staging_back_to_back_fault.patch

@@ -484,10 +484,16 @@ the staging change alone (``git diff 2112041 2a715af``).
        each through its synthesis
      - equivalence check, mode replace, with the macros replaced by an
        access model
+   * - Gated macros, netlist
+     - staged version against the flow's synthesized netlist
+       (``files.synth`` of both blocks' sign-off), with its macro cells
+       resolved to the access model
+     - the same check, guided by the stages that the flow's synthesis
+       wrote
    * - Gated macros, layout
-     - staged version against the final netlist of ``dptx`` and of
-       ``dptx_south``
-     - the same check
+     - the final netlist of ``dptx`` and of ``dptx_south`` against
+       ``files.synth``
+     - sign-off's equiv, in the same ``make signoff``
 
 The two versions of the first step differ in these two modules alone, so
 equal outputs and equal macro accesses of each module, for any read data,
@@ -514,18 +520,81 @@ sign-off uses (models/fakeregfile_128x64.v and fakeregfile_64x64.v):
 
 The keys that let something off are the matched power-up of mode
 replace, ``scan_en`` held at 0 (shift mode, in which every gate is open,
-is not compared), no check of glitches on clocks and resets, and the
-decap and filler cells of a final netlist, which have no output and are
-dropped (Tools, section Macro access proof). The first step assumes the
+is not compared) and no check of glitches on clocks and resets (Tools,
+section Macro access proof). Release 1.7's final legs also dropped the
+decap and filler cells of the final netlist, which have no output; the
+netlist leg of release 1.8 reads a netlist that has none. The first step assumes the
 registers of both versions equal at the start, the staged word only while
 valid, which is the matched power-up of the other steps.
 
 Each step has a fault case that must fail. A stream FIFO's write gate
 shut on one disp_clk edge in eight
-(tests/cases/macro_gate_misses_write_fault.patch) must end the RTL leg
+(tests/cases/macro_gate_misses_write_fault.patch), synthesized by the
+flow's own synthesis script with the flow's settings, must end its leg
 NOT-EQUIVALENT with a difference at a macro's record; the back-to-back
 word left unstaged (tests/cases/staging_back_to_back_fault.patch) must
 fail the property proof at the macro's write data.
+
+The claim on the final netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 compared the staged version with each final netlist
+directly. That search had no usable hints, and on the same inputs it
+sometimes found no relation after up to 29 min, so its verdict could
+change from run to run. Release 1.8 makes the claim through a chain
+instead, the first of the three ways considered that holds:
+
+1. The netlist leg proves the staged version equal to ``files.synth``,
+   the netlist of the flow's synthesis, whose stages guide its search.
+2. Sign-off's equiv, which every sign-off run makes, proves each final
+   netlist equal to ``files.synth`` register by register from matching
+   start states, with ``scan_en`` held at 0. It fails on any point it
+   cannot decide, and it proves clock gates as enables.
+
+The chain relies on these items of equiv. Their figures come from run
+signoff-1.8:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Item
+     - What the chain takes from it
+   * - ports
+     - the same port bits in both netlists
+   * - outputs
+     - 122 of 122 outputs equal (the scan outputs are not compared)
+   * - registers
+     - every register's next state equal, so matching states stay
+       matched at every tick
+   * - clocks
+     - every register's clock source and edge equal
+   * - resets
+     - every register's resets and sets equal
+   * - macros
+     - 1,312 of 1,312 macro inputs equal. That is every input pin of the
+       nine macros (eight of 146 pins and one of 144), the clock and
+       enable pins included, so each macro gets the same write and read
+       requests at every tick as in ``files.synth``
+
+A macro's outputs depend only on its inputs, so equal macro inputs give
+equal read data, and the access claim of the netlist leg carries over to
+the final netlist. Equiv judges neither glitches nor power-up state. The
+netlist leg does not judge glitches either (``control_rule`` off). For
+power-up, each flip-flop of ``files.synth`` keeps its instance name in the
+final netlist (6,079 of 6,079 in run signoff-1.8's build), so a power-up
+of the final netlist gives each of them the state of a power-up of
+``files.synth``, which mode replace covers. The final netlist adds 56
+spare flip-flops, which drive nothing, and 76 cloned clock gates, which
+equiv proves as enables. The claim on the final netlist therefore holds
+when the netlist leg passes and sign-off's equiv passes in the same run
+on the same ``files.synth``. The proof's summary prints that netlist's
+SHA-256, and sign-off's report lists the same digest among its inputs.
+
+A kept certificate, the second way, would need a committed copy of the
+final leg's certificate, written by the search that was not repeatable.
+The third way, finding why that search stalled, is not needed once the
+chain holds.
 
 7.2 Exact flush bounds and the spread
 -------------------------------------
