@@ -681,8 +681,40 @@ flush only:
   flight, so no realistic slip that transposes exactly two old words was
   found. It fails eight runs, ``lanes`` first at a restart.
 
-The word order check gives the first error in 15 of the 16 failing runs;
-in the other, ``mixed`` seed 3 under the third defect, the check that
-``ready`` returns after ls_rst_n fires first. The figures come from local
-builds of the release 1.6 bench with sign-off's compile options; run
-signoff-1.7 repeated every fault case for both blocks.
+Release 1.8 adds two defects that are exactly as narrow as the rule's
+words: one bit of one old group inverted, and two adjacent old groups
+exchanged. A 4-byte group is the unit in which the link carries a source,
+and the word order check judges each one. Both act where any flush-only
+defect on old data has to act in this RTL. From the crossbar to the PHY
+nothing takes the disp_rst_n flush, and across an ls_rst_n fall or a
+restart the old bits drain through an unchanged pipeline. A source reset
+meets old data in one place only: the reader's window, which the crossbar
+samples for the last grant in the first cycle of the reset, while the
+reader, the read pointer and the allocator's count clear on the same edge.
+No XOR or parity sits ahead of the RS encoder, and the reader's queue
+only shifts and the FIFO pointers only count up. No realistic slip there
+inverts one bit or exchanges exactly two groups, so both defects are
+placed at the window by hand. They show that the check sees a single
+changed bit and a single exchange at the one place where a flush can
+reach old data, not that a likely design error does this:
+
+* ``flush_rtl_bit_inverted``: the stream reader inverts bit 0 of its
+  window's first slot while its source is in reset, so the first old
+  group of the last grant before a disp_rst_n flush goes out with that
+  bit changed. It fails ``disp_reset`` and the three ``mixed`` runs.
+* ``flush_rtl_groups_transposed``: the stream reader exchanges the first
+  two slots of its window while its source is in reset and the last grant
+  took at least two of them, so the first two old groups of that grant
+  trade places and nothing else changes. It fails ``disp_reset`` and
+  ``mixed`` seed 3. In seeds 1 and 2 no source had two slots in its last
+  grant before a flush. At most four groups of a source are in that
+  window, so two whole 16-byte port words cannot trade places there.
+
+The two cases act in the stream readers and at disp_rst_n flushes only;
+the packet reader, ls_rst_n flushes and restarts have no such case.
+
+The word order check gives the first error in 21 of the 22 failing runs;
+in the other, ``mixed`` seed 3 under ``flush_rtl_words_swapped``, the check
+that ``ready`` returns after ls_rst_n fires first. The figures come from
+local builds of the bench with sign-off's compile options. Run
+signoff-1.8 repeated every fault case for both blocks.

@@ -677,7 +677,7 @@ to 18 and 25 to 29 hold for both blocks, which share the RTL, the
 netlist, the bench, the flow and the views' writer, except items 3, 12, 13
 and 18, which concern ``dptx`` and its earlier releases; items 19 to 24
 hold for ``dptx_south`` alone. Items 4, 8 and 24 were closed by release
-1.7 and keep their numbers. Each gives its reason and the record or run behind
+1.7 and item 26 by release 1.8, and they keep their numbers. Each gives its reason and the record or run behind
 it.
 
 1. The SRAM views are typical only, so figures on paths through the
@@ -772,14 +772,7 @@ it.
     that name has other pins. The proof also compares functional mode
     only (``scan_en`` at 0) and does not look for glitches on the gated
     clocks (Tools, section Macro access proof).
-26. The proof's final legs are not reliable. On the same inputs the
-    equivalence search passes in under 2 min in most runs and finds no
-    relation in others, after up to 29 min, and a budget under 30 min
-    makes that likelier. In run signoff-1.7 ``dptx``'s final leg found
-    none in its one complete attempt and passed only in a rerun of ``make
-    macro-proof`` on the same build, and ``dptx_south``'s passed at its
-    second attempt. A release's proof can therefore need a rerun, and
-    each leg's attempts are kept (record signoff-1.7).
+26. Closed in release 1.8 (section 9.2).
 27. The flush bound of 18 cycles after a disp_rst_n fall and the spread
     of 125 to 128 words are exact for ideal synchronizers at the clock
     periods of the specification; a synchronizer that resolves an edge
@@ -790,10 +783,17 @@ it.
     internal signal. Falls of ``ready`` within 64 cycles of a flush are
     left out, and falls that the model cannot settle are counted as not
     judged, up to about 100 a source in some runs (run signoff-1.7).
-29. Two of the three RTL defects across a flush are broader than their
-    names: ``flush_rtl_word_corrupted`` zeroes whole groups rather than
-    flipping one bit, and ``flush_rtl_words_swapped`` swaps runs of old
-    words rather than two single words (design review, section 7.3).
+29. The RTL defects across a flush that are as narrow as the rule, one
+    bit of one old group inverted (``flush_rtl_bit_inverted``) and two
+    adjacent old groups exchanged (``flush_rtl_groups_transposed``), are
+    placed by hand in the stream reader's window, the one place where a
+    source reset meets old data. No realistic slip in this RTL does
+    either, so they show the order check's reach rather than a likely
+    defect. They act at disp_rst_n flushes in the stream readers only, and
+    two whole 16-byte port words cannot trade places in that window.
+    ``flush_rtl_word_corrupted`` and ``flush_rtl_words_swapped`` stay
+    broader than their names (design review, section 7.3; run
+    signoff-1.8).
 
 9.2 Items closed by a later release
 -----------------------------------
@@ -845,3 +845,12 @@ one, so they are not open.
      - 1.7
      - repeated on run signoff-1.7's own build (runs eco-south-1.7 and
        eco-south-1.7-signoff, record eco-rehearsal)
+   * - The proof's final legs searched with no hints and their verdict
+       changed between runs on the same inputs, so ``dptx``'s proof passed
+       only in a rerun (item 26, run signoff-1.7)
+     - 1.8
+     - the netlist leg compares the staged version with the flow's
+       synthesized netlist, guided by its synthesis stages, and sign-off's
+       equiv carries the claim to the final netlists; each leg gave the
+       same verdict in five runs for each block on one build, with no
+       retry (design review, section 7.1; record signoff-1.8)

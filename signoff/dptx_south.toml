@@ -239,7 +239,7 @@ fails = "bench"
 # (specification, sections 3.4 and 4.5). Three faults feed the order check
 # a wrong view of the words that the link carries just after a disp_rst_n
 # fall, and one shortens the bench's ls_rst_n bound by a cycle; the others
-# plant a defect in the RTL, three of them across a flush.
+# plant a defect in the RTL, five of them across a flush.
 
 [[fault]]
 name  = "flush_window_word_twice"
@@ -285,6 +285,16 @@ fails = "bench:run/test=disp_reset"
 name  = "flush_rtl_words_swapped"
 patch = "tests/cases/flush_rtl_words_swapped_fault.patch"
 fails = "bench:run/test=lanes"
+
+[[fault]]
+name  = "flush_rtl_bit_inverted"
+patch = "tests/cases/flush_rtl_bit_inverted_fault.patch"
+fails = "bench:run/test=disp_reset"
+
+[[fault]]
+name  = "flush_rtl_groups_transposed"
+patch = "tests/cases/flush_rtl_groups_transposed_fault.patch"
+fails = "bench:run/test=disp_reset"
 
 [[fault]]
 name  = "disp_flush_request_one_cycle_late"
