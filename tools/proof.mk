@@ -31,8 +31,15 @@ proof_synth = mkdir -p $(PROOF_DIR)/$(1) && env DESIGN_NAME=$(DESIGN_NAME) \
   $(SYNTH_EXE) --run-record $(PROOF_DIR)/$(1)/run.json $(SYNTH_SCRIPT) > $(PROOF_DIR)/$(1).log 2>&1 \
   || { tail -20 $(PROOF_DIR)/$(1).log; exit 1; }
 
-# $(call proof_job,LEG,CANDIDATE FILES,HINTS)
-proof_job = cp -r $(3) $(PROOF_DIR)/$(1)/in/hints && sed \
+# $(call proof_job,LEG,CANDIDATE FILES,HINTS[,MODULES])
+# A synthesis stage that instantiates macro cells is read only with the
+# model's gates and boxes beside it, so MODULES are added to every stage
+# file that the hints' ladder names. Without them the checker leaves the
+# ladder out and searches unguided, which passed in under a minute or ran
+# past 14 min on the same inputs.
+proof_job = cp -r $(3) $(PROOF_DIR)/$(1)/in/hints && \
+  $(if $(4),for stage in $$(awk '$$1 == "stage" {print $$3}' $(PROOF_DIR)/$(1)/in/hints/ladder.txt); do \
+    cat $(foreach file,$(4),$(PROOF_DIR)/$(1)/in/$(file)) >> $(PROOF_DIR)/$(1)/in/hints/$$stage || exit 1; done &&) sed \
   -e "s|@CANDIDATE@|$(foreach file,$(2),'in/$(file)',) 'in/ref.v.boxes'|" \
   -e 's|@LIBS@|$(foreach lib,$(PROOF_LIBS),"$(lib)",)|; s|,\]|]|' -e 's|@THREADS@|$(PROOF_THREADS)|' \
   $(PROJECT_DIR)/tools/macro_proof.yaml > $(PROOF_DIR)/$(1)/job.yaml
@@ -72,8 +79,8 @@ macro-proof-equiv: $(SYNTH_NETLIST)
 	echo "$$(sha256sum < $(SYNTH_NETLIST) | cut -d' ' -f1) $(SYNTH_NETLIST:$(PROJECT_DIR)/%=%)" > $(PROOF_DIR)/synth/netlist.sha256
 	$(call proof_job,rtl_forward,net.v,$(PROOF_DIR)/synth_current/hints)
 	$(call proof_job,rtl_reverse,net.v,$(PROOF_DIR)/synth_staged/hints)
-	$(call proof_job,synth,net.v $(PROOF_MODEL_GATES),$(SYNTH_DIR)/hints)
-	$(call proof_job,gate_fault,net.v $(PROOF_MODEL_GATES),$(PROOF_DIR)/synth_fault/hints)
+	$(call proof_job,synth,net.v $(PROOF_MODEL_GATES),$(SYNTH_DIR)/hints,$(PROOF_MODEL_GATES) ref.v.boxes)
+	$(call proof_job,gate_fault,net.v $(PROOF_MODEL_GATES),$(PROOF_DIR)/synth_fault/hints,$(PROOF_MODEL_GATES) ref.v.boxes)
 	for leg in $(PROOF_LEGS); do \
 	  cd $(PROOF_DIR)/$$leg || exit 1; \
 	  start=$$(date +%s); $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1; echo $$? > exit; \

@@ -8,7 +8,8 @@
 named *_fault must end NOT-EQUIVALENT (exit 1) with a difference at a
 macro's access record, and its first difference is placed on the clock
 edges of the trace. Every other leg must end EQUIVALENT (exit 0). A
-missing file, another exit code or an unread report fails the summary.
+missing file, another exit code, an unread report or hints that the
+checker left out fail the summary.
 A leg that read the flow's netlist names its SHA-256, which sign-off's
 report lists under its inputs."""
 
@@ -45,6 +46,9 @@ def judge(folder, leg):
         return False, '%-12s FAIL  no exit code or no report' % leg
     code = int(open(exit_file).read().strip())
     seconds = open(os.path.join(folder, leg, 'seconds')).read().strip()
+    log = open(os.path.join(folder, leg, 'equiv.log')).read()
+    if 'ladder left out' in log:
+        return False, '%-12s FAIL  the hints were not read (ladder left out), so the search ran unguided' % leg
     report = json.load(open(report_file))
     verdict = report.get('verdict', 'none')
     counted = report.get('counted', {})
