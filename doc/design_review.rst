@@ -581,12 +581,16 @@ A macro's outputs depend only on its inputs, so equal macro inputs give
 equal read data, and the access claim of the netlist leg carries over to
 the final netlist. Equiv judges neither glitches nor power-up state. The
 netlist leg does not judge glitches either (``control_rule`` off). For
-power-up, each flip-flop of ``files.synth`` keeps its instance name in the
-final netlist (6,079 of 6,079 in run signoff-1.8's build), so a power-up
-of the final netlist gives each of them the state of a power-up of
-``files.synth``, which mode replace covers. The final netlist adds 56
-spare flip-flops, which drive nothing, and 76 cloned clock gates, which
-equiv proves as enables. The claim on the final netlist therefore holds
+power-up, each of the 6,079 flip-flops and 150 clock gates of
+``files.synth`` keeps its instance name in both final netlists (run
+signoff-1.8's build), so a power-up of a final netlist gives each of them
+the state of a power-up of ``files.synth``, which mode replace covers.
+The final netlists add spare flip-flops, which drive nothing (56 in
+``dptx``, 50 in ``dptx_south``), and cloned clock gates, which equiv
+proves as enables (76 and 82). A cloned gate's latch can power up
+unlike its original's, which neither check judges. The latch follows its
+enable while the clock is low, so the two can differ only before the
+first low phase of their clock. The claim on the final netlist therefore holds
 when the netlist leg passes and sign-off's equiv passes in the same run
 on the same ``files.synth``. The proof's summary prints that netlist's
 SHA-256, and sign-off's report lists the same digest among its inputs.

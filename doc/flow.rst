@@ -41,6 +41,7 @@ efb0a59  5 min 29 s   the short README, documents only
 3a6cb5b  5 min 1 s    documents only
 724161b  5 min 7 s    release 1.6 with its records: the bench's new checks
 0e08d64  3 min 59 s   release 1.7 with its records: the longer disp_reset and fifo runs
+5a0dafb  3 min 59 s   release 1.8 before its records
 =======  ===========  ==========================================
 
 2 Make targets
@@ -143,7 +144,8 @@ The table below lists every make target of the flow and its checks.
        vertical usage by column
    * - ``make macro-proof [FLOW_VARIANT=south]``
      - the macro access proof against release 1.3 on the RTL and on the
-       variant's final netlist, with its two fault cases, which must fail
+       flow's synthesized netlist, with its two fault cases, which must
+       fail; sign-off's equiv carries it to the final netlist
        (design review, section 7)
    * - ``make signoff``
      - both blocks from a clean checkout to GDS, views and hand-off folders

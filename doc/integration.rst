@@ -692,7 +692,7 @@ it.
    a figure of the macro views, which charge the same clock-pin energy on every edge whatever
    the enables; a memory with its own enable-gated clock would not have
    spent it in release 1.3 (records power-1.3 and power-1.4; releases,
-   section 5.5).
+   section 6.5).
 4. Closed in release 1.7 (section 9.2).
 5. The mutant on a clock gate's test enable was set aside by sign-off,
    not caught (run signoff-1.4).
@@ -771,7 +771,10 @@ it.
     kit's Liberty names no enable for the read, and its Verilog model of
     that name has other pins. The proof also compares functional mode
     only (``scan_en`` at 0) and does not look for glitches on the gated
-    clocks (Tools, section Macro access proof).
+    clocks (Tools, section Macro access proof). Since release 1.8 the
+    claim on the final netlists rests on sign-off's equiv against the
+    synthesized netlist, and the power-up state of a cloned clock gate's
+    latch is judged by neither check (design review, section 7.1).
 26. Closed in release 1.8 (section 9.2).
 27. The flush bound of 18 cycles after a disp_rst_n fall and the spread
     of 125 to 128 words are exact for ideal synchronizers at the clock

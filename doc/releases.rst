@@ -41,10 +41,10 @@ Release  Commit   Runs                                                          
                   (``--release``)
 =======  =======  ============================================================  ==========
 
-2 Release 1.7
+3 Release 1.7
 =============
 
-2.1 Changes
+3.1 Changes
 -----------
 
 Release 1.7 adds a formal proof, exact bounds and new fault cases, and
@@ -73,7 +73,7 @@ the same build (record signoff-1.7).
   7.2 and 7.3).
 - The derivative's ECO rehearsal was repeated on the sign-off build.
 
-2.2 Figures of the new checks
+3.2 Figures of the new checks
 -----------------------------
 
 From run signoff-1.7, whose record gives them by run and leg:
@@ -107,10 +107,10 @@ From run signoff-1.7, whose record gives them by run and leg:
      - 90%; 26 of 30 and 14 of 20
      - 100% of 741 lines and 280 branches; 29 of 30 and 20 of 20
 
-3 Release 1.6
+4 Release 1.6
 =============
 
-3.1 Changes
+4.1 Changes
 -----------
 
 Release 1.6 changes the testbench, the specification and the sign-off
@@ -137,7 +137,7 @@ figure of the layouts in sections 4 and 5 holds for release 1.6.
 - Six fault cases plant a bad input for each new check, in both blocks'
   sign-off (design review, section 6).
 
-3.2 Figures of the new checks
+4.2 Figures of the new checks
 -----------------------------
 
 From run signoff-1.6, whose record gives them by run:
@@ -168,10 +168,10 @@ From run signoff-1.6, whose record gives them by run:
      - 90%; 26 of 30 and 14 of 20
      - 100% of 741 lines and 280 branches; 29 of 30 and 20 of 20
 
-4 Release 1.5
+5 Release 1.5
 =============
 
-4.1 Changes
+5.1 Changes
 -----------
 
 Release 1.5 adds the derivative ``dptx_south`` beside the unchanged
@@ -194,7 +194,7 @@ run that first measured them. Run signoff-1.5-check, a second clean
 and gives the figures that the earlier records did not list (record
 signoff-1.5).
 
-4.2 State of dptx_south by item
+5.2 State of dptx_south by item
 -------------------------------
 
 The table below gives the state of each item of the derivative at
@@ -229,11 +229,11 @@ notes, section 9.1, but for items 3, 12, 13 and 18, which concern
        with their fault cases
      - closed
 
-4.3 dptx_south against dptx
+5.3 dptx_south against dptx
 ---------------------------
 
 Both columns of the table below come from run signoff-1.5, so the
-``dptx`` figures are release 1.4's (section 4.1). Overflow is the total of the global
+``dptx`` figures are release 1.4's (section 5.1). Overflow is the total of the global
 router's final congestion report of the flow, with the gcell edges still
 over their adjusted capacity after the repair hooks in brackets (record
 south-floorplan).
@@ -307,7 +307,7 @@ block's (integration notes, section 8). The drop is highest at the outer
 macro columns (integration notes, section 9.1, item 22). Fewer rows are cut by the macros, so the block needs 1,206
 fewer taps.
 
-4.4 Worst setup path of dptx_south
+5.4 Worst setup path of dptx_south
 ----------------------------------
 
 The derivative's worst setup path at SS (+53.1 ps) is the slot
@@ -317,10 +317,10 @@ on a shorter branch of the allocator's tree and sees the clock 48.7 ps
 before the launch register does (timing report of run signoff-1.5). The
 release keeps 30 ps, so the path was left as it is.
 
-5 Release 1.4
+6 Release 1.4
 =============
 
-5.1 Changes
+6.1 Changes
 -----------
 
 Release 1.4 gates each macro clock on its accesses (specification,
@@ -342,7 +342,7 @@ block to GDS with its ECO stage, wrote the views and the hand-off folder,
 and ran ``signoff run signoff/dptx.toml --record`` and the project's own
 checks.
 
-5.2 Cells by class
+6.2 Cells by class
 ------------------
 
 The cell report of run signoff-1.4 by class (``make cell-report``) is
@@ -394,7 +394,7 @@ The hold buffers, which had inflated the count to 50,542 (run layout-base,
 counted the same way), fell to 4,082 once their causes were removed (runs
 hold-cells, clock-closure and hold-margins), and to 3,659 in release 1.4.
 
-5.3 State of dptx by item
+6.3 State of dptx by item
 -------------------------
 
 The table below gives the state of each item of ``dptx``, which release
@@ -454,7 +454,7 @@ integration notes, section 9.1.
        11 ns bound in every run and the 27.75 ns bound after every
        lane-count restart that no reset meets
 
-5.4 Release 1.4 against release 1.3
+6.4 Release 1.4 against release 1.3
 -----------------------------------
 
 The table below compares the two releases, each figure from the named
@@ -575,7 +575,7 @@ run.
      - 229,716 um
      - 227,426 um
 
-5.5 Split of the power saving
+6.5 Split of the power saving
 -----------------------------
 
 The saving of 31.28 mW falls into the two parts below.
@@ -596,7 +596,7 @@ The saving of 31.28 mW falls into the two parts below.
 The macros' leakage (1.16 mW) and the assumed 45 mW do not move with any
 design change.
 
-5.6 Worst setup path of release 1.4
+6.6 Worst setup path of release 1.4
 -----------------------------------
 
 The worst setup path of release 1.4 at SS (+64.4 ps, record signoff-1.4)
@@ -609,18 +609,18 @@ fan-out) follows. Its launch register hangs on the free-running
 north-west branch, 32.8 ps later than the allocator register that
 captures it. The path is above the 30 ps that the release keeps.
 
-6 Release 1.3
+7 Release 1.3
 =============
 
 Release 1.3 adds 460 spare cells for metal-only changes, rehearses such a
 change on them, and commits the hand-off views in handoff/ under
 sign-off's rebuilt check; its RTL, pins, outline, band, grid and macro
 places are those of release 1.2. Its figures stand beside release 1.4's
-in section 5.4. Its worst setup path was the slot allocator's
+in section 6.4. Its worst setup path was the slot allocator's
 ``remaining[13]`` to ``source_count[7]`` carry (+59.1 ps, run
 signoff-1.3), like release 1.4's a chain of the allocator.
 
-7 Release 1.2
+8 Release 1.2
 =============
 
 Release 1.2 recovered area at the frozen outline: it placed the pins from
@@ -629,7 +629,7 @@ lane 0's always-open gear gate from the RTL, the ties without a need and
 the hold pads that routing made unneeded, kept 20 ps of setup in hand in
 the repairs, and wrote the abstract with fixed obstructions.
 
-8 Release 1.1
+9 Release 1.1
 =============
 
 Release 1.1 changed the supply grid (specification, section 5.4) and the
@@ -637,7 +637,7 @@ interface description and bench for a commit that meets ls_rst_n. Its
 worst setup path lost 76.9 ps against release 1.0 (record setup-path;
 integration notes, section 9.1, item 18).
 
-9 Release 1.0
+10 Release 1.0
 =============
 
 Release 1.0's layout equals that of run signoff-1.0 on commit 1f5c049,

@@ -66,7 +66,7 @@ is met by both blocks.
 | Mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (run signoff-1.7) | the same | sign-off mutants |
 
 Both blocks are under the estimate of 50,000 placed instances at the
-sizing parameter of four slots per advance; section 5.2 Cells by class of
+sizing parameter of four slots per advance; section 6.2 Cells by class of
 [doc/releases.rst](doc/releases.rst) gives the reasons. The spare shares
 count against the logic and flip-flop cells of each block's reference
 placement: 560 of 27,991 (specification, section 5.5) and 500 of 27,977
