@@ -546,6 +546,9 @@ instead, the first of the three ways considered that holds:
 
 1. The netlist leg proves the staged version equal to ``files.synth``,
    the netlist of the flow's synthesis, whose stages guide its search.
+   The stages instantiate the macro cells, so each is given the access
+   model's netlist and boxes; a leg whose stages the checker could not
+   read fails (Tools, section Macro access proof).
 2. Sign-off's equiv, which every sign-off run makes, proves each final
    netlist equal to ``files.synth`` register by register from matching
    start states, with ``scan_en`` held at 0. It fails on any point it
@@ -597,8 +600,11 @@ SHA-256, and sign-off's report lists the same digest among its inputs.
 
 A kept certificate, the second way, would need a committed copy of the
 final leg's certificate, written by the search that was not repeatable.
-The third way, finding why that search stalled, is not needed once the
-chain holds.
+The third way, finding why that search stalled, came with the chain:
+every search that changed its verdict between runs, release 1.7's final
+leg and the first netlist legs of release 1.8, ran without usable
+stages, and with the stages read each leg gave the same verdict in five
+runs for each block (record signoff-1.8).
 
 7.2 Exact flush bounds and the spread
 -------------------------------------

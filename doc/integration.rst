@@ -655,11 +655,11 @@ power and drop are given in the README, from run signoff-1.5.
 9 Open items
 ============
 
-Both blocks of release 1.7 are signed off (releases, section 2). Releases
-1.6 and 1.7 change the bench, the fault cases and the proofs and not the
-layouts: run signoff-1.7 rebuilt both with release 1.5's final DEFs. In
-run signoff-1.7 each met every check of
-the layout in both modes and at all three corners, ``make views`` and
+Both blocks of release 1.8 are signed off (releases, section 2). Releases
+1.6 to 1.8 change the bench, the fault cases and the proofs and not the
+layouts: run signoff-1.8 rebuilt both with release 1.5's final DEFs. In
+run signoff-1.8 each met every check of the layout in both modes and at
+all three corners, ``make views`` and
 ``make handoff`` passed for each, and sign-off found every file of
 handoff/ and handoff/south/ equal to the clean build's. ``dptx`` is
 unchanged from release 1.4. Release 1.4 has

@@ -23,6 +23,8 @@ off and their verdict.
 =======  =======  ============================================================  ==========
 Release  Commit   Runs                                                          Verdict
 =======  =======  ============================================================  ==========
+1.8      7a3951c  signoff-1.8 (``make signoff``, both blocks), release-1.8      signed off
+                  and release-1.8-south (``--release``)
 1.7      4685940  signoff-1.7 (``make signoff``, both blocks), release-1.7      signed off
                   and release-1.7-south (``--release``), eco-south-1.7 and
                   eco-south-1.7-signoff (ECO rehearsal on dptx_south)
@@ -41,6 +43,62 @@ Release  Commit   Runs                                                          
                   (``--release``)
 =======  =======  ============================================================  ==========
 
+2 Release 1.8
+=============
+
+2.1 Changes
+-----------
+
+Release 1.8 changes the macro access proof and adds two fault cases, and
+changes nothing that the layouts are built from: the RTL, the
+constraints, the flow and its settings, the pin lists and the hand-off
+views are those of release 1.5. Run signoff-1.8 rebuilt both blocks from
+a clean clone of commit 7a3951c with the final DEFs of release 1.5, so
+every figure of the layouts in sections 5 and 6 holds for release 1.8.
+The bench is that of release 1.7, commit 4685940, and the lock compares
+it.
+
+- The proof's netlist leg compares the staged version with the flow's
+  synthesized netlist, guided by the stages of the flow's synthesis, and
+  sign-off's equiv of the same run carries the claim to each final
+  netlist (design review, section 7.1). Release 1.7's final legs, which
+  searched unguided and did not repeat, are gone, and so is the retry.
+- The gate fault goes through the flow's own synthesis command.
+- Two RTL defects across a flush, one bit of one old group inverted and
+  two adjacent old groups exchanged, join sign-off's fault cases in both
+  blocks (design review, section 7.3).
+
+2.2 Figures of the changed checks
+---------------------------------
+
+From run signoff-1.8 and the proof repetitions on its build, whose
+record gives them by block and leg:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Specification
+     - Run signoff-1.8, both blocks
+   * - macro accesses and outputs against release 1.3
+     - equal
+     - proved on the RTL both ways and on the synthesized netlist; sign-off's
+       equiv proved 1,312 of 1,312 macro inputs of each final netlist equal
+       to that netlist
+   * - verdicts of the proof's legs in five runs a block
+     - the same in every run
+     - the same in all ten, with no retry
+   * - ``make signoff``
+     - exit 0
+     - exit 0 in 43 min 1 s, against 69 min 14 s in run signoff-1.7
+   * - fault cases caught
+     - each
+     - 19 of 19 for each block, the two new ones among them
+   * - coverage, mutants
+     - 90%; 26 of 30 and 14 of 20
+     - 100% of 741 lines and 280 branches; 29 of 30 and 20 of 20
+
 3 Release 1.7
 =============
 
@@ -53,7 +111,7 @@ the flow and its settings, the pin lists and the hand-off views are those
 of release 1.5. Run signoff-1.7 rebuilt both blocks from a clean clone of
 commit 4685940 with the final DEFs of release 1.5 (a7137fbf... for
 ``dptx``, deedc592... for ``dptx_south``), so every figure of the layouts
-in sections 4 and 5 holds for release 1.7. Its sign-off passed for both
+in sections 5 and 6 holds for release 1.7. Its sign-off passed for both
 blocks, but the run exited 2: memory ran out when the release runs were
 started beside it, and the recipe of each block ended during the proof.
 ``dptx``'s proof and the checks after the proof passed when run again on
@@ -120,7 +178,7 @@ views are those of release 1.5. Run signoff-1.6 rebuilt both blocks from a
 clean clone of commit 201dff9 with the final DEFs of release 1.5
 (a7137fbf... for ``dptx``, deedc592... for ``dptx_south``) and the same
 GDS checksums, and wrote the same rows of runs/signoff.csv, so every
-figure of the layouts in sections 4 and 5 holds for release 1.6.
+figure of the layouts in sections 5 and 6 holds for release 1.6.
 
 - The specification gains section 3.4, which states which words reach the
   PHY across a disp_rst_n pulse, an ls_rst_n pulse or a lane-count

@@ -12,7 +12,7 @@ record of its own. runs/signoff.csv holds the main figures of the last
 whole sign-off run of each block, written by ``signoff run
 signoff/dptx.toml --record`` and ``signoff run signoff/dptx_south.toml
 --record`` inside ``make signoff`` in run signoff-1.5; runs signoff-1.6
-and signoff-1.7 wrote the same rows again, and the release runs on their
+to signoff-1.8 wrote the same rows again, and the release runs on their
 builds held every figure within 2%. Slack is setup at SS in ns (ideal clocks before the tree),
 hold is the worst hold slack at FF, overflow is the global-route overflow
 (gcell edges over their adjusted capacity) and area is the standard-cell
@@ -574,3 +574,53 @@ area in um2.
      - 0
      - 4,975
      - `eco-rehearsal <eco-rehearsal.rst>`_
+   * - signoff-1.8-first
+     - sign-off of dptx, make signoff of 5a0dafb; stopped after four fault
+       cases' bench compiles failed on a full disk (faults 15 of 19)
+     - as signoff-1.7
+     - 0
+     - as signoff-1.7
+     - as signoff-1.5
+     - 0
+     - as signoff-1.7
+     - `signoff-1.8 <signoff-1.8.rst>`_
+   * - signoff-1.8-second
+     - sign-off of both blocks, make signoff of 5a0dafb, SIGNOFF PASS for
+       each; stopped in the proof, whose synth leg searched unguided for
+       over 14 min
+     - as signoff-1.7
+     - 0
+     - as signoff-1.7
+     - as signoff-1.5
+     - 0
+     - as signoff-1.7
+     - `signoff-1.8 <signoff-1.8.rst>`_
+   * - signoff-1.8
+     - GDS, make signoff of 7a3951c, both blocks, exit 0; the proof's synth
+       leg and 19 fault cases
+     - dptx +0.064, dptx_south +0.053
+     - 0
+     - +0.004 (shift)
+     - as signoff-1.5
+     - 0
+     - 4,975, 4,975
+     - `signoff-1.8 <signoff-1.8.rst>`_
+   * - release-1.8, release-1.8-south
+     - sign-off, --release of each block
+     - as signoff-1.8
+     - 0
+     - as signoff-1.8
+     - as signoff-1.5
+     - 0
+     - as signoff-1.8
+     - `signoff-1.8 <signoff-1.8.rst>`_
+   * - proof-repetitions
+     - five runs of make macro-proof for each block on run signoff-1.8's
+       build
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `signoff-1.8 <signoff-1.8.rst>`_

@@ -21,7 +21,7 @@ supply grid, with the two macro columns under the M7 band west of the centre.
 
 The `dptx` column comes from run signoff-1.4 (commit 890e6c4), the
 `dptx_south` column from run signoff-1.5 (commit 99fec04); runs
-signoff-1.5 to signoff-1.7 rebuilt both with the same final DEFs. Rows
+signoff-1.5 to signoff-1.8 rebuilt both with the same final DEFs. Rows
 that name another run come from it. A cell marked [c] holds a figure that
 its column's record does not list, read from run signoff-1.5-check, a
 clean `make signoff` of 99fec04 with the same final DEFs (record
@@ -56,14 +56,14 @@ is met by both blocks.
 | Spare cells | about 400, about 1.5% of logic and flip-flops | 560 in 56 clusters [c], 2.0% | 500 in 50 clusters [c], 1.8% | cell report |
 | Spare reach, whole set / nearest | <= 15 um | 12.48 / 11.72 um [c] | 13.52 / 12.48 um | `make spare-reach` |
 | Hand-off views rebuilt | equal to handoff/ | 13 of 13 | 13 of 13 (handoff/south/) | sign-off rebuilt |
-| Project faults caught | each caught | 17 of 17: three hand-off, a dropped macro write, 13 bench faults (run signoff-1.7) | 17 of 17, the same | sign-off faults |
+| Project faults caught | each caught | 19 of 19: three hand-off, a dropped macro write, 15 bench faults (run signoff-1.8) | 19 of 19, the same | sign-off faults |
 | ECO guards seen to fail | every guard a patch can trip | 12 of 12 (run eco14) | 12 of 12 (run eco-south) | `make eco-metal-faults` |
 | Metal-only ECO rehearsal | base layers, pins, outline frozen | passed, 0 changes; power and drop not measured (run eco14-signoff) | passed on run signoff-1.7's build; 20 spares, 33 nets (runs eco-south-1.7, eco-south-1.7-signoff) | record eco-rehearsal |
-| Words across a flush, last old word after disp_rst_n / ls_rst_n / restart | old words a prefix, then every new word; within 18 / 4 / 1 cycles | 18 / 4 / 1 cycles (run signoff-1.7) | the same | bench, every run |
-| FIFO depth with no grants; taken less read at a ready fall with grants | 132 / 68; 125-128 a stream, 61-64 packets | exact; both ends, all five FIFOs (run signoff-1.7) | the same | bench |
-| Macro accesses and outputs against release 1.3 | equal | proved on RTL and final netlist (run signoff-1.7, rerun) | the same | `make macro-proof` |
-| Coverage, lines / branches | >= 90% | 100% / 100% (run signoff-1.7) | the same | sign-off coverage |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (run signoff-1.7) | the same | sign-off mutants |
+| Words across a flush, last old word after disp_rst_n / ls_rst_n / restart | old words a prefix, then every new word; within 18 / 4 / 1 cycles | 18 / 4 / 1 cycles (run signoff-1.8) | the same | bench, every run |
+| FIFO depth with no grants; taken less read at a ready fall with grants | 132 / 68; 125-128 a stream, 61-64 packets | exact; both ends, all five FIFOs (run signoff-1.8) | the same | bench |
+| Macro accesses and outputs against release 1.3 | equal | proved on RTL and synthesized netlist, with sign-off's equiv to the final netlist (run signoff-1.8) | the same | `make macro-proof` |
+| Coverage, lines / branches | >= 90% | 100% / 100% (run signoff-1.8) | the same | sign-off coverage |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (run signoff-1.8) | the same | sign-off mutants |
 
 Both blocks are under the estimate of 50,000 placed instances at the
 sizing parameter of four slots per advance; section 6.2 Cells by class of
@@ -76,16 +76,15 @@ too (integration notes, section 9.1, item 2).
 
 ## Status
 
-Release 1.7, commit 4685940, is **signed off** for both blocks: run
-signoff-1.7, a `make signoff` of a clean clone, ended SIGNOFF PASS for
-`dptx` and `dptx_south`, and the `--release` runs release-1.7 and
-release-1.7-south passed. No item is pending. Release 1.7 proves the gated
-macros' accesses equal to release 1.3's, makes the disp_rst_n flush bound
-exact, checks the spread and adds seven fault cases, with
-release 1.5's layouts and hand-off files. Commits after 4685940 change
-documents and records only; record signoff-1.7 explains the run's
-exit code. Of the 29 listed weaknesses, items 4, 8 and 24 are closed;
-both lists are in the integration notes, section 9
+Release 1.8, commit 7a3951c, is **signed off** for both blocks: run
+signoff-1.8, a `make signoff` of a clean clone, exited 0 with SIGNOFF PASS
+for `dptx` and `dptx_south`, and the `--release` runs release-1.8 and
+release-1.8-south passed. No item is pending. Release 1.8 makes the macro
+access proof repeatable, with its claim on the final netlists carried by
+sign-off's equiv, and adds two fault cases, with release 1.5's layouts
+and hand-off files. Commits after 7a3951c change documents and records
+only. Of the 29 listed weaknesses, items 4, 8, 24 and 26 are closed; both
+lists are in the integration notes, section 9
 ([doc/integration.rst](doc/integration.rst)).
 
 ## Use
