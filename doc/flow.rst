@@ -42,6 +42,7 @@ efb0a59  5 min 29 s   the short README, documents only
 724161b  5 min 7 s    release 1.6 with its records: the bench's new checks
 0e08d64  3 min 59 s   release 1.7 with its records: the longer disp_reset and fifo runs
 5a0dafb  3 min 59 s   release 1.8 before its records
+e26ca94  4 min 1 s    release 1.8 with its records
 =======  ===========  ==========================================
 
 2 Make targets
