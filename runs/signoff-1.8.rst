@@ -58,16 +58,16 @@ The log times of the run give the split below. The two sign-off runs
 take turns, since each writes its block's rows of runs/signoff.csv, so
 ``dptx``'s waited for ``dptx_south``'s.
 
-=====================================================  ===============
-Step                                                   Wall time
-=====================================================  ===============
-synthesis and both layouts from the stage databases    2 min 4 s
-views and hand-off folders, both blocks                2 min 21 s
-sign-off of ``dptx_south`` (faults 406 s, the longest)  12 min 35 s
-sign-off of ``dptx`` (faults 564 s, the longest)        16 min 33 s
-project checks of ``dptx`` after its sign-off          9 min 28 s
-total                                                  43 min 1 s
-=====================================================  ===============
+========================================================  ============
+Step                                                      Wall time
+========================================================  ============
+synthesis, then both layouts from placement to GDS        2 min 4 s
+views and hand-off folders, both blocks                   2 min 21 s
+sign-off of ``dptx_south`` (faults 406 s, the longest)    12 min 35 s
+sign-off of ``dptx`` (faults 564 s, the longest)          16 min 33 s
+project checks of ``dptx`` after its sign-off             9 min 28 s
+total                                                     43 min 1 s
+========================================================  ============
 
 The project checks of ``dptx_south`` (11 min 15 s) ran while ``dptx``'s
 sign-off did. ``make macro-proof`` took 2 min 5 s of them in ``dptx`` and
