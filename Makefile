@@ -373,8 +373,10 @@ check-floorplan:
 	  status=$$?; grep -h -E "^(PASS|FAIL|NOTE)" $(CHECK_DIR)/floorplan.log; exit $$status
 
 # The check must fail on a placed design with known faults: it passes
-# only if every fault in the case is reported.
+# only if every fault in the case is reported. Its M7 band item must also
+# fail on release 1.8's bands and on bands one track short.
 FAULT_CASE := $(PROJECT_DIR)/tests/cases/floorplan_faults
+BAND_CASE  := $(PROJECT_DIR)/tests/cases/m7_band_faults.tcl
 check-floorplan-faults:
 	mkdir -p $(CHECK_DIR)
 	env LEF_FILES="$(FLOW_LEFS)" DEF_FILE=$(PLACED_DEF) FAULTY_DEF=$(CHECK_DIR)/faulty.def \
@@ -388,6 +390,19 @@ check-floorplan-faults:
 	    || { echo "fault not reported: $$item"; exit 1; }; \
 	done
 	@echo "check_floorplan reported every fault of the case"
+	rm -rf $(CHECK_DIR)/band_faults
+	mkdir -p $(CHECK_DIR)/band_faults
+	env LEF_FILES="$(FLOW_LEFS)" DEF_FILE=$(PLACED_DEF) FAULT_DIR=$(CHECK_DIR)/band_faults \
+	    FLOORPLAN_STYLE=$(call flow_setting,FLOORPLAN_STYLE) \
+	  openroad -exit -no_splash $(BAND_CASE) > $(CHECK_DIR)/band_faults/write.log 2>&1
+	for case in release short; do \
+	  test -s $(CHECK_DIR)/band_faults/$$case.def || { echo "no band fault case $$case"; exit 1; }; \
+	  $(FLOORPLAN_CHECK) DEF_FILE=$(CHECK_DIR)/band_faults/$$case.def $(FLOORPLAN_SCRIPT) \
+	    > $(CHECK_DIR)/band_faults/$$case.log 2>&1; \
+	  grep -h "^FAIL m7_bands.*short of a third" $(CHECK_DIR)/band_faults/$$case.log \
+	    || { echo "check_floorplan passed the M7 bands of case $$case"; exit 1; }; \
+	done
+	@echo "check_floorplan failed the M7 bands of both band cases"
 
 # Pins against the list of release 1.0. The pins are fixed before global
 # placement ends, so the placed DEF serves as well as the final one.

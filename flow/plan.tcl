@@ -54,6 +54,63 @@ proc plan::layer_pitch {name} {
 }
 
 # ----------------------------------------------------------------------
+# M7 tracks
+# ----------------------------------------------------------------------
+
+# The vertical M7 tracks over the die, in microns from west to east
+proc plan::m7_tracks {} {
+  set block [ord::get_db_block]
+  set grid  [$block findTrackGrid [[ord::get_db_tech] findLayer M7]]
+  if {$grid eq "NULL"} {
+    utl::error FLW 907 "The block has no M7 track grid."
+  }
+  set die [$block getDieArea]
+  set tracks {}
+  foreach x [lsort -integer -unique [$grid getGridX]] {
+    if {$x >= [$die xMin] && $x <= [$die xMax]} {
+      lappend tracks [plan::to_um $x]
+    }
+  }
+  return $tracks
+}
+
+# A third of the die's M7 tracks, rounded up, is the least that the
+# bands must leave to the top
+proc plan::m7_band_tracks {} {
+  set count [llength [plan::m7_tracks]]
+  return [expr {($count + 2) / 3}]
+}
+
+# A band from track first to track last has its edges on those tracks;
+# the top's wires use the tracks strictly between them, so the band
+# spans one track more than it gives.
+proc plan::m7_band {first inside} {
+  set tracks [plan::m7_tracks]
+  set last   [expr {$first + $inside + 1}]
+  if {$first < 0} {
+    set last  [expr {$last - $first}]
+    set first 0
+  }
+  if {$last > [llength $tracks] - 1} {
+    set first [expr {$first - ($last - [llength $tracks] + 1)}]
+    set last  [expr {[llength $tracks] - 1}]
+  }
+  return [list [lindex $tracks $first] [lindex $tracks $last]]
+}
+
+# Index of the first track at or east of x
+proc plan::m7_track_at {x} {
+  set index 0
+  foreach track [plan::m7_tracks] {
+    if {$track >= $x - 1e-6} {
+      return $index
+    }
+    incr index
+  }
+  return [expr {$index - 1}]
+}
+
+# ----------------------------------------------------------------------
 # Macros by query
 # ----------------------------------------------------------------------
 
@@ -122,20 +179,16 @@ proc plan::geometry {} {
       [expr {$packet_x + $packet_w}] $core_x1]
   }
 
-  # The M7 bands for the top's display buses cover a third of the core
-  # width as one band over the two macro columns and the channel. The
+  # The M7 band for the top's display buses gives it a third of the
+  # die's M7 tracks, as one band that ends at the east column's east
+  # edge and reaches west over the channel and the west column. The
   # macros block M1 to M4 there and the stream data runs east along M4
   # and M6, so the least vertical demand of the block lies over them;
   # the lanes, crossbar and centre logic east of the columns keep all
-  # of M7. The band's edges sit on M7 tracks.
-  set m7          [plan::layer_pitch M7]
-  set band_width  [plan::snap_down [expr {($core_x1 - $core_x0) / 3.0}] $m7]
-  set band_x1     [plan::snap_up [expr {$east_x + $stream_w}] $m7]
-  set band_x0     [expr {$band_x1 - $band_width}]
-  if {$band_x0 < $core_x0} {
-    set band_x0 [plan::snap_up $core_x0 $m7]
-    set band_x1 [expr {$band_x0 + $band_width}]
-  }
+  # of M7.
+  set inside [plan::m7_band_tracks]
+  set last   [plan::m7_track_at [expr {$east_x + $stream_w}]]
+  lassign [plan::m7_band [expr {$last - $inside - 1}] $inside] band_x0 band_x1
 
   # Macro sites: the west column mirrored to face its pins east into the
   # channel, the east column facing west into it, and the packet macro
@@ -205,7 +258,6 @@ proc plan::north_south {} {
   lassign [plan::master_size fakeregfile_64x64] packet_w packet_h
   set site_w  [plan::to_um [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]]
   set m4      [plan::layer_pitch M4]
-  set m7      [plan::layer_pitch M7]
   set channel $::env(MACRO_CHANNEL_WIDTH)
 
   set west_outer [plan::phase_up $core_x0 MY]
@@ -237,17 +289,17 @@ proc plan::north_south {} {
     "3 high" [list $east_outer $south_y R0] \
     packet   [list $packet_x $packet_y R0]]
 
-  # Four bands that add up to a third of the core width, one centred on
-  # each stream column. A band is then the column and its halo, where
-  # no cell stands and the block needs no vertical track; the channels,
-  # whose write data run north to south, keep all of M7.
-  set band_width [plan::snap_down [expr {($core_x1 - $core_x0) / 3.0}] $m7]
-  set tracks     [expr {int(round($band_width / $m7))}]
+  # Four bands that give the top a third of the die's M7 tracks, one
+  # centred on each stream column. A band is then the column and its
+  # halo, where no cell stands and the block needs no vertical track;
+  # the channels, whose write data run north to south, keep the rest of
+  # M7. An outer band that would pass the die edge is moved inward.
+  set tracks [plan::m7_band_tracks]
   set bands {}
   foreach column [list $west_outer $west_inner $east_inner $east_outer] share {0 1 2 3} {
-    set width  [expr {(($share + 1) * $tracks / 4 - $share * $tracks / 4) * $m7}]
-    set x0     [plan::snap_down [expr {$column + $stream_w / 2.0 - $width / 2.0}] $m7]
-    lappend bands [list $x0 [expr {$x0 + $width}]]
+    set inside [expr {($share + 1) * $tracks / 4 - $share * $tracks / 4}]
+    set centre [plan::m7_track_at [expr {$column + $stream_w / 2.0}]]
+    lappend bands [plan::m7_band [expr {$centre - ($inside + 1) / 2}] $inside]
   }
 
   # Trunk taps halfway between the core's middle and the blocks' inner

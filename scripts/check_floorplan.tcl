@@ -647,46 +647,65 @@ verdict pins [expr {[llength $faults] == 0}] \
 # M7 bands
 # ----------------------------------------------------------------------
 
-# Full-height M7 blockages whose widths add up to a third of the core
-# width, with no shape of the block on M7, V6 or V7 inside them
-# The final stage of the flow takes the routing blockages off, so a
-# routed layout is held to the bands of its floorplan
+# Full-height M7 blockages with their edges on M7 tracks that leave the
+# top at least a third of the die's M7 tracks, rounded up, with no shape
+# of the block on M7, V6 or V7 inside them. The top can use the tracks
+# strictly between a band's edges. The final stage of the flow takes the
+# routing blockages off, so a routed layout is held to the bands of its
+# floorplan.
 set m7 [$tech findLayer M7]
 set bands {}
-set total 0.0
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   if {[$box getTechLayer] ne $m7} {
     continue
   }
   lappend bands [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  set total [expr {$total + [um [expr {[$box xMax] - [$box xMin]}]]}]
 }
-# The final flow stage removes the band blockages, so only the check of a
-# routed layout may take the bands from its floorplan
 set routed [expr {[info exists ::env(ROUTED_LAYOUT)] && $::env(ROUTED_LAYOUT)}]
 if {$routed && [llength $bands] == 0 && [llength $floorplan_bands]} {
   set bands $floorplan_bands
-  set total 0.0
-  foreach band $bands {
-    set total [expr {$total + [um [expr {[lindex $band 2] - [lindex $band 0]}]]}]
-  }
   note m7_bands_source "the layout has no M7 blockage; the bands are those of the floorplan"
 }
-set pitch [um [$m7 getPitch]]
+
 set faults {}
+set track_grid [$block findTrackGrid $m7]
+set tracks {}
+if {$track_grid eq "NULL"} {
+  lappend faults "the layout has no M7 track grid"
+} else {
+  foreach x [lsort -integer -unique [$track_grid getGridX]] {
+    if {$x >= [$die xMin] && $x <= [$die xMax]} {
+      lappend tracks $x
+    }
+  }
+}
+set die_tracks [llength $tracks]
+set wanted     [expr {($die_tracks + 2) / 3}]
+set given      0
+set width      0.0
 foreach band $bands {
   lassign $band x0 y0 x1 y1
   if {$y0 > [$die yMin] || $y1 < [$die yMax]} {
-    lappend faults [format "band at %.2f um does not span the die" [um $x0]]
+    lappend faults [format "band at %.3f um does not span the die" [um $x0]]
   }
-}
-set wanted [expr {$core_w / 3.0}]
-if {abs($total - $wanted) > $pitch * max(1, [llength $bands])} {
-  lappend faults [format "bands add up to %.3f um, a third of the core is %.3f um" $total $wanted]
+  foreach edge [list $x0 $x1] {
+    if {$edge ni $tracks} {
+      lappend faults [format "band edge at %.3f um is not on an M7 track" [um $edge]]
+    }
+  }
+  foreach x $tracks {
+    if {$x > $x0 && $x < $x1} {
+      incr given
+    }
+  }
+  set width  [expr {$width + [um [expr {$x1 - $x0}]]}]
 }
 if {[llength $bands] == 0} {
   lappend faults "no M7 band"
+} elseif {$given < $wanted} {
+  lappend faults [format "bands give %d of the die's %d M7 tracks, %d short of a third (%d)" \
+    $given $die_tracks [expr {$wanted - $given}] $wanted]
 }
 
 # In the derivative each band covers exactly one stream macro column
@@ -727,8 +746,8 @@ if {$north_south} {
   }
 }
 verdict m7_bands [expr {[llength $faults] == 0}] \
-  [expr {[llength $faults] ? [join $faults "; "] : [format "%d band(s), %.3f um of %.3f um core width%s" [llength $bands] $total $core_w \
-    [expr {$north_south ? ", each over one stream macro column" : ""}]]}]
+  [expr {[llength $faults] ? [join $faults "; "] : [format "%d band(s), %.3f um wide, give %d of the die's %d M7 tracks (at least %d)%s" \
+    [llength $bands] $width $given $die_tracks $wanted [expr {$north_south ? ", each over one stream macro column" : ""}]]}]
 
 proc in_band {bands x0 y0 x1 y1} {
   foreach band $bands {
