@@ -71,8 +71,8 @@ obstructs may be open.
 ls_clk (1.0 GHz) comes from the PHY transmit PLL, disp_clk (800 MHz) from
 the display engine and reg_clk (250 MHz) from the register clock. The three
 are asynchronous to each other and all crossings inside the block are
-synchronized. ls_clk must run whenever reg_clk does, since register
-accesses to status registers and commits are answered by the ls_clk side.
+synchronized. ls_clk must run whenever reg_clk does, since accesses to the
+ls_clk registers and accepted commits are answered by the ls_clk side.
 
 Each clock has an active-low reset, which is synchronized into its domain.
 The registers reset synchronously, so a reset takes effect only while its

@@ -25,7 +25,8 @@ disp_rst_n             in    1      async       west   disp_clk domain reset, ac
 reg_rst_n              in    1      async       west   reg_clk domain reset, active low
 streamN_valid          in    1      disp_clk    west   stream N word offered (N = 0 to 3)
 streamN_ready          out   1      disp_clk    west   stream N FIFO takes a word
-streamN_data           in    128    disp_clk    west   stream N word, byte k in bits 8k+7:8k
+streamN_data           in    128    disp_clk    west   stream N word, byte k in bits
+                                                       8k+7:8k
 packet_valid           in    1      disp_clk    west   packet word offered
 packet_ready           out   1      disp_clk    west   packet FIFO takes a word
 packet_data            in    64     disp_clk    west   packet word, byte k in bits 8k+7:8k
@@ -34,12 +35,14 @@ csr_write              in    1      reg_clk     west   1 for a write, 0 for a re
 csr_addr               in    8      reg_clk     west   register word address
 csr_wdata              in    32     reg_clk     west   write data
 csr_ack                out   1      reg_clk     west   access complete, one cycle
-csr_rdata              out   32     reg_clk     west   read data while csr_ack is 1, else 0
+csr_rdata              out   32     reg_clk     west   read data while csr_ack is 1 for a
+                                                       read, else 0
 phyN_word              out   20     ls_clk      east   lane N bits, bit 0 sent first
 phy_lane_active        out   4      ls_clk      east   bit N set while lane N runs
+                                                       (specification, section 2.7)
 scan_en                in    1      scan_clk    west   scan shift enable, 0 in func
-scan_in                in    16     scan_clk    west   scan chain inputs (0-12 ls_clk, 13-14
-                                                       disp_clk, 15 reg_clk in func)
+scan_in                in    16     scan_clk    west   scan chain inputs (0-12 ls_clk,
+                                                       13-14 disp_clk, 15 reg_clk in func)
 scan_out               out   16     scan_clk    west   scan chain outputs, as scan_in
 =====================  ====  =====  ==========  =====  ===================================
 
@@ -54,7 +57,11 @@ A word is transferred at a rising disp_clk edge at which both ``valid`` and
 ``ready`` are 1. The source may raise ``valid`` at any time and must hold
 the word until it is taken. ``ready`` is registered and does not depend on
 ``valid`` in the same cycle. It is 1 while the FIFO has room for a word and
-both of its sides are out of reset, and 0 otherwise.
+both of its sides are out of reset, and 0 otherwise. When no other reset or
+restart holds the FIFO, ``ready`` is 1 again at most 18 ls_clk plus 6
+disp_clk cycles (25.5 ns) after disp_rst_n rises, and at most 22 ls_clk
+plus 3 disp_clk cycles (25.75 ns) after ls_rst_n rises. Section 3.3 gives
+the bound after a restart.
 
 A stream FIFO holds 128 words and the packet FIFO 64. A full FIFO shows
 ``ready`` at 0 until a word has been read and its pointer has crossed back,
@@ -74,10 +81,14 @@ The requester raises ``csr_req`` with ``csr_write``, ``csr_addr`` and
 raises ``csr_ack`` for exactly one cycle for each access, and ``csr_rdata``
 carries the read data in that cycle. The port looks at ``csr_req`` again in
 the cycle after ``csr_ack``, so the requester must drop it there or present
-its next access. An access to a reg_clk register is acknowledged in the
-second cycle of ``csr_req``. An access that crosses to ls_clk (status
-registers and COMMIT) takes about 10 reg_clk cycles, and a commit waits
-besides for the frame boundary at which it is applied.
+its next access.
+
+Only accesses to addresses 0x10 to 0x15 and accepted COMMIT writes cross
+to ls_clk. Every other access, a read of COMMIT and a refused commit
+included, is acknowledged in the second cycle of ``csr_req``, like an
+access to a reg_clk register. An access to an ls_clk register is
+acknowledged in the ninth cycle of ``csr_req``. An accepted commit waits
+besides for the frame boundary at which it is applied (section 3.3).
 
 3.2 Register map
 ----------------
@@ -106,18 +117,23 @@ Address    Name           Access  Domain   Reset       Fields
 SLOT_TABLE0 resets to 0x00FFFFF8, since entry 0 reads 0. All other bits
 read 0. The pending copy is SLOT_TABLE, RATE and LANE_COUNT. The active copy
 is not readable apart from the lane count. UNDERRUN and FRAME_COUNT are
-cleared by every data-path restart.
+cleared by every data-path restart. FRAME_COUNT counts each frame, frame 0
+included, at the advance edge that grants its header. UNDERRUN counts a
+slot at the advance edge after the one that grants it. A read of an ls_clk
+register returns its value at one ls_clk edge within the access, so a read
+shortly before a restart can count slots and frames that never reach the
+PHY.
 
 3.3 Commit
 ----------
 
-A write to COMMIT is refused at once when LANE_COUNT is not 1, 2 or 4 or
-when the table gives the packet channel more than 2 of any 4 consecutive
-frame slots (section 2.4 of the specification). COMMIT_STATUS then records
-the reason, and the active configuration is unchanged. Otherwise the commit
-is acknowledged after the active copy has been loaded at a frame boundary,
-and COMMIT_STATUS is cleared. A commit that changes the lane count restarts
-the link.
+A write to COMMIT is refused without crossing to ls_clk when LANE_COUNT is
+not 1, 2 or 4 or when the table gives the packet channel more than 2 of any
+4 consecutive frame slots (section 2.4 of the specification). COMMIT_STATUS
+then records the reason, and the active configuration is unchanged.
+Otherwise the commit is acknowledged after the active copy has been loaded
+at a frame boundary, and COMMIT_STATUS is cleared. A commit that changes
+the lane count restarts the link.
 
 The restart flushes all five FIFOs, and the words that reach the PHY across
 it, as across a disp_rst_n or ls_rst_n pulse, are those that section 3.4 of
@@ -170,22 +186,30 @@ Case                                   Outcome
 write to the pending copy while a      cannot overlap: the port serves one access at a time and
 commit is in progress                  acknowledges the commit only after it is applied, so the
                                        write lands after it and joins only the next commit
-commit at a frame boundary             the allocator loads the whole pending copy on the first
-                                       advance edge whose first slot position is frame slot 0;
-                                       every slot of that advance follows the new copy, every
-                                       earlier slot the old one
+commit at a frame boundary             the allocator loads the whole pending copy on the
+                                       advance edge that section 4.6 of the specification
+                                       gives; every slot of that advance follows the new copy,
+                                       every earlier slot the old one
 commit that changes the lane count     the link restarts on that advance edge; the commit is
                                        acknowledged 24 to 28 ns after it, and ready falls on
                                        every port within 5.75 ns of it and is 1 again within
                                        28.75 ns (section 3.3)
-commit with an illegal packet share    refused at once, COMMIT_STATUS bits 0 and 1 set, active
-                                       copy unchanged
-commit with an illegal lane count      refused at once, COMMIT_STATUS bits 0 and 2 set
+commit with an illegal packet share    refused without crossing (section 3.1), COMMIT_STATUS
+                                       bits 0 and 1 set, active copy unchanged
+commit with an illegal lane count      refused without crossing (section 3.1), COMMIT_STATUS
+                                       bits 0 and 2 set
 status read at the edge a counter      the read returns the value before or after that edge;
 changes                                the order is free
-access in the first cycle after        the port works normally once any access that the reset
-reg_rst_n ends                         met has finished; until then csr_ack stays 0 and the
-                                       access waits
+access in the first cycle after        the port takes no access before the third reg_clk edge
+reg_rst_n ends                         that samples reg_rst_n high, nor while an access that
+                                       the reset met is under way on the ls_clk side. An access
+                                       presented earlier waits and is taken at that edge. An
+                                       access taken there that does not cross is acknowledged
+                                       in the cycle after it. One to an ls_clk register is
+                                       acknowledged in the cycle after the eighth reg_clk edge
+                                       that follows it, one cycle late, because the port issues
+                                       it only after seeing the ls_clk side quiet for two
+                                       cycles out of its own reset
 access in the first cycle after        reg_clk registers answer at once; an ls_clk register or
 ls_rst_n ends                          a commit waits until the ls_clk side has been out of
                                        reset for 2 reg_clk cycles, then completes normally
@@ -198,11 +222,12 @@ ls_rst_n during an ls_clk access       if the port sees the reset before it ackn
 ls_rst_n after the ls_clk side has     csr_ack can still rise up to 3 ls_clk + 2 reg_clk cycles
 answered an access                     (11 ns) after ls_rst_n falls; a status read returns the
                                        value from before the reset, and a commit is lost, the
-                                       link running the cleared copy at four lanes (section 3.3)
-reg_rst_n during an ls_clk access      the access completes unacknowledged, a commit taking
-                                       full effect; the pending copy is cleared after it
+                                       link running the cleared copy at four lanes (section
+                                       3.3)
+reg_rst_n while an access is under     the access completes unacknowledged, a commit taking
+way on the ls_clk side                 full effect; the pending copy is cleared after it
 word offered in the first cycle        not taken: ready is 0 until both sides of the FIFO are
-after disp_rst_n or ls_rst_n ends      out of reset, a few cycles later
+after disp_rst_n or ls_rst_n ends      out of reset, within the bounds of section 2
 FIFO full                              ready 0; the word waits at the port
 FIFO empty                             the source's slots carry stuffing; granted stream slots
                                        count as underruns

@@ -157,9 +157,13 @@ Stuffing is 4 bytes of 0x00. A source "holds" the bytes written into its
 FIFO before the slot's grant that have not yet been sent, counted exactly:
 bytes landed in its reader or in flight from the macros, less the bytes of
 grants not yet taken from the reader. A source whose FIFO is full is
-therefore never short of bytes. A stream's bytes are sent in the order
-written: byte k of a 16-byte stream word is ``streamN_data[8k+7:8k]``, and
-byte k of an 8-byte packet word is ``packet_data[8k+7:8k]``.
+therefore never short of bytes. Seen at the ports, a granted stream slot or
+a packet slot carries data whenever its source has bytes not yet sent of a
+word that was taken at its port at least one disp_clk plus ten ls_clk cycles
+before the advance edge that grants the slot, and no flush has come between.
+A word taken later can miss that grant. A stream's bytes are sent in the
+order written: byte k of a 16-byte stream word is ``streamN_data[8k+7:8k]``,
+and byte k of an 8-byte packet word is ``packet_data[8k+7:8k]``.
 
 The packet reader delivers at most 8 bytes for each advance. The slot table
 may therefore give the packet channel at most 2 of any 4 consecutive frame
@@ -222,6 +226,11 @@ advance of the allocator. Before that block every lane sends zeros. The first
 block starts at most 32 cycles after ls_rst_n is first sampled high, or after
 the advance edge that applies a lane-count change.
 
+Bit N of ``phy_lane_active`` rises ten ls_clk edges before the edge that
+loads the first bits of lane N's first lane block into ``phyN_word``. It is
+0 from the fourth ls_clk edge after ls_rst_n falls, and from the first
+ls_clk edge after the advance edge that applies a lane-count change.
+
 3 Clocks, resets and modes
 ==========================
 
@@ -240,8 +249,12 @@ reg_clk     4.000 ns    register clock, west edge     100 ps / 100 ps      func
 scan_clk    10.00 ns    tester, on all three ports    set by the project   shift
 ==========  ==========  ============================  ===================  =======
 
-The three functional clocks are asynchronous to each other. ls_clk is
-assumed to run whenever reg_clk does.
+The three functional clocks are asynchronous to each other. ls_clk runs at
+1.0 GHz whenever reg_clk runs. disp_clk and reg_clk may run slower than the
+table gives, and disp_clk may stop between edges. A word taken at the last
+disp_clk edge before a stop reaches its FIFO at the next edge. Every figure
+for a crossing, in cycles or in ns, holds at the periods of this table
+while the clocks of that crossing run.
 
 3.2 Modes
 ---------
@@ -273,23 +286,26 @@ Reset        Effect
 ls_rst_n     Restarts the data path (section 2.7), clears the active
              configuration, the cycle counter and the status counters, and
              flushes all five FIFOs. The stream and packet ports show
-             not-ready until both sides of their FIFO are out of reset. The
-             lanes then send header frames filled with stuffing, at four
-             lanes, until a commit loads a configuration. A register access
-             that was waiting for the ls_clk side is issued again after the
-             reset and completes normally.
+             not-ready until both sides of their FIFO are out of reset
+             (interface description, section 2). The lanes then send header
+             frames filled with stuffing, at four lanes, until a commit
+             loads a configuration. A register access that was waiting for
+             the ls_clk side is issued again after the reset and completes
+             normally.
 disp_rst_n   Resets all five FIFOs, their readers and the allocator's byte
              counts of all five sources. The ports show not-ready until both
-             sides of the FIFO are out of reset. The link keeps running.
+             sides of the FIFO are out of reset (interface description,
+             section 2). The link keeps running.
              Slots of a source whose FIFO is in reset carry stuffing, and
              granted ones count as underruns. Bytes held in the FIFOs are
              lost, and each stream resumes with the first word written after
              the reset.
 reg_rst_n    Clears the pending configuration and COMMIT_STATUS. The active
-             configuration is kept. A register access that was waiting for
+             configuration is kept. A register access that is under way on
              the ls_clk side completes first without being acknowledged, a
              commit among them taking full effect, and the pending copy is
-             cleared after it. The port acknowledges nothing until then.
+             cleared after it (section 4.7). The port acknowledges nothing
+             until then.
 ===========  ==================================================================
 
 Inside the ls_clk domain the free-running reset (two-flop synchronizer of
@@ -545,12 +561,17 @@ ends of the band for all five.
 Writes to the slot table, the rates and the lane count land in a pending
 copy in the reg_clk domain. A write to COMMIT first checks the pending copy.
 A lane count other than 1, 2 or 4, or a table that breaks the packet rule,
-refuses the commit at once with COMMIT_STATUS set. Otherwise the pending
-copy is held stable and the ls_clk side is asked to apply it. The allocator
-loads it into its active copy on the first advance edge whose first slot
-position is frame slot 0, which at four lanes can take up to three frames,
-about 81 ns, and at one lane about 110 ns. Only then is the commit
-acknowledged, so a later write can never join it.
+refuses the commit without crossing to ls_clk, with COMMIT_STATUS set.
+Otherwise the pending copy is held stable and the ls_clk side is asked to
+apply it. The ls_clk side takes the commit on the third ls_clk edge after
+the reg_clk edge that samples the COMMIT write, or after the edge that
+issues the request when the port must first wait for the ls_clk side
+(section 4.7). The allocator loads the pending copy into its active copy on
+the first advance edge whose first slot position is frame slot 0, counted
+from the second advance edge after the ls_clk edge that takes the commit. At
+four lanes this can take up to three frames, about 81 ns, and at one lane
+about 110 ns. Only then is the commit acknowledged, so a later write can
+never join it.
 
 A commit that changes the lane count restarts the link, as link training
 does. The data path then restarts as after an ls_clk reset with the new
@@ -562,8 +583,8 @@ value is lost.
 4.7 Register handshake
 ----------------------
 
-Accesses to status registers and to COMMIT cross to ls_clk through a
-four-phase handshake. The reg_clk side raises a request and holds the
+The accesses that cross to ls_clk (interface description, section 3.1) use
+a four-phase handshake. The reg_clk side raises a request and holds the
 address, the data and the pending copy. The ls_clk side performs the access,
 raises its acknowledge and holds the read data. The reg_clk side takes the
 read data, drops its request and, once the acknowledge has fallen,
@@ -587,7 +608,8 @@ with stale data. The handshake therefore behaves as follows.
   acknowledge arrives, then drops the request, waits for the acknowledge to
   fall, clears the pending copy if its reset was seen, and only then accepts
   port accesses again. If the ls_clk side is also reset meanwhile, the access
-  is dropped.
+  is dropped. A reg_rst_n also drops an access that an ls_rst_n has met and
+  that the port has not yet issued again.
 * An access that was acknowledged before a reset keeps its outcome.
 
 5 Floorplan and clocking
@@ -782,8 +804,8 @@ mostly uses.
 Cell                    Set    Uses in 1.2  Reason
 ======================  =====  ===========  ==================================================
 SDFHx1_ASAP7_75t_R      1      5,765        the functional flip-flop: every register is this
-                                            scan flip-flop, so a spare one times and scans like
-                                            the rest
+                                            scan flip-flop, so a spare one times and scans
+                                            like the rest
 INVx1_ASAP7_75t_R       2      5,040        the most used cell; turns the flip-flop's QN into
                                             Q and sets the polarity of any other gate
 AO32x1_ASAP7_75t_R      1      2,924        the most used gate: the select and merge form of
@@ -958,8 +980,8 @@ timing                   setup at SS at least +30 ps, hold at least 0 in both mo
 static drop              at most 3% per rail with 5 mW for each macro, aim 2.4%
 power                    at most 70.0 mW for the workload at TT
 cells                    SLVT at most 25% of the cells, DRC and LVS clean
-spare cells              the rule of section 5.5, a whole set within 15 um of every cell
-                         outside the macros
+spare cells              the rule of section 5.5, a whole set within 15 um of every
+                         cell outside the macros
 =======================  ==============================================================
 
 7.2 Outline
@@ -1009,8 +1031,8 @@ packet macro         at least 4 um west of the east block's inner column, level
                      with its top, facing west (R0) toward the packet reader
 centre               readers, allocator, advance control, crossbar stages, RS
                      encoders and the register port's ls_clk side
-south strip          four lane bands, lane 0 in the west, each with its scrambler,
-                     framer and gearbox above its PHY pins
+south strip          four lane bands, lane 0 in the west, each with its
+                     scrambler, framer and gearbox above its PHY pins
 ===================  ===========================================================
 
 The blocks hang from the north strip. Their tops lie 18 um below the north
