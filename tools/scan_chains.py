@@ -200,10 +200,13 @@ def trace(netlist, chains, check_enable=True):
     return result, errors
 
 
+# Timing repair may rebuffer the enable with pairs of inverters, so the
+# port is reached only with an even count of them
 def reaches_port(netlist, net, port):
+    inverted = 0
     for _ in range(64):
         if net == port:
-            return True
+            return inverted == 0
         name, pin = netlist.driver.get(net, (None, None))
         if name is None:
             return False
@@ -211,6 +214,9 @@ def reaches_port(netlist, net, port):
             net = pin
         elif BUFFER.match(netlist.cell[name]):
             net = netlist.pins[name].get("A")
+        elif INVERTER.match(netlist.cell[name]):
+            net = netlist.pins[name].get("A")
+            inverted ^= 1
         else:
             return False
     return False
