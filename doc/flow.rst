@@ -177,8 +177,10 @@ of their work.
        illegal macro and an open supply pin
    * - ``make check-floorplan-faults``, ``check-pins-faults``
      - the fault cases of ``check-floorplan`` (a placed design with known
-       faults, each of which must be reported) and ``check-pins`` (a list with
-       one pin moved by a pitch)
+       faults, each of which must be reported, and two placed designs whose
+       M7 bands give the top too few tracks, release 1.8's bands and bands
+       one track short, on which the band item must fail) and
+       ``check-pins`` (a list with one pin moved by a pitch)
    * - ``make equiv-run``
      - the equivalence run behind ``make equiv``, with scan outputs taken off
        both sides and scan_en held at 0

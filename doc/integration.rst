@@ -50,17 +50,18 @@ lane 3                                   21    east   31.87 to 33.82
 =======================================  ====  =====  ================
 
 The block leaves one vertical M7 band to the top's display buses, over the
-full die height from x = 22.400 um to x = 55.296 um. Its width of 32.896 um
-is a third of the core width rounded down to M7 tracks, and it lies over
-the macro columns and their channel, where the block needs the least
-vertical routing. The band is laid as an M7 routing blockage before the
-power grid, and no signal, clock or power shape of the block enters it. The
-layout checks of runs clock-closure, signoff-1.1, signoff-1.2, signoff-1.3
-and signoff-1.4 found no block shape on M7, V6 or V7 inside the band, and
-the LEF abstract has no M7 obstruction there. From release 1.2 on, the
-abstract obstructs every other layer the block uses over the whole die,
-and M8 and M9 along the grid's straps, so that it stays the same while the
-block's own wiring changes.
+full die height from x = 20.816 um to x = 55.312 um (34.496 um). Its edges
+lie on M7 tracks, and the 538 tracks strictly between them are a third of
+the 1,612 M7 tracks over the outline, rounded up. It lies over the macro
+columns and their channel, where the block needs the least vertical
+routing. The band is laid as an M7 routing blockage before the power grid,
+and no signal, clock or power shape of the block enters it (layout check
+of run signoff-1.9). The LEF abstract has no M7 obstruction there. It
+obstructs every other layer the block uses over the whole die, and M8 and
+M9 along the grid's straps, so that it stays the same while the block's
+own wiring changes. Release 1.9 widened the band from the 514 tracks
+(22.400 to 55.296 um) of earlier releases, so its abstract opens M7 where
+release 1.8's obstructed it, and its pins are those of release 1.8.
 ``make compare-lef LEF_REFERENCE=FILE`` holds a new abstract against an
 earlier one: the pins must be equal, and no area that the earlier one
 obstructs may be open.
@@ -178,13 +179,13 @@ The M5 straps pass over the macros and join their M4 supply rails, and the
 stacks from M5 to M8 stay out of the M7 band. Release 1.1 widened the M6
 straps from 0.288 um and added the M7 straps in the table below, which
 stand just outside the band over M5 straps of their own net and join every
-M6 strap there to the M8 straps. The M8 and M9 straps, the supply pins and
-the band are those of release 1.0.
+M6 strap there to the M8 straps. The M8 and M9 straps and the supply pins
+are those of release 1.0.
 
 =====  ======================  =====  ===========  ===========
 Layer  Place                   Width  VSS centre   VDD centre
 =====  ======================  =====  ===========  ===========
-M7     west of the band        0.544  x = 19.740   x = 20.820
+M7     west of the band        0.544  x = 17.580   x = 18.660
 M7     east of the band        0.544  x = 56.460   x = 57.540
 =====  ======================  =====  ===========  ===========
 
@@ -599,12 +600,15 @@ lane 3                                   21    south  130.48 to 133.02
 =======================================  ====  =====  ================
 
 The block leaves four full-height vertical M7 bands to the top's display
-buses, each 12.352 um wide, from x = 0.896, 27.648, 113.216 and 139.968
-um. Together they are a third of the core width rounded down to M7 tracks,
-and each lies over a stream macro column and its halo. As in ``dptx``, no
-block shape enters them, the abstract obstructs every other layer the
-block uses over the whole die and M8 and M9 along the grid's straps, and
-its supply pins are the M9 straps, here 103.14 um long.
+buses, from x = 0.784, 27.472, 113.040 and 139.728 um, 12.736, 12.800,
+12.800 and 12.800 um wide. Their edges lie on M7 tracks, and the 795
+tracks strictly between them are a third of the 2,384 M7 tracks over the
+outline, rounded up. Each lies over a stream macro column and its halo.
+As in ``dptx``, no block shape enters them, the abstract obstructs every
+other layer the block uses over the whole die and M8 and M9 along the
+grid's straps, and its supply pins are the M9 straps, here 103.14 um
+long. Release 1.9 widened the bands from 772 tracks (four bands of 12.352
+um), and its pins are those of release 1.8.
 
 8.2 Clocks
 ----------
@@ -655,7 +659,7 @@ power and drop are given in the README, from run signoff-1.5.
 9 Open items
 ============
 
-Both blocks of release 1.8 are signed off (releases, section 2). Releases
+Both blocks of release 1.9 are signed off (releases, section 2). Releases
 1.6 to 1.8 change the bench, the fault cases and the proofs and not the
 layouts: run signoff-1.8 rebuilt both with release 1.5's final DEFs. In
 run signoff-1.8 each met every check of the layout in both modes and at

@@ -673,12 +673,17 @@ east                        four lane bands, lane 0 in the north, each with its
                             scrambler, framer and gearbox beside its PHY pins
 ==========================  ========================================================
 
-A third of the M7 tracks are reserved for the top's display buses as
-full-height vertical bands whose widths add up to a third of the core width.
-No signal, clock or power shape of the block enters them.
+At least a third of the block's M7 tracks, rounded up, are reserved for the
+top's display buses as full-height vertical bands. M7 is vertical, with
+tracks at x = 0.016 + 0.064k um from the die origin, so 1,612 tracks cross
+the outline of ``dptx`` and the reservation is 538 of them. Each band has
+its edges on M7 tracks, and the top uses the tracks strictly between them.
+The band of ``dptx`` runs from x = 20.816 to 55.312 um (34.496 um, 538
+tracks), ending at the east edge of the east macro column. No signal,
+clock or power shape of the block enters it.
 
-The picture below shows the placement by unit of release 1.4 (run
-signoff-1.4, 103.1 x 152.6 um), drawn by scripts/placement_image.tcl: the
+The picture below shows the placement by unit of release 1.9 (run
+signoff-1.9, 103.1 x 152.6 um), drawn by scripts/placement_image.tcl: the
 two macro columns under the grey M7 band with the stream readers in the
 channel between them, the register port and slot allocator west of the
 band, the crossbar, RS encoders and lanes to the east, and the ls_clk
@@ -968,8 +973,9 @@ north edge               every pin that the base block has on its west edge: str
 south edge               every pin that the base block has on its east edge: PHY lane
                          words, ``phy_lane_active`` and ls_clk
 pin layers               vertical layers only
-M7 bands                 a third of the M7 tracks, reserved over the whole outline from
-                         north to south for the top's display buses
+M7 bands                 at least a third of the block's M7 tracks (795 of 2,384), reserved
+                         over the whole outline from north to south for the top's
+                         display buses
 routing                  signals on M2 to M7, supply on M8 and M9
 ls_clk                   through its regional gate to every flip-flop and macro pin,
                          insertion at most 350 ps and skew at most 80 ps at SS and FF,
@@ -1043,18 +1049,22 @@ reader faces its macros' pins: the readers of streams 0 and 1 stand east
 of the west block, those of streams 2 and 3 west of the east block, and
 the packet reader west of the packet macro.
 
-The M7 reservation is four full-height bands of 12.352 um, 193 tracks
-each, which add up to 49.408 um, the third of the core width that the
-base block reserves. Each band is centred on a stream column and covers
-the column and its 2 um halo, where no cell stands. The macros block M1
-to M4 there and their pins run east and west, so these are the only
+The M7 reservation is four full-height bands that give the top 795 of the
+2,384 M7 tracks over the outline, a third rounded up, with their edges on
+M7 tracks as in section 5.2. The bands run from x = 0.784, 27.472, 113.040
+and 139.728 um, are 12.736, 12.800, 12.800 and 12.800 um wide and give
+198, 199, 199 and 199 tracks. Each band is centred on a stream column and
+covers the column, its 2 um halo, where no cell stands, and at most 0.27
+um of the rows beside the halo. The east outer band is moved west as far
+as it takes to end on the last M7 track inside the die. The macros block
+M1 to M4 there and their pins run east and west, so these are the only
 places where the block itself needs no vertical track. The channels,
 whose write data run north to south, and the crossbar and lanes in the
-centre keep all of M7. This arrangement was chosen on the congestion map
+centre keep the rest of M7. This arrangement was chosen on the congestion map
 of the first placement and global route (section 7.8).
 
-The pictures below show the derivative as built in release 1.5 (run
-signoff-1.5, 152.6 x 103.1 um). On the left the placement by unit: the
+The pictures below show the derivative as built in release 1.9 (run
+signoff-1.9, 152.6 x 103.1 um). On the left the placement by unit: the
 macro blocks under the grey bands with the FIFO logic in their channels
 and the north strip, the register port and slot allocator under the north
 pins, the crossbar, the two RS encoders and the lanes above the south
@@ -1119,7 +1129,7 @@ every 10.8 um, and a pair of 0.544 um M7 straps just outside each edge of
 each band. The block's supply pins are its M9 straps, which now run across
 the 103 um height. The stream macros lie under the bands. Each draws its
 current sideways along the M6 straps from the feed straps beside its
-band, 12.4 um apart against 32.9 um in the base block. A band over an
+band, 12.7 to 12.8 um apart against 34.5 um in the base block. A band over an
 outer column has its feed on the core side only, as no strap is laid
 outside the core.
 

@@ -23,6 +23,8 @@ off and their verdict.
 =======  =======  ============================================================  ==========
 Release  Commit   Runs                                                          Verdict
 =======  =======  ============================================================  ==========
+1.9      7323d33  signoff-1.9 (``make signoff``, both blocks), release-1.9      signed off
+                  and release-1.9-south (``--release``)
 1.8      7a3951c  signoff-1.8 (``make signoff``, both blocks), release-1.8      signed off
                   and release-1.8-south (``--release``)
 1.7      4685940  signoff-1.7 (``make signoff``, both blocks), release-1.7      signed off
@@ -43,10 +45,35 @@ Release  Commit   Runs                                                          
                   (``--release``)
 =======  =======  ============================================================  ==========
 
-2 Release 1.8
+2 Release 1.9
 =============
 
-2.1 Changes
+Release 1.9 widens the M7 bands for the top's display buses from a third
+of the core width, rounded down to M7 pitches, to a third of the block's
+M7 tracks, rounded up, with the band edges on M7 tracks (specification,
+sections 5.2 and 7.3). Both blocks were laid out again from the same RTL,
+constraints and flow settings, and their hand-off views were rebuilt.
+The floorplan check counts the tracks and has two new fault cases. The
+scan chain tracer follows the inverter pairs with which timing repair
+now rebuffers scan_en in ``dptx_south``. The table below gives the main
+figures of run signoff-1.9 against run signoff-1.8, whose layouts were
+those of release 1.5.
+
+================================  ===================  ======================
+Figure                            dptx, 1.8 to 1.9     dptx_south, 1.8 to 1.9
+================================  ===================  ======================
+M7 tracks left to the top         514 to 538           772 to 795
+setup slack, func, SS             +64.4 to +56.6 ps    +53.1 to +51.2 ps
+hold slack, worst (FF)            +4.0 to +3.3 ps      +4.0 to +3.7 ps
+workload power at TT              58.69 to 58.59 mW    58.85 to 58.91 mW
+static drop, worst rail           1.18 to 1.34%        1.34 to 1.34%
+placed cells without fill         35,572 to 35,268     34,333 to 33,852
+================================  ===================  ======================
+
+3 Release 1.8
+=============
+
+3.1 Changes
 -----------
 
 Release 1.8 changes the macro access proof and adds two fault cases, and
@@ -68,7 +95,7 @@ it.
   two adjacent old groups exchanged, join sign-off's fault cases in both
   blocks (design review, section 7.3).
 
-2.2 Figures of the changed checks
+3.2 Figures of the changed checks
 ---------------------------------
 
 From run signoff-1.8 and the proof repetitions on its build, whose
@@ -99,10 +126,10 @@ record gives them by block and leg:
      - 90%; 26 of 30 and 14 of 20
      - 100% of 741 lines and 280 branches; 29 of 30 and 20 of 20
 
-3 Release 1.7
+4 Release 1.7
 =============
 
-3.1 Changes
+4.1 Changes
 -----------
 
 Release 1.7 adds a formal proof, exact bounds and new fault cases, and
@@ -131,7 +158,7 @@ the same build (record signoff-1.7).
   7.2 and 7.3).
 - The derivative's ECO rehearsal was repeated on the sign-off build.
 
-3.2 Figures of the new checks
+4.2 Figures of the new checks
 -----------------------------
 
 From run signoff-1.7, whose record gives them by run and leg:
@@ -165,10 +192,10 @@ From run signoff-1.7, whose record gives them by run and leg:
      - 90%; 26 of 30 and 14 of 20
      - 100% of 741 lines and 280 branches; 29 of 30 and 20 of 20
 
-4 Release 1.6
+5 Release 1.6
 =============
 
-4.1 Changes
+5.1 Changes
 -----------
 
 Release 1.6 changes the testbench, the specification and the sign-off
@@ -195,7 +222,7 @@ figure of the layouts in sections 5 and 6 holds for release 1.6.
 - Six fault cases plant a bad input for each new check, in both blocks'
   sign-off (design review, section 6).
 
-4.2 Figures of the new checks
+5.2 Figures of the new checks
 -----------------------------
 
 From run signoff-1.6, whose record gives them by run:
@@ -226,10 +253,10 @@ From run signoff-1.6, whose record gives them by run:
      - 90%; 26 of 30 and 14 of 20
      - 100% of 741 lines and 280 branches; 29 of 30 and 20 of 20
 
-5 Release 1.5
+6 Release 1.5
 =============
 
-5.1 Changes
+6.1 Changes
 -----------
 
 Release 1.5 adds the derivative ``dptx_south`` beside the unchanged
@@ -252,7 +279,7 @@ run that first measured them. Run signoff-1.5-check, a second clean
 and gives the figures that the earlier records did not list (record
 signoff-1.5).
 
-5.2 State of dptx_south by item
+6.2 State of dptx_south by item
 -------------------------------
 
 The table below gives the state of each item of the derivative at
@@ -287,11 +314,11 @@ notes, section 9.1, but for items 3, 12, 13 and 18, which concern
        with their fault cases
      - closed
 
-5.3 dptx_south against dptx
+6.3 dptx_south against dptx
 ---------------------------
 
 Both columns of the table below come from run signoff-1.5, so the
-``dptx`` figures are release 1.4's (section 5.1). Overflow is the total of the global
+``dptx`` figures are release 1.4's (section 7.1). Overflow is the total of the global
 router's final congestion report of the flow, with the gcell edges still
 over their adjusted capacity after the repair hooks in brackets (record
 south-floorplan).
@@ -365,7 +392,7 @@ block's (integration notes, section 8). The drop is highest at the outer
 macro columns (integration notes, section 9.1, item 22). Fewer rows are cut by the macros, so the block needs 1,206
 fewer taps.
 
-5.4 Worst setup path of dptx_south
+6.4 Worst setup path of dptx_south
 ----------------------------------
 
 The derivative's worst setup path at SS (+53.1 ps) is the slot
@@ -375,10 +402,10 @@ on a shorter branch of the allocator's tree and sees the clock 48.7 ps
 before the launch register does (timing report of run signoff-1.5). The
 release keeps 30 ps, so the path was left as it is.
 
-6 Release 1.4
+7 Release 1.4
 =============
 
-6.1 Changes
+7.1 Changes
 -----------
 
 Release 1.4 gates each macro clock on its accesses (specification,
@@ -400,7 +427,7 @@ block to GDS with its ECO stage, wrote the views and the hand-off folder,
 and ran ``signoff run signoff/dptx.toml --record`` and the project's own
 checks.
 
-6.2 Cells by class
+7.2 Cells by class
 ------------------
 
 The cell report of run signoff-1.4 by class (``make cell-report``) is
@@ -452,7 +479,7 @@ The hold buffers, which had inflated the count to 50,542 (run layout-base,
 counted the same way), fell to 4,082 once their causes were removed (runs
 hold-cells, clock-closure and hold-margins), and to 3,659 in release 1.4.
 
-6.3 State of dptx by item
+7.3 State of dptx by item
 -------------------------
 
 The table below gives the state of each item of ``dptx``, which release
@@ -512,7 +539,7 @@ integration notes, section 9.1.
        11 ns bound in every run and the 27.75 ns bound after every
        lane-count restart that no reset meets
 
-6.4 Release 1.4 against release 1.3
+7.4 Release 1.4 against release 1.3
 -----------------------------------
 
 The table below compares the two releases, each figure from the named
@@ -633,7 +660,7 @@ run.
      - 229,716 um
      - 227,426 um
 
-6.5 Split of the power saving
+7.5 Split of the power saving
 -----------------------------
 
 The saving of 31.28 mW falls into the two parts below.
@@ -654,7 +681,7 @@ The saving of 31.28 mW falls into the two parts below.
 The macros' leakage (1.16 mW) and the assumed 45 mW do not move with any
 design change.
 
-6.6 Worst setup path of release 1.4
+7.6 Worst setup path of release 1.4
 -----------------------------------
 
 The worst setup path of release 1.4 at SS (+64.4 ps, record signoff-1.4)
@@ -667,18 +694,18 @@ fan-out) follows. Its launch register hangs on the free-running
 north-west branch, 32.8 ps later than the allocator register that
 captures it. The path is above the 30 ps that the release keeps.
 
-7 Release 1.3
+8 Release 1.3
 =============
 
 Release 1.3 adds 460 spare cells for metal-only changes, rehearses such a
 change on them, and commits the hand-off views in handoff/ under
 sign-off's rebuilt check; its RTL, pins, outline, band, grid and macro
 places are those of release 1.2. Its figures stand beside release 1.4's
-in section 6.4. Its worst setup path was the slot allocator's
+in section 7.4. Its worst setup path was the slot allocator's
 ``remaining[13]`` to ``source_count[7]`` carry (+59.1 ps, run
 signoff-1.3), like release 1.4's a chain of the allocator.
 
-8 Release 1.2
+9 Release 1.2
 =============
 
 Release 1.2 recovered area at the frozen outline: it placed the pins from
@@ -687,16 +714,16 @@ lane 0's always-open gear gate from the RTL, the ties without a need and
 the hold pads that routing made unneeded, kept 20 ps of setup in hand in
 the repairs, and wrote the abstract with fixed obstructions.
 
-9 Release 1.1
-=============
+10 Release 1.1
+==============
 
 Release 1.1 changed the supply grid (specification, section 5.4) and the
 interface description and bench for a commit that meets ls_rst_n. Its
 worst setup path lost 76.9 ps against release 1.0 (record setup-path;
 integration notes, section 9.1, item 18).
 
-10 Release 1.0
-=============
+11 Release 1.0
+==============
 
 Release 1.0's layout equals that of run signoff-1.0 on commit 1f5c049,
 whose ``--release`` run (run release-1.0) failed on the locked die-area

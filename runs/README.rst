@@ -574,6 +574,27 @@ area in um2.
      - 0
      - 4,975
      - `eco-rehearsal <eco-rehearsal.rst>`_
+   * - signoff-1.9-first
+     - sign-off of both blocks, make signoff of 8003a9d, SIGNOFF PASS for
+       each; dptx_south's scan-shift failed on an inverted pair in the
+       scan_en tree
+     - +0.057
+     - 0
+     - +0.003
+     - 0
+     - 0
+     - 4,948
+     - `signoff-1.9 <signoff-1.9.rst>`_
+   * - signoff-1.9
+     - both blocks, make signoff of 7323d33, exit 0, SIGNOFF PASS for
+       each; release-1.9 and release-1.9-south passed
+     - dptx +0.057, dptx_south +0.051
+     - 0
+     - +0.003 (FF)
+     - 0
+     - 0
+     - 4,948, 4,945
+     - `signoff-1.9 <signoff-1.9.rst>`_
    * - signoff-1.8-first
      - sign-off of dptx, make signoff of 5a0dafb; stopped after four fault
        cases' bench compiles failed on a full disk (faults 15 of 19)

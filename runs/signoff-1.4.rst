@@ -108,7 +108,7 @@ shift  hold    +35.6      +16.5      +4.0
   at FF (timing tables of the func mode).
 - The worst setup path at SS runs from ``u_advance_control.datapath_reset``
   to ``u_slot_allocator.p_rank[2]`` (+64.4 ps), the data-path reset's
-  fan-out into the packet rank logic (releases, section 6.6).
+  fan-out into the packet rank logic (releases, section 7.6).
 
 The project's checks after it all passed: the clock reports and their
 new fault case (the macro read clock pins cut off), the floorplan and

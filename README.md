@@ -14,59 +14,55 @@ lanes on the south edge.
 
 <img src="doc/layout.png" width="260" alt="Routed layout of dptx">
 
-The routed layout of `dptx` (release 1.4, run signoff-1.4) without the
+The routed layout of `dptx` (release 1.9, run signoff-1.9) without the
 supply grid, with the two macro columns under the M7 band west of the centre.
 
 ## Targets and results
 
-The `dptx` column comes from run signoff-1.4 (commit 890e6c4), the
-`dptx_south` column from run signoff-1.5 (commit 99fec04); runs
-signoff-1.5 to signoff-1.8 rebuilt both with the same final DEFs. Rows
-that name another run come from it. A cell marked [c] holds a figure that
-its column's record does not list, read from run signoff-1.5-check, a
-clean `make signoff` of 99fec04 with the same final DEFs (record
-signoff-1.5). Records are in [runs/](runs/). The SRAM views are typical
-only, so figures on paths through the macros are estimates. Every target
-is met by both blocks.
+Both columns come from run signoff-1.9, a `make signoff` of commit
+7323d33 (release 1.9); rows that name another run come from it. Records
+are in [runs/](runs/). The SRAM views are typical only, so figures on
+paths through the macros are estimates. Every target is met by both
+blocks.
 
 | Target | Limit | dptx (signoff-1.4) | dptx_south (signoff-1.5) | Source |
 |---|---|---|---|---|
-| ls_clk setup, func, SS | >= 0 at 1.0 GHz; aim +30 ps since release 1.4, a requirement for dptx_south | +64.4 ps, TNS 0 | +53.1 ps, TNS 0 | sign-off slack |
-| Hold, func, SS / TT / FF | >= 0 | +41.9 / +19.4 / +4.7 ps | +44.8 / +20.1 / +4.4 ps | sign-off slack |
-| Hold, shift, SS / TT / FF | >= 0 | +35.6 / +16.5 / +4.0 ps | +30.5 / +14.5 / +4.0 ps | sign-off slack |
-| Workload power at TT | <= 70.0 mW | 58.69 mW: 45.00 assumed for the macros, 4.70 their views, 8.99 standard cells [c] | 58.85 mW: 45.00, 4.70, 9.16 [c] | sign-off power, power breakdown |
+| ls_clk setup, func, SS | >= 0 at 1.0 GHz; aim +30 ps since release 1.4, a requirement for dptx_south | +56.6 ps, TNS 0 | +51.2 ps, TNS 0 | sign-off slack |
+| Hold, func, SS / TT / FF | >= 0 | +44.1 / +20.0 / +3.3 ps | +44.7 / +20.0 / +4.6 ps | sign-off slack |
+| Hold, shift, SS / TT / FF | >= 0 | +26.4 / +14.6 / +3.3 ps | +35.2 / +15.9 / +3.7 ps | sign-off slack |
+| Workload power at TT | <= 70.0 mW | 58.59 mW: 45.00 assumed for the macros, 4.70 their views, 8.89 standard cells | 58.91 mW: 45.00, 4.70, 9.22 | sign-off power, power breakdown |
 | Coded rate at UHBR20 | >= 77.57 Gb/s | 77.576 Gb/s | 77.576 Gb/s | bench, `+test=workload` |
 | Grant-to-PHY latency | <= 24 cycles | 12 cycles | 12 cycles | bench, every run |
-| ls_clk insertion, SS / FF | <= 350 ps | 257.8 / 156.3 ps | 299.3 / 178.7 ps | clock report |
-| ls_clk skew, SS / FF | <= 80 ps | 26.7 / 30.2 ps | 42.9 / 32.2 ps | clock report |
-| ls_clk flops behind a regional gate | >= 85% | 94.2% | 94.2% [c] | clock report |
-| Macro clock gate enables, setup SS / hold FF | >= 0 | +536.8 / +96.3 ps | +494.2 / +100.0 ps [c] | sign-off timing tables |
-| Macro clock edges with an access | every edge | 1,293.6 of 1,293.6 per us [c] | 1,293.6 of 1,293.6 per us [c] | power breakdown |
-| SLVT cells | <= 25% | 0% [c] | 0% [c] | layout check |
-| Starting utilization | 48% | 47.91% [c] | 47.62% [c] | floorplan check |
-| Outline | 103.140 x 152.550 um (dptx), 152.550 x 103.140 um (dptx_south) | as frozen, core ratio 1.500 [c] | as specified, core ratio 1.500 [c] | floorplan check |
+| ls_clk insertion, SS / FF | <= 350 ps | 269.6 / 161.7 ps | 273.9 / 164.7 ps | clock report |
+| ls_clk skew, SS / FF | <= 80 ps | 36.0 / 29.7 ps | 31.8 / 28.5 ps | clock report |
+| ls_clk flops behind a regional gate | >= 85% | 94.2% | 94.2% | clock report |
+| Macro clock gate enables, setup SS / hold FF | >= 0 | met (sign-off slack, gating checks included); margins not read out in this run | the same | sign-off slack |
+| Macro clock edges with an access | every edge | 1,293.6 of 1,293.6 per us | 1,293.6 of 1,293.6 per us | power breakdown |
+| SLVT cells | <= 25% | 0% | 0% | layout check |
+| Starting utilization | 48% | 47.91% | 47.62% | floorplan check |
+| Outline | 103.140 x 152.550 um (dptx), 152.550 x 103.140 um (dptx_south) | as frozen, core ratio 1.500 | as specified, core ratio 1.500 | floorplan check |
 | Die area goal | 15,733 to 15,735 um2 | 15,734 um2 | 15,734 um2 | sign-off goals |
-| M7 bands for the top | a third of the core width | one band, 32.896 um [c] | four bands, 49.408 um in all [c] | floorplan, layout checks |
-| Pins | dptx: as released in 1.0; dptx_south: west-edge pins on the north, east-edge pins on the south, vertical layers | 786 pins, 802 shapes as released | 786 pins, 812 shapes as doc/pins_south.txt lists; 784 signal pins on their sides [c] | pin check, floorplan check |
-| Abstract against the last release | equal pins | equal to release 1.3's but for the writer's stamp line | does not apply: first release of the block | `make compare-lef` |
-| Static IR drop per rail, 5 mW a macro | <= 3%, aim 2.4% | 1.18% VDD, 0.98% VSS | 1.27% VDD, 1.34% VSS | sign-off ir |
+| M7 bands for the top | at least a third of the block's M7 tracks: 538 of 1,612 (dptx), 795 of 2,384 (dptx_south) | 538 tracks, one band of 34.496 um | 795 tracks, four bands of 51.136 um in all | floorplan, layout checks |
+| Pins | dptx: as released in 1.0; dptx_south: west-edge pins on the north, east-edge pins on the south, vertical layers | 786 pins, 802 shapes as released | 786 pins, 812 shapes as doc/pins_south.txt lists; 784 signal pins on their sides | pin check, floorplan check |
+| Abstract against the last release | equal pins | pins equal to release 1.8's; M7 open over the wider band, where release 1.8 obstructed it | pins equal to release 1.8's; M7 open over the wider bands | `make compare-lef` |
+| Static IR drop per rail, 5 mW a macro | <= 3%, aim 2.4% | 1.25% VDD, 1.34% VSS | 1.28% VDD, 1.34% VSS | sign-off ir |
 | Routing layers | signals M2 to M7, power M8, M9 | as limited | as limited | sign-off, layout check |
-| DRC, LVS | clean | 0 judged violations [c], clean | 0 judged violations [c], clean | sign-off |
-| Cells | <= 100,000; estimate 50,000 placed | 25,633 synthesized, 35,572 placed [c] | 25,633 synthesized, 34,333 placed [c] | synthesis, cell report |
-| Spare cells | about 400, about 1.5% of logic and flip-flops | 560 in 56 clusters [c], 2.0% | 500 in 50 clusters [c], 1.8% | cell report |
-| Spare reach, whole set / nearest | <= 15 um | 12.48 / 11.72 um [c] | 13.52 / 12.48 um | `make spare-reach` |
+| DRC, LVS | clean | 0 judged violations, clean | 0 judged violations, clean | sign-off |
+| Cells | <= 100,000; estimate 50,000 placed | 25,633 synthesized, 35,268 placed | 25,633 synthesized, 33,852 placed | synthesis, cell report |
+| Spare cells | about 400, about 1.5% of logic and flip-flops | 560 in 56 clusters, 2.0% | 500 in 50 clusters, 1.8% | cell report |
+| Spare reach, whole set / nearest | <= 15 um | 12.71 / 11.69 um | 13.05 / 12.02 um | `make spare-reach` |
 | Hand-off views rebuilt | equal to handoff/ | 13 of 13 | 13 of 13 (handoff/south/) | sign-off rebuilt |
-| Project faults caught | each caught | 19 of 19: three hand-off, a dropped macro write, 15 bench faults (run signoff-1.8) | 19 of 19, the same | sign-off faults |
-| ECO guards seen to fail | every guard a patch can trip | 12 of 12 (run eco14) | 12 of 12 (run eco-south) | `make eco-metal-faults` |
-| Metal-only ECO rehearsal | base layers, pins, outline frozen | passed, 0 changes; power and drop not measured (run eco14-signoff) | passed on run signoff-1.7's build; 20 spares, 33 nets (runs eco-south-1.7, eco-south-1.7-signoff) | record eco-rehearsal |
-| Words across a flush, last old word after disp_rst_n / ls_rst_n / restart | old words a prefix, then every new word; within 18 / 4 / 1 cycles | 18 / 4 / 1 cycles (run signoff-1.8) | the same | bench, every run |
-| FIFO depth with no grants; taken less read at a ready fall with grants | 132 / 68; 125-128 a stream, 61-64 packets | exact; both ends, all five FIFOs (run signoff-1.8) | the same | bench |
-| Macro accesses and outputs against release 1.3 | equal | proved on RTL and synthesized netlist, with sign-off's equiv to the final netlist (run signoff-1.8) | the same | `make macro-proof` |
-| Coverage, lines / branches | >= 90% | 100% / 100% (run signoff-1.8) | the same | sign-off coverage |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (run signoff-1.8) | the same | sign-off mutants |
+| Project faults caught | each caught | 19 of 19: three hand-off, a dropped macro write, 15 bench faults | 19 of 19, the same | sign-off faults |
+| ECO guards seen to fail | every guard a patch can trip | 12 of 12 (run eco14, commit 890e6c4) | 12 of 12 (run eco-south, commit 99fec04) | `make eco-metal-faults` |
+| Metal-only ECO rehearsal | base layers, pins, outline frozen | passed on release 1.4's layout (runs eco14, eco14-signoff, commit 890e6c4); not repeated on release 1.9's | passed on release 1.7's layout (runs eco-south-1.7, eco-south-1.7-signoff, commit 4685940); not repeated on release 1.9's | record eco-rehearsal |
+| Words across a flush, last old word after disp_rst_n / ls_rst_n / restart | old words a prefix, then every new word; within 18 / 4 / 1 cycles | 18 / 4 / 1 cycles (run signoff-1.9) | the same | bench, every run |
+| FIFO depth with no grants; taken less read at a ready fall with grants | 132 / 68; 125-128 a stream, 61-64 packets | exact; both ends, all five FIFOs (run signoff-1.9) | the same | bench |
+| Macro accesses and outputs against release 1.3 | equal | proved on RTL and synthesized netlist, with sign-off's equiv to the final netlist (run signoff-1.9) | the same | `make macro-proof` |
+| Coverage, lines / branches | >= 90% | 100% / 100% (run signoff-1.9) | the same | sign-off coverage |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (run signoff-1.9) | the same | sign-off mutants |
 
 Both blocks are under the estimate of 50,000 placed instances at the
-sizing parameter of four slots per advance; section 6.2 Cells by class of
+sizing parameter of four slots per advance; section 7.2 Cells by class of
 [doc/releases.rst](doc/releases.rst) gives the reasons. The spare shares
 count against the logic and flip-flop cells of each block's reference
 placement: 560 of 27,991 (specification, section 5.5) and 500 of 27,977
@@ -76,16 +72,15 @@ too (integration notes, section 9.1, item 2).
 
 ## Status
 
-Release 1.8, commit 7a3951c, is **signed off** for both blocks: run
-signoff-1.8, a `make signoff` of a clean clone, exited 0 with SIGNOFF PASS
-for `dptx` and `dptx_south`, and the `--release` runs release-1.8 and
-release-1.8-south passed. No item is pending. Release 1.8 makes the macro
-access proof repeatable, with its claim on the final netlists carried by
-sign-off's equiv, and adds two fault cases, with release 1.5's layouts
-and hand-off files. Commits after 7a3951c change documents and records
-only. Of the 29 listed weaknesses, items 4, 8, 24 and 26 are closed; both
-lists are in the integration notes, section 9
-([doc/integration.rst](doc/integration.rst)).
+Release 1.9, commit 7323d33, is **signed off** for both blocks: run
+signoff-1.9, a `make signoff` of a clean clone, exited 0 with SIGNOFF PASS
+for `dptx` and `dptx_south`, and the `--release` runs release-1.9 and
+release-1.9-south passed. No item is pending. Release 1.9 widens the M7
+bands to a third of each block's M7 tracks, rounded up, lays out both
+blocks again and rebuilds the hand-off views. Commits after 7323d33
+change documents and records only. Of the 29 listed weaknesses, items 4,
+8, 24 and 26 are closed; both lists are in the integration notes, section
+9 ([doc/integration.rst](doc/integration.rst)).
 
 ## Use
 
