@@ -43,6 +43,7 @@ efb0a59  5 min 29 s   the short README, documents only
 0e08d64  3 min 59 s   release 1.7 with its records: the longer disp_reset and fifo runs
 5a0dafb  3 min 59 s   release 1.8 before its records
 e26ca94  4 min 1 s    release 1.8 with its records
+22ce552  5 min 49 s   release 1.9 with its records: the band fault cases
 =======  ===========  ==========================================
 
 2 Make targets

@@ -86,8 +86,8 @@ change documents and records only. Of the 29 listed weaknesses, items 4,
 
 The test command, which CI runs through `.ci/run`, is `make ci`. It runs
 sign-off's function checks beside the flow through global placement, with
-its own checks and their fault cases, for both blocks. A clean clone of commit e26ca94 passed it
-in 4 min 1 s on this machine, with no other flow or sign-off run beside
+its own checks and their fault cases, for both blocks. A clean clone of commit 22ce552 passed it
+in 5 min 49 s on this machine, with no other flow or sign-off run beside
 it and an empty HOME. `make signoff` builds
 both blocks from a clean checkout to GDS, views and hand-off folders, and
 runs each block's sign-off with `--record` and every project check.
